@@ -1,0 +1,350 @@
+Interface of the INT sink digest engine
+=======================================
+
+This is what is seen at the pins of ``int_sink`` and of its partition ``sink_pipe``. Every rule that verification needs is stated here once. Sizes come from the package ``int_sink_pkg``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``core_clk``
+     - in
+     - Core clock, 0.941 ns (1.0625 GHz). Every header, strip and pipe signal is on it.
+   * - ``core_rst_n``
+     - in
+     - Core reset, asserted low. Assertion is asynchronous, release is synchronized to ``core_clk``.
+   * - ``mgmt_clk``
+     - in
+     - Management clock, 1.25 ns (800 MHz), asynchronous to ``core_clk``.
+   * - ``mgmt_rst_n``
+     - in
+     - Management reset, asserted low, asynchronous assertion and release synchronized to ``mgmt_clk``.
+
+Both clocks must run while either reset is asserted. ``core_rst_n`` must stay low for at least 16 cycles of ``core_clk`` and 16 cycles of ``mgmt_clk``, and so must ``mgmt_rst_n``. These lengths cover the two-stage release synchronizers, the reset of the partitions (which the power sequencer holds for its own 16 cycles) and the transfer of each reset into the other clock domain of the report FIFO.
+
+A core reset alone clears all core logic: the fan-out closes, the pipes are reset and clamped, the threshold table is rewritten with disabled entries, the report FIFO is emptied on both sides and the timestamp restarts at zero. The power sequencer leaves reset with the pipes off and then follows the level of ``pwr_off_req`` (see Power control). A management reset alone clears the report egress, so ``rpt_tvalid`` is low during it, and empties the report FIFO on both sides. Reports that reach the FIFO while it is held empty are dropped and counted (see Reports). A management reset does not touch the power handshake synchronizers, so it never changes ``pwr_off_ack`` and never starts a power-up.
+
+A core reset leaves a report that the egress already holds in place, so a transfer on ``rpt_tdata`` in progress completes. No header beat is accepted while the core logic is in reset, and no report is offered while the egress is in reset.
+
+Header streams
+--------------
+
+There are four streams, ``k`` = 0 to 3. Stream ``k`` feeds pipe ``k``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``hdrK_valid``
+     - 1
+     - The beat on the other signals is valid. There is no backpressure.
+   * - ``hdrK_start``
+     - 1
+     - First beat of a header.
+   * - ``hdrK_end``
+     - 1
+     - Last beat of a header. It may be the start beat.
+   * - ``hdrK_empty``
+     - 6
+     - Unused bytes at the end of the last beat, 0 to 63. Read only with ``hdrK_end``.
+   * - ``hdrK_data``
+     - 512
+     - Header bytes in network order. Byte 0 of a beat is bits 511 to 504, byte 63 is bits 7 to 0.
+   * - ``hdrK_flow``
+     - 22
+     - Flow hash from the parser, read with ``hdrK_start``. Bits 7 to 0 give the set, bits 19 to 8 the tag and bits 21 to 20 the victim way.
+   * - ``hdrK_port``
+     - 7
+     - Egress port, read with ``hdrK_start``. It selects the threshold entry.
+
+A header is positioned at the INT shim: byte 0 of its start beat is the first byte of the shim. Beats with ``hdrK_valid`` low may fall inside a header and are ignored. A start beat always opens a new header. A header that had no end beat before it is abandoned and counted as malformed. Beats outside a header are ignored.
+
+The start beat and the header's INT fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0, bits 7 to 4
+     - Shim type. 1 is INT-MD, 15 is a configuration packet, any other value is unsupported.
+   * - 1
+     - Shim length, in 4-byte words, counting the shim, the INT-MD header and the stack.
+   * - 2 and 3
+     - Not read.
+   * - 4, bits 7 to 4
+     - INT-MD version, which must be 2.
+   * - 6, bits 4 to 0
+     - Hop metadata length, in 4-byte words.
+   * - 7
+     - Remaining hop count. Not read.
+   * - 8 and 9
+     - Instruction bitmap. Bit 15 of the bitmap is bit 7 of byte 8 and stands for bitmap bit 0 of the INT specification, the node ID.
+   * - 10 to 15
+     - Domain-specific fields. Not read.
+   * - 16 onwards
+     - The stack of per-hop records, the most recent hop first.
+
+Record length and field positions follow the instruction bitmap. INT bitmap bits 0 to 8 and 15 are supported. Bits 4, 5 and 6 (the timestamps and the second-level interface IDs) add two words, each other supported bit adds one. Bits 9 to 14 are reserved. The switch ID is the record's word 0 (INT bit 0, node ID). The hop latency is the word after the node ID and the first-level interface IDs (INT bit 2), so it is word 1, or word 2 when INT bit 1 is set. Both are 32-bit unsigned numbers, most significant byte first. The longest record is 13 words, so the longest stack digested, eight such records and the 16 header bytes, takes 432 bytes or seven beats.
+
+A header of INT-MD type is classified at its end beat, in this order:
+
+1. Version other than 2, or shim length below 4: malformed.
+2. Shim length 4 (an empty stack): zero-hop.
+3. Bitmap without INT bit 0 or bit 2, with any reserved bit, or hop metadata length other than the record length of the bitmap: malformed.
+4. Stack words (shim length less 4) not a whole multiple of the record length, or more than eight records: malformed.
+5. Fewer bytes delivered than 4 x shim length: malformed. The bytes delivered are 64 for each beat before the end beat and 64 less ``hdrK_empty`` for the end beat.
+6. Otherwise the header is digested, with its hop count between 1 and 8.
+
+Headers of unsupported type are malformed. Configuration, zero-hop and malformed headers make no flow-state access. A malformed header is counted in the pipe's ``malformed_count`` (see Reports); zero-hop and configuration headers are not counted.
+
+Strip lengths
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``stripK_valid``
+     - 1
+     - A strip length for the header admitted on stream ``k``, high for one cycle.
+   * - ``stripK_len``
+     - 10
+     - Bytes to remove, 4 x shim length (0 to 1020). Zero when ``stripK_valid`` is low.
+
+Every header admitted by the fan-out gets exactly one strip length, whatever its type and whether or not it is digested. When the start beat is on the pins in cycle *c*, ``stripK_valid`` is high in cycle *c* + 4 and in no other cycle for that header. The latency is fixed, so the rewrite stage can match a strip length to its header by time alone: a header with no valid strip length in its cycle *c* + 4 was not admitted and must not be stripped. Headers are not admitted while the pipes are off or powering up, while the core logic is in reset, or after a power-off request has closed the fan-out (see Power control).
+
+Flow state
+----------
+
+Each pipe keeps a table of 256 sets and four ways. An entry holds a 12-bit tag, a 32-bit path signature, a 16-bit latency baseline and a 4-bit hop count. Hop count 0 marks an empty way. After its reset each pipe writes empty entries into all 256 sets, the four ways in parallel, and raises its ready signal when done; no header is admitted before.
+
+For each digested header the pipe forms:
+
+- the path signature, a CRC-32 with polynomial 0x04C11DB7, initial value 0xFFFFFFFF, no reflection and no final inversion, over the 32-bit switch IDs in stack order, each most significant bit first;
+- the latency sum, the 35-bit sum of the hop latencies, which cannot overflow;
+- the hop count.
+
+The lookup reads all four ways of the set. A way hits when its hop count is not zero and its tag equals the flow's tag. On a hit the entry is rewritten with the new signature, the new hop count and the saturated sum (the smaller of the sum and 65,535) as baseline. On a miss the flow is installed, with the same fields, in the lowest-numbered empty way of the set, or in the victim way named by the flow hash when no way is empty.
+
+A report is made when either reason holds:
+
+- latency over threshold: the port's latency enable is set and the 35-bit sum is greater than the zero-extended 16-bit threshold, on a hit or a miss;
+- path change: the port's path enable is set, the lookup hits, and the signature or the hop count differs from the stored one.
+
+Two headers of one flow are looked up in the order of their start beats, and the second sees the entry as the first left it, however close they follow each other. Two flows of one set are handled the same way. Flow-state accesses of one pipe are at least two cycles apart.
+
+Rates
+-----
+
+At ``HOPS_PER_CYCLE`` = 4 a digested header occupies the digest for max(2, ceil(hops / 4)) cycles, which is two cycles for one to eight hops, or 531 Mpps per pipe. That covers 400 Gb/s of minimum-size frames with two to eight hops. Minimum-size frames with one hop arrive at 555.6 Mpps, 4.6% above it, and then some of them are not digested. Each pipe queues four digest jobs between extraction and digest. A header that completes while the queue is full is not digested and is counted in ``overrun_count``. Strip lengths never wait for the queue.
+
+Thresholds
+----------
+
+The threshold table has 128 entries, one for each egress port. Each entry holds a 16-bit threshold, a latency enable and a path enable. After a core reset the table is rewritten with disabled entries (threshold 0, both enables clear) in 128 cycles, before the first restore sweep and before any configuration packet is applied. A pipe power cycle does not clear it. Configuration packets are decoded on every stream, whether the pipes are on or off.
+
+A configuration packet is a header whose shim type is 15. It carries one write:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes of the start beat
+     - Field
+   * - 4
+     - Opcode. 1 is a threshold write, others are ignored.
+   * - 5, bits 6 to 0
+     - Port.
+   * - 6 and 7
+     - Threshold, most significant byte first.
+   * - 8, bit 0
+     - Latency enable.
+   * - 8, bit 1
+     - Path enable.
+
+Each stream holds one pending write, and the four are applied round robin, one a cycle. A write whose stream still holds a pending one is dropped, so a stream should carry at most one configuration packet in four cycles. Configuration packets whose start beat arrives during the core reset, or within 160 cycles after ``core_rst_n`` rises, are ignored. When two streams write one port in the same cycle, either write may be applied last: the order is free.
+
+A write reaches the table and the four pipes' copies within 24 cycles of its start beat. Headers whose start beat is 24 cycles or more after the configuration packet's start beat use the new entry; earlier ones may use either. After a power-up every pipe's copy is restored from the table before the fan-out reopens, and a write that arrives during the restore is never lost.
+
+Reports
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``rpt_tvalid``
+     - 1
+     - A report is offered, on ``mgmt_clk``. Once high it stays high, with ``rpt_tdata`` held, until ``rpt_tready`` is high at a rising edge.
+   * - ``rpt_tdata``
+     - 256
+     - The report.
+   * - ``rpt_tready``
+     - 1
+     - The receiver takes the report.
+
+The report fields, from bit 0 up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 1 to 0
+     - Pipe.
+   * - 2
+     - Path change.
+   * - 3
+     - Latency over threshold.
+   * - 11 to 4
+     - Set (flow hash bits 7 to 0).
+   * - 13 to 12
+     - Way that the entry occupies.
+   * - 25 to 14
+     - Tag (flow hash bits 19 to 8).
+   * - 32 to 26
+     - Port.
+   * - 36 to 33
+     - Hop count.
+   * - 68 to 37
+     - Old signature: the stored one on a hit, zero on a miss.
+   * - 100 to 69
+     - New signature.
+   * - 135 to 101
+     - Latency sum, all 35 bits, never saturated.
+   * - 151 to 136
+     - Old baseline: the stored one on a hit, zero on a miss.
+   * - 167 to 152
+     - The port's threshold.
+   * - 183 to 168
+     - Drop count: reports of this pipe lost since its previous report that reached the FIFO, saturating at 65,535.
+   * - 215 to 184
+     - Timestamp: ``core_clk`` cycles since the core reset, when the report entered the FIFO.
+   * - 231 to 216
+     - Overrun count: headers of this pipe not digested because the queue was full, since its previous report, saturating.
+   * - 247 to 232
+     - Malformed count: malformed headers of this pipe since its previous report, saturating.
+   * - 255 to 248
+     - Zero.
+
+Reports of one pipe leave in the order of their headers. A pipe queues four reports. A report that finds its pipe's queue full is lost and counted, and the overrun and malformed counts then stay with the pipe for its next report. The merge takes at most one report a cycle into the 128-entry FIFO, round robin over the pipes whose reports are complete in that cycle, starting after the pipe taken last. A report that finds the FIFO full, or the FIFO held empty by a reset, is lost and counted. Every lost report is counted exactly once, in the drop count of the next report of its pipe that reaches the FIFO. The counts of a pipe restart at zero when it is reset.
+
+Power control
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``pwr_off_req``
+     - 1
+     - From the power controller. High asks for the pipes' rail to go off, low says that it is on.
+   * - ``pwr_off_ack``
+     - 1
+     - High while the pipes are off, clamped and held in reset, so that the rail may be switched.
+
+Both ports are timed on ``mgmt_clk`` at the pins and synchronized inside. The handshake has four phases: the controller raises ``pwr_off_req``, waits for ``pwr_off_ack`` to rise, turns the rail off, and later turns it on, lowers ``pwr_off_req`` and waits for ``pwr_off_ack`` to fall. The sequencer finishes a transition that has begun before it follows a new level.
+
+Power-off: the fan-out closes at the next start beat on each stream, so every header already admitted is completed. The sequencer waits for every pipe to be idle and for the merge to hold no report of any pipe, then closes the clamps, resets the pipes, stops their clock and raises ``pwr_off_ack``.
+
+Power-up: the sequencer starts the pipes' clock with their reset held for 16 cycles, releases the reset, opens the clamps four cycles later, waits for every pipe's table to be cleared and for the restore sweep of the thresholds, opens the fan-out and lowers ``pwr_off_ack``. A header is admitted only from a start beat after the fan-out has opened.
+
+After a core reset the sequencer starts with the pipes off, clamped and in reset, with their clock stopped and ``pwr_off_ack`` high, and powers up only while ``pwr_off_req`` is low. While the pipes are off, the strip outputs are low, no header is admitted and configuration packets are still applied. The clamps are open whenever ``test_mode`` is high.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``test_mode``
+     - 1
+     - Test mode. Low in functional use.
+   * - ``scan_en``
+     - 1
+     - Scan shift enable. Low in functional use.
+   * - ``scan_in``
+     - 11
+     - Chain inputs.
+   * - ``scan_out``
+     - 11
+     - Chain outputs.
+
+Chains 0 to 7 are the pipes', two for each pipe (pipe ``k`` has chains 2k and 2k + 1), chains 8 and 9 the top's ``core_clk`` domain and chain 10 its ``mgmt_clk`` domain. No chain crosses a supply or a clock. Synchronizer flops are not on a chain.
+
+Partition ports
+---------------
+
+``sink_pipe`` has these ports. Every input is registered inside the partition before use and every output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - The pipes' gated ``core_clk``.
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset, asserted low, from the power sequencer.
+   * - ``pipe_id``
+     - in
+     - 2
+     - The pipe's number, tied at the top.
+   * - ``hdr_valid``, ``hdr_start``, ``hdr_end``, ``hdr_empty``, ``hdr_data``, ``hdr_flow``, ``hdr_port``
+     - in
+     - as at the top
+     - The admitted header stream, one cycle after the top's pins.
+   * - ``thr_wr_valid``, ``thr_wr_addr``, ``thr_wr_data``
+     - in
+     - 1, 7, 18
+     - Threshold write: port, then threshold in bits 15 to 0, latency enable in bit 16 and path enable in bit 17. It is used from the second cycle after it is on the pins.
+   * - ``rpt_credit``
+     - in
+     - 1
+     - One cycle high for each report slot that the merge frees.
+   * - ``strip_valid``, ``strip_len``
+     - out
+     - 1, 10
+     - Strip length, two cycles after the start beat is on the partition's pins.
+   * - ``rpt_valid``, ``rpt_data``
+     - out
+     - 1, 128
+     - Report beats: bits 127 to 0 of the report, then bits 255 to 128 in the next cycle. The timestamp is zero. A report is sent only while the pipe holds a credit. It holds one after reset.
+   * - ``ready``
+     - out
+     - 1
+     - The table is cleared.
+   * - ``idle``
+     - out
+     - 1
+     - No header, job, report or strip length is in the pipe.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable, also the clock gates' test enable.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2, 2
+     - The pipe's two chains.
