@@ -121,7 +121,7 @@ Strip lengths
      - 10
      - Bytes to remove, 4 x shim length (0 to 1020). Zero when ``stripK_valid`` is low.
 
-Every header admitted by the fan-out gets exactly one strip length, whatever its type and whether or not it is digested. When the start beat is on the pins in cycle *c*, ``stripK_valid`` is high in cycle *c* + 4 and in no other cycle for that header. The latency is fixed, so the rewrite stage can match a strip length to its header by time alone: a header with no valid strip length in its cycle *c* + 4 was not admitted and must not be stripped. Headers are not admitted while the pipes are off or powering up, while the core logic is in reset, or after a power-off request has closed the fan-out (see Power control).
+Every header admitted by the fan-out gets exactly one strip length, whatever its type and whether or not it is digested, unless a core reset is asserted before its strip length is due. When the start beat is on the pins in cycle *c*, ``stripK_valid`` is high in cycle *c* + 4 and in no other cycle for that header. The latency is fixed, so the rewrite stage can match a strip length to its header by time alone: a header with no valid strip length in its cycle *c* + 4 was not admitted and must not be stripped. Headers are not admitted while the pipes are off or powering up, while the core logic is in reset, or after a power-off request has closed the fan-out (see Power control).
 
 Flow state
 ----------
@@ -171,7 +171,7 @@ A configuration packet is a header whose shim type is 15. It carries one write:
    * - 8, bit 1
      - Path enable.
 
-Each stream holds one pending write, and the four are applied round robin, one a cycle. A write whose stream still holds a pending one is dropped, so a stream should carry at most one configuration packet in four cycles. Configuration packets whose start beat arrives during the core reset, or within 160 cycles after ``core_rst_n`` rises, are ignored. When two streams write one port in the same cycle, either write may be applied last: the order is free.
+Each stream holds one pending write, and the four are applied round robin, one a cycle. A write whose stream still holds a pending one is dropped, so a stream should carry at most one configuration packet in four cycles. Configuration packets whose start beat arrives during the core reset are ignored, and so may be those that arrive within 160 cycles after ``core_rst_n`` rises, while the table is being cleared. When two streams write one port in the same cycle, either write may be applied last: the order is free.
 
 A write reaches the table and the four pipes' copies within 24 cycles of its start beat. Headers whose start beat is 24 cycles or more after the configuration packet's start beat use the new entry; earlier ones may use either. After a power-up every pipe's copy is restored from the table before the fan-out reopens, and a write that arrives during the restore is never lost.
 
@@ -238,7 +238,7 @@ The report fields, from bit 0 up:
    * - 255 to 248
      - Zero.
 
-Reports of one pipe leave in the order of their headers. A pipe queues four reports. A report that finds its pipe's queue full is lost and counted, and the overrun and malformed counts then stay with the pipe for its next report. The merge takes at most one report a cycle into the 128-entry FIFO, round robin over the pipes whose reports are complete in that cycle, starting after the pipe taken last. A report that finds the FIFO full, or the FIFO held empty by a reset, is lost and counted. Every lost report is counted exactly once, in the drop count of the next report of its pipe that reaches the FIFO. The counts of a pipe restart at zero when it is reset.
+Reports of one pipe leave in the order of their headers. A pipe queues four reports. A report that finds its pipe's queue full is lost and counted, and the overrun and malformed counts then stay with the pipe for its next report. The merge takes at most one report a cycle into the 128-entry FIFO, round robin over the pipes whose reports are complete in that cycle, starting after the pipe taken last. A report that finds the FIFO full, or the FIFO held empty by a reset, is lost and counted. Every lost report is counted exactly once, in the drop count of a later report of its pipe that reaches the FIFO: a report lost in the pipe's queue is counted in the next report that the pipe queues, and a report lost at the merge in the next report of that pipe that the merge writes. The overrun and malformed counts that a report lost at the merge carried are lost with it. The pipe's own counts restart at zero when it is reset. The merge's drop count of a pipe is kept through a power cycle of the pipes and cleared only by a core reset.
 
 Power control
 -------------

@@ -1,0 +1,117 @@
+Design review of the INT sink digest engine
+===========================================
+
+The plan of the engine was reviewed before design work by working concrete cases through it: traffic, mode changes, resets, budgets, the floorplan and the power grid. Each row gives a case that failed, its severity, the fix made in *Plan of the INT sink digest engine* and in *Interface of the INT sink digest engine*, and the test or run that covers it. Bench runs are named by their test. A check marked as not yet built or not yet run does not cover its case until it has run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - high
+     - A threshold write sent while the pipes were off was lost, because the fan-out register that fed the configuration tap was gated off with the pipes. The restore sweep at power-up then brought back the old threshold.
+     - The configuration decoder has an ungated tap register of its own. Only the pipe-side fan-out stage is gated, and it holds the pipe's valid low from a start beat.
+     - ``test=config_off``
+   * - R2
+     - high
+     - A zero-hop header held the extractor for one cycle but still made a flow-state access. Three accesses in consecutive cycles overran the one-entry write buffer, and the hop count 0 written back emptied the entry of a tracked flow.
+     - Zero-hop, malformed and configuration headers make no flow-state access. The digest's floor of two cycles a job keeps accesses at least two cycles apart, and an assertion in the flow-state unit checks the spacing.
+     - ``test=zero_hop``, with the spacing assertion
+   * - R3
+     - high
+     - At ceil(hops / 4) + 1 cycles a header (354 Mpps), minimum-size frames at 400 Gb/s with five to seven hops (362 to 410 Mpps) overflowed the queue, and about 13.6% of five-hop headers were not digested.
+     - Decode and extraction are separate stages, so a header occupies the digest for max(2, ceil(hops / 4)) cycles, 531 Mpps for one to eight hops. One-hop minimum frames (555.6 Mpps) remain 4.6% above it, which the specification states as a limit.
+     - ``test=rate``, and the throughput figure of ``test=workload``
+   * - R4
+     - high
+     - Each pipe's ``scan_out`` passed an AND clamp whose enable flop was on a top chain. Shifting closed the clamp, and the pipe chains read zero.
+     - The clamps are open while ``test_mode`` is high.
+     - Scan shift simulation through every chain, partition chains included (not yet built)
+   * - R5
+     - medium
+     - Power-up released the pipes' clock and reset together and then waited for a ready signal that the closed clamps hid, so ``pwr_off_ack`` stayed high.
+     - The pipe clock runs with the reset held for 16 cycles, the reset is released, the clamps open four cycles later, and the sequencer then waits for ready and the restore sweep before it opens the fan-out at a start beat.
+     - ``test=power``
+   * - R6
+     - medium
+     - With one entry per flow index, two flows that shared an index evicted each other. A path change of one, arriving after a packet of the other, was installed without a report, and with two alternating flows this happened every time.
+     - The four banks are four ways of 256 sets. A miss takes the lowest empty way, or the victim way named by the flow hash. The forward still reaches back one access.
+     - ``test=two_flows``
+   * - R7
+     - high
+     - Comparing latency with the stored baseline missed a flow congested from its first packet (60 us against a 20 us threshold), and a flow whose baseline had stuck high.
+     - The latency sum of each digested header, first packets included, is compared with the port's threshold. The baseline follows the sum on every hit and restarts with it on a path change.
+     - ``test=latency``
+   * - R8
+     - medium
+     - The pipe's estimate left out the queue of two packets' stacks (4,600 to 6,700 flops for records of 16 to 32 bytes) and the threshold copy (2,300 flops and an 18-bit 128-to-1 read). That put the pipe at 26,000 to 30,000 cells, in a floorplan sized for 22,000.
+     - The specification states the longest stack digested. The queue holds only the switch ID and hop latency of each record, and the estimate is raised to about 26,000 cells.
+     - Cell count by unit of the first synthesis, in its run record (not yet run)
+   * - R9
+     - high
+     - The kit's SRAM Liberty charges 1.345 pJ on every clock edge, so free-running macros drew about 3 mW each (5 mW for the two-clock macro) before the required 1.5 mW and 1.0 mW were added. IR drop would have been judged at several times the required load of the hub.
+     - The clock of each macro is gated to its accesses, and sign-off adds the required power to that smaller Liberty power.
+     - Sign-off power and IR checks at both levels, with the macro powers in the run record (not yet run)
+   * - R10
+     - medium
+     - A top share of 1.6% of the IR budget was tighter than the three VDD_SW bump sites over a partition at a 50 um pitch allow, while a partition fed along its M6 straps drops about 0.2% against its share of 0.8%.
+     - The split is 2.0% for the top and 0.4% for a partition. Each partition gets at least three VDD_SW and three VSS sites in a checkerboard, and VDD sites over the hub and the north channel feed the always-on cells.
+     - Sign-off IR check at both levels (not yet run)
+   * - R11
+     - medium
+     - Sizing the partition at 52% from the first synthesis left the routed partition at 58 to 63%, since scan adds 11 to 13% and the clock tree and repair 8 to 24% more. Resizing later would move the header pins.
+     - The 52% is measured on the routed partition, and the outline is set from the first scan netlist with 15% growth.
+     - Floorplan check script in CI, and the routed utilization in the run record (routing not yet done)
+
+Second review
+-------------
+
+A second review of the plan found six further cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - A reset of one clock domain while the pipes were off could open the clamps onto unpowered outputs, if the sequencer came out of reset in its on state or saw a reset value in place of the level of ``pwr_off_req``.
+     - The sequencer resets to the off state and then follows the level of the request. The handshake synchronizers are outside the management reset, and neither is reset, so they carry the true levels.
+     - ``test=reset_off``
+   * - S2
+     - high
+     - The rewrite stage could not match strip lengths to headers after a power-off, since headers that arrived while the pipes were off or powering up got no strip length and the order was lost.
+     - The strip latency is fixed at four cycles from the start beat at the pins. A header with no valid strip length in that cycle was not admitted and is not stripped.
+     - ``test=power``
+   * - S3
+     - high
+     - Legal eight-hop stacks longer than four beats were never digested, because the queue was sized on the assumption that a stack fits in four beats.
+     - The extractor is sized for eight records of 13 words (432 bytes, seven beats), and the queue holds only the 64 bits of switch ID and hop latency of each record.
+     - ``test=long_stack``
+   * - S4
+     - medium
+     - The threshold SRAM has no defined contents after power-up, so the restore sweep could load arbitrary thresholds and enables into the pipes.
+     - After each core reset the store writes disabled entries into all 128 ports before it applies configuration or runs a sweep. A pipe power-up does not repeat this, so configured thresholds survive it.
+     - ``test=config_reset``
+   * - S5
+     - high
+     - Reports were lost between the pipes and the merge, uncounted, even with the FIFO empty, when several pipes reported at once and a pipe's next report overwrote its slot in the merge.
+     - A pipe sends a report only while it holds a credit, which the merge returns when the slot is written or dropped. Reports that the pipe cannot send wait in its queue of four, and those that find the queue full are counted in the pipe's next report.
+     - ``test=report_burst``
+   * - S6
+     - high
+     - Latency sums above 16 bits wrapped, so a heavily congested path could compare below its threshold and make no report.
+     - The sum is 35 bits wide and compared in full with the zero-extended threshold. Only the stored baseline is saturated at 65,535, and the report carries the full sum.
+     - ``test=latency``

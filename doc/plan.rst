@@ -1,0 +1,437 @@
+Plan of the INT sink digest engine
+==================================
+
+The INT sink digest engine (``int_sink``) digests the INT-MD metadata stacks of four 400 Gb/s egress header streams in ASAP7 at 1.0625 GHz. Each stream feeds a sink pipe (``sink_pipe``), a partition that is hardened once and placed four times. A pipe extracts the switch ID and hop latency of up to eight per-hop records, forms a CRC-32 path signature and a latency sum, and keeps the state of 1,024 flows in four SRAM banks. A path change, or a latency sum above the port's threshold, becomes a 256-bit report. The pipe also returns a strip length for every header to the rewrite stage. The top stays on the always-on supply VDD while the pipes sit on VDD_SW, which the power controller can switch off. The top fans the headers out, decodes the configuration packets carried in the streams, keeps the per-port thresholds, merges the reports of the four pipes into a two-clock FIFO that is drained as AXI4-Stream on the management clock, and sequences the power of the pipes. Everything seen at the ports and registers is specified in *Interface of the INT sink digest engine*, and this plan does not repeat it.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Top level, design and sign-off name
+     - ``int_sink``
+   * - Partition
+     - ``sink_pipe``, instances ``u_pipe0`` to ``u_pipe3``, pipe ``k`` on stream ``k``
+   * - Clocks
+     - ``core_clk`` (0.941 ns), ``mgmt_clk`` (1.25 ns, asynchronous), and the gated pipe clock derived from ``core_clk``
+   * - Modes of ``int_sink``
+     - ``func``, ``pipes_off`` (the top alone, pipes off and clamped), ``shift``
+   * - Modes of ``sink_pipe``
+     - ``func``, ``shift``
+   * - Supplies
+     - ``VDD`` (always on), ``VDD_SW`` (partitions), ``VSS`` (shared)
+   * - Sizing parameter
+     - ``HOPS_PER_CYCLE`` = 4 in the package ``int_sink_pkg``, which holds all sizes
+
+The pipe is instantiated with no parameter override. Its number arrives on ``pipe_id``, tied at the top.
+
+Sink pipe
+---------
+
+Every input of ``sink_pipe`` is registered once inside the partition, and the registered reset is the reset of all its logic. Every output comes from a register, so a pipe's control outputs take their reset values two edges after its reset is asserted at the pins. The units form one pipeline::
+
+   pins -> input registers -> int_aligner -> stack_extract -> job queue (4 jobs)
+        -> path_digest, with the thr_shadow lookup -> flow_state -> rpt_out -> pins
+
+   int_aligner -> strip length register -> pins
+
+Only control registers (valids, counters, states) are reset. Data registers are loaded with their valid and need no reset.
+
+The pipe is estimated at about 26,000 cells, above the target of 22,000 because of the threshold copy and the job queue that the rate needs. Its largest stores follow from the sizes in the package:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Size
+     - Flops
+   * - Input registers
+     - header stream (550 bits), threshold write (26), credit and reset
+     - 578
+   * - Job queue in ``stack_extract``
+     - 4 jobs of 545 bits (flow 22, port 7, hop count 4, eight records of 64)
+     - 2,180
+   * - Threshold copy in ``thr_shadow``
+     - 128 ports of 18 bits
+     - 2,304
+   * - Report queue in ``rpt_out``
+     - 4 reports of 216 bits (the report less its timestamp and reserved bits)
+     - 864
+
+These alone come to 5,926 flops. The cell count of each unit is taken from the first synthesis, which corrects this estimate.
+
+int_aligner
+~~~~~~~~~~~
+
+The aligner takes the registered beat. On a start beat it decodes the shim and the INT-MD header in one cycle and registers the header information (``header_info_t``), which is held for the whole header. The information gives the class of the header (digested, malformed or configuration), the hop count, the record length in words, the word of the hop latency within a record (1, or 2 when INT bit 1 is set), the stack length in bytes, the flow hash and the port. The hop count is found without a divider, by comparing the stack words with the eight multiples of the record length. The classification rules are those of *Interface of the INT sink digest engine*, section "Header streams". Only the byte count is left to the end beat.
+
+In the same cycle the aligner computes the strip length (four times the shim length) and registers it directly into the partition's strip output register, ahead of any queue. The beat is forwarded one register stage later, so that ``stack_extract`` sees the start beat and its header information in the same cycle.
+
+stack_extract
+~~~~~~~~~~~~~
+
+The extractor has eight record slots. For slot ``i`` the switch ID is word 4 + ``i`` x record length of the header, and the hop latency follows at the latency word of the record. The word indices are formed once per header from constant multiples and small adders and held for the header. As the beats pass, each slot captures its two fields from the beat that holds them (beat = word / 16, word in beat = word mod 16). The header takes 16 bytes and records are whole words, so a field never straddles a beat. The largest index, the latency of record 8 in a stack of 13-word records, is word 97 in the seventh beat.
+
+At the end beat the bytes delivered are compared with the stack length. A digested header then pushes its job (flow, port, hop count and the eight records) into the queue of four jobs, or pulses ``overrun`` when the queue is full. A malformed header, including a short one and one abandoned by a new start beat, pulses ``malformed``. Zero-hop and configuration headers do neither. The queue head is offered to ``path_digest``.
+
+path_digest
+~~~~~~~~~~~
+
+The digest takes the head job and folds ``HOPS_PER_CYCLE`` records a cycle into the path signature and the latency sum. A job occupies the digest for max(2, ceil(hops / 4)) cycles, which is two cycles for one to eight hops. The floor of two cycles holds the flow-state accesses at least two cycles apart.
+
+The path signature is the CRC-32 defined in *Interface of the INT sink digest engine*, section "Flow state" (polynomial 0x04C11DB7, initial value 0xFFFFFFFF, no reflection, no final inversion), over the 32-bit switch IDs in stack order, each most significant bit first. Four switch IDs, 128 bits, enter the CRC in one cycle. The latency sum is 35 bits wide, since eight 32-bit latencies sum to less than 2\ :sup:`35`, so it cannot overflow.
+
+While the records are folded, the digest reads the threshold entry of the job's port from ``thr_shadow``. That read is a 128-to-1 multiplexer of 18 bits and is registered in a separate cycle. The result passes to ``flow_state`` as one request: flow hash, port, hop count, signature, sum and threshold entry.
+
+flow_state
+~~~~~~~~~~
+
+The flow table has 256 sets of four ways. Way ``w`` is the ``fakeram_256x64`` bank ``w`` and the set is its address, so two flows that share a set do not evict each other. An entry is the package's ``flow_entry_t`` (tag 12 bits, signature 32, baseline 16, hop count 4), and hop count 0 marks an empty way. After its reset the unit writes zero into all 256 sets, the four ways in parallel, in 256 cycles, and then raises ``ready``.
+
+An access reads all four ways at one edge (E0) and registers the read data at the next (E1), so the macro's read, 218 ps or 240 ps with the 10% derate of a single-view macro, has only to meet a flop's setup. That leaves about 670 ps of the 941 ps period, after the 28 ps uncertainty, for the flop's setup, the skew and the derate of the clock paths. In the following cycle the four tags are compared, the forward is applied, the way is chosen, the report reasons are decided and the new entry is formed. The result is registered at E2 into a one-entry write buffer (way, set, entry and a pending flag) together with a report request that carries every report field known to the pipe.
+
+A tag is installed only on a miss, so at most one way of a set holds it. On a miss the flow goes into the lowest-numbered empty way, or into the victim way named by flow hash bits 21 and 20 when no way is empty. A miss installs the flow and reports only when the latency sum is over the threshold. The hit, update and report rules are those of *Interface of the INT sink digest engine*, section "Flow state". The sum is compared in full with the zero-extended 16-bit threshold, so a sum of 65,536 or more is above any enabled threshold. The baseline takes the sum, saturated at 65,535, on every hit and every install, so it restarts with the sum on a path change. The report carries the full 35-bit sum.
+
+The buffered write goes to the SRAM at the first edge after E2 at which no read is issued. Accesses are at least two cycles apart, so that edge is E3 or E4, always before the next access's result reaches the buffer. The buffer therefore holds the only update that a later read can miss, and the forward reaches back exactly one access. When the previous access wrote the same set, its buffered entry replaces the read data of the way it wrote::
+
+   edge           E0       E1       E2       E3       E4       E5
+   access A       read     data     buffer   write
+   access B                         read     data     buffer   write
+   access C                                           read     data
+   SRAM port      read A            read B   write A  read C   write B
+
+Access B reads at E2, before A's write at E3, and during E3 to E4 it takes A's entry from the buffer. Access C reads at E4, after A's write, and takes B's entry from the buffer. When B comes one cycle later (read at E3), A's write waits until E4 and the next access cannot read before E5, so the same holds. An assertion in the unit checks that two reads never fall in consecutive cycles. The spacing is what keeps the single buffer sufficient, and zero-hop, malformed and configuration headers make no access for this reason.
+
+Each bank's clock is gated to its accesses: all four in a read cycle, only the written way in a write cycle, and all four during the clear.
+
+thr_shadow
+~~~~~~~~~~
+
+The threshold copy holds the threshold and both enables of all 128 ports (``thr_entry_t``, 18 bits), 2,304 flops. It is written from the registered threshold bus and read by ``path_digest`` through the registered 128-to-1 multiplexer. The storage has no reset, because the restore sweep fills it before any header is admitted (see Thresholds).
+
+rpt_out
+~~~~~~~
+
+The report queue holds four reports in header order. The unit keeps three 16-bit saturating counts: overrun (from the extractor's pulses), malformed, and drops (reports that found this queue full). The three counts are attached to a report when it enters the queue and are then cleared. A report that finds the queue full is lost and increments the drop count, and the other two counts stay for the next report. The serializer sends bits 127 to 0 of the head report and then bits 255 to 128 in the next cycle, and it starts a report only while it holds a credit (see Reports and drops). The timestamp field is zero at this point.
+
+``idle`` is high when no beat is in the aligner or extractor, the job queue is empty, the digest and the flow-state unit have no access or pending write, the report queue and serializer are empty and no strip length is in flight. ``ready`` is high once the table clear is done.
+
+Headers and the longest stack
+-----------------------------
+
+The header formats, the classification and the configuration packet are specified in *Interface of the INT sink digest engine*, sections "Header streams" and "Thresholds". The longest record has 13 words (INT bits 0 to 8 and 15, with two words each for bits 4, 5 and 6). The longest stack digested is therefore eight such records and the 16-byte header, 432 bytes, which arrive in seven beats. A longer stack (more than eight records) is malformed. Its header still gets its strip length, up to 1,020 bytes.
+
+The job queue holds only the switch ID and hop latency of each record, 64 bits a record, so the queue does not grow with the record length. A queue of raw beats would need seven beats (3,584 bits) a job for the longest stack, against 512 bits for eight extracted records.
+
+Rates
+-----
+
+Decode and extraction are stages of their own ahead of the digest, so a header holds the extractor for one cycle per beat and the digest for max(2, ceil(hops / 4)) cycles. At ``HOPS_PER_CYCLE`` = 4 that is two cycles for one to eight hops, so one pipe digests 1,062.5 / 2 = 531 Mpps. Its latency from the end beat to the flow-state request grows with ceil(hops / 4), but the rate does not.
+
+The smallest frame that carries an INT stack is an untagged IPv4 and UDP frame with records of two words (node ID and hop latency, the shortest that the pipe digests). It has 14 bytes of Ethernet header, 20 of IPv4, 8 of UDP, 4 of shim, 12 of INT-MD header, 8 bytes per hop and 4 bytes of FCS, that is 62 + 8 x hops bytes. A 64-byte frame, 84 bytes on the wire with the preamble and the inter-frame gap (595 Mpps at 400 Gb/s), cannot carry even one hop. The wire adds the same 20 bytes to each INT-bearing frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hops
+     - Frame (bytes)
+     - On the wire (bytes)
+     - Rate at 400 Gb/s (Mpps)
+     - Against 531 Mpps
+   * - 1
+     - 70
+     - 90
+     - 555.6
+     - 4.6% above
+   * - 2
+     - 78
+     - 98
+     - 510.2
+     - within
+   * - 3
+     - 86
+     - 106
+     - 471.7
+     - within
+   * - 4
+     - 94
+     - 114
+     - 438.6
+     - within
+   * - 5
+     - 102
+     - 122
+     - 409.8
+     - within
+   * - 6
+     - 110
+     - 130
+     - 384.6
+     - within
+   * - 7
+     - 118
+     - 138
+     - 362.3
+     - within
+   * - 8
+     - 126
+     - 146
+     - 342.5
+     - within
+
+Longer records, VLAN tags or IPv6 only make the frames longer and the rates lower. A pipe thus digests 400 Gb/s of minimum-size frames with two to eight hops. With one hop it falls 4.6% short, and a stream that stays at that rate loses about 4.4% of its digests (1 - 531.25 / 555.6). Those headers are counted in the overrun count and still get their strip lengths. The required minimum of 354 Mpps a pipe is the rate of three cycles a header, which the design exceeds at all hop counts.
+
+``HOPS_PER_CYCLE`` = 4 is the smallest value that meets the table. At 3, seven hops take three cycles (354 Mpps against 362.3), and at 2, five hops take three cycles (against 409.8).
+
+The queue of four jobs absorbs headers that arrive closer together than two cycles. A header of two or more beats holds the stream for at least two cycles, so only one-beat headers can arrive faster. A run of back-to-back one-beat headers gains one queued job every two cycles, and four jobs take a run of about eight such headers without a loss. When the mean rate stays above 531 Mpps no depth suffices, and a deeper queue would only add 545 flops a job.
+
+Top level
+---------
+
+The top is estimated at about 14,000 cells, corrected at its first synthesis. Its units are listed in the order of the data.
+
+hdr_fanout
+~~~~~~~~~~
+
+One register stage per stream sits behind the north pins and drives the pipe. The valid, start and end registers are reset and run on the ungated clock. The data registers (data, empty, flow, port) are clock-gated on the valid beats of admitted headers. A header is admitted when the fan-out is open at its start beat, and all its beats up to its end beat are then forwarded. Beats of a header that is not admitted are not, so the pipe's valid stays low from that start beat. Each stream reports to ``pwr_seq`` whether it is inside an admitted header. The unit also holds the top's strip output registers, fed by the clamped strip outputs of the pipes.
+
+cfg_decoder
+~~~~~~~~~~~
+
+The decoder has its own ungated tap register on each stream, on the fields it reads (valid, start and bytes 0 and 4 to 8 of the beat). It recognizes configuration packets (shim type 15, opcode 1) on every stream, whether the pipes are on or off. Each stream holds one pending write, and a round-robin arbiter passes one write a cycle to ``thr_store``. The decoder ignores configuration packets while the core logic is in reset and until the 128-cycle table init has finished. The interface promises that a packet is applied from 160 cycles after ``core_rst_n`` rises, which covers the two-stage release synchronizer and the init with margin.
+
+thr_store
+~~~~~~~~~
+
+The store wraps the ``fakeram7_128x64`` master copy of the thresholds, with the macro's clock gated to its accesses. It writes the disabled entries after a core reset, applies the configuration writes, runs the restore sweep and drives the broadcast bus (``thr_wr_valid``, ``thr_wr_addr``, ``thr_wr_data``) to the four pipes (see Thresholds).
+
+rpt_merge
+~~~~~~~~~
+
+For each pipe the merge has a boundary input register and a one-report slot that is assembled from the pipe's two beats. A round robin over the complete slots writes one report a cycle into the FIFO, starting after the pipe taken last. On the way it inserts the timestamp and adds the count of that pipe's lost reports that it keeps into the drop count. It returns a credit pulse, registered, whenever a slot is written or dropped. It tells ``pwr_seq`` when no slot is full and no credit is outstanding.
+
+rpt_fifo
+~~~~~~~~
+
+Four ``fakeregfile_128x64`` macros side by side form one FIFO of 128 entries of 256 bits. It is written on ``core_clk`` and read on ``mgmt_clk``. The 8-bit binary and Gray pointers cross through synchronizer wrappers. Each macro's write clock is gated to writes and its read clock to reads.
+
+rpt_egress
+~~~~~~~~~~
+
+The egress reads the FIFO on the management clock (read data one cycle after the read edge) into a two-entry skid buffer, which drives ``rpt_tvalid`` and ``rpt_tdata`` from registers and sustains one report a cycle while ``rpt_tready`` is high.
+
+pwr_seq
+~~~~~~~
+
+The power sequencer runs on ``core_clk``. ``pwr_off_req`` enters through a synchronizer, and the sequencer's acknowledge state leaves through a synchronizer on ``mgmt_clk`` whose output register drives ``pwr_off_ack``. Neither synchronizer is reset. The sequencer drives the clamps, the pipes' ``rst_n``, the single clock gate of the pipe clock, the fan-out's open signal and the restore sweep (see Power sequence).
+
+pipe_clamp
+~~~~~~~~~~
+
+Every pipe output (``strip_valid``, ``strip_len``, ``rpt_valid``, ``rpt_data``, ``ready``, ``idle``, ``scan_out``) passes an AND clamp built from standard cells in the always-on area. A clamp passes its input when the clamps are open or ``test_mode`` is high, and drives zero otherwise. The four pipes need 576 clamp gates, about 50 um\ :sup:`2`.
+
+Thresholds
+----------
+
+The threshold table is one single-port SRAM, and one read a cycle cannot serve four pipes that each look up one port every two cycles, which would need two reads a cycle besides the writes. The always-on ``fakeram7_128x64`` is therefore the master copy, and each pipe looks up a register copy in ``thr_shadow``. The SRAM word holds the 18-bit ``thr_entry_t`` in its low bits.
+
+After a core reset ``thr_store`` writes disabled entries (threshold 0, both enables clear) into all 128 ports in 128 cycles. The table has no defined contents after power-up, and this init gives the sweep and the pipes defined entries. A pipe power-up does not repeat it, so the thresholds survive a pipe power cycle. The store then applies configuration writes, which take priority over the sweep.
+
+Each SRAM access of the store, a configuration write or a sweep read at cycle *t*, appears registered on the broadcast bus at *t* + 2, and each pipe writes its copy from the bus. The bus therefore carries the accesses in SRAM order. A sweep read of a port written earlier returns the new value, and a write during the sweep reaches the copies after any earlier sweep read of that port, so no write is lost. The restore sweep reads ports 0 to 127 after a power-up, in 128 cycles plus one for each configuration write that interleaves.
+
+A configuration write passes the tap register, the pending write, at most three writes of other streams ahead of it in the round robin, the SRAM access, the two cycles to the bus, the pipe's input register and the copy. That path is about ten cycles (estimate), within the 24 cycles allowed by *Interface of the INT sink digest engine*, section "Thresholds".
+
+Reports and drops
+-----------------
+
+A pipe sends a report only while it holds a credit. It holds one after its reset, and the merge has a one-report slot per pipe. Between the pipe's serializer and the slot lie the pipe's output register, the clamp and the merge's boundary register, and the credit returns through a register at the top and the pipe's input register. A pipe that sent without credit would overwrite its slot whenever the round robin served another pipe, even with the FIFO empty. With the credit the slot cannot be overrun however many registers lie on the loop. A report that the pipe cannot send waits in its queue of four, and a report that finds that queue full is counted in the pipe's next report.
+
+The credit's round trip takes about seven cycles. The report's two beats leave the pipe's output register, pass the merge's boundary register and complete the slot, and the credit passes its register at the top, the pipe's input register and the credit counter. A pipe therefore passes one report in about seven cycles, about 150 M reports/s, and the four pipes together about 600 M/s (estimates). The drain moves one 256-bit report per ``mgmt_clk`` cycle, 800 M reports/s. If every digested header made a report, the four pipes would make 4 x 531 = 2,125 M/s, about 2.1 G/s. Reports above the rate that the credits and the drain carry are dropped and counted, not stalled. The 128-entry FIFO absorbs bursts and pauses of ``rpt_tready``.
+
+The merge drops a report when the FIFO is full or held empty by a reset. For each pipe it counts the reports it dropped and adds that count, saturating, to the drop count of the next report of that pipe that it writes into the FIFO. The overrun and malformed counts carried by a dropped report are lost with it, while the report itself is counted. A lost report is thus counted once, in a later report of its pipe that reaches the FIFO. The merge's counts are in the always-on top and are cleared by a core reset, not by a pipe power cycle. The timestamp is a 32-bit count of ``core_clk`` cycles since the core reset, inserted when the report enters the FIFO, and it wraps after 4.04 s.
+
+Strip-length latency
+--------------------
+
+A strip length is on the top's pins four cycles after its start beat. The start beat passes the fan-out register (one cycle), the pipe's input register and the aligner's strip register (two cycles) and the top's strip output register (one cycle). The strip length depends only on byte 1 of the start beat and is registered ahead of the job queue, so it never waits for a backlog. The strip length is due at most eight cycles after the header's last beat. The last beat cannot come before the start beat, so the margin is at least four cycles.
+
+The latency is fixed because the rewrite stage matches strip lengths to headers by time alone. A variable latency could not be matched after the pipes were powered off or a header was not admitted. With the latency fixed, a header whose start beat was on the pins in cycle *c* and that has no valid strip length in cycle *c* + 4 was not admitted and must not be stripped.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Count
+     - Clock
+     - Placement
+   * - Flow state
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 4 per pipe, 16
+     - pipe clock
+     - pipes
+   * - Thresholds
+     - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - 1
+     - ``core_clk``
+     - top hub
+   * - Report FIFO
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 4
+     - write ``core_clk``, read ``mgmt_clk``
+     - top hub
+
+Each macro sits behind a wrapper with its clock gated to its accesses, because the kit's Liberty charges the full clock energy of a macro on each clock edge. The kit ships no usable behavioural model of the two 128x64 macros or a correct one of the 256x64 (its model ORs a write into the old word), so the project writes models with the kit's pins. The macros have their pins on the west edge, on M4.
+
+Clocking
+--------
+
+``core_clk`` clocks the top's core logic (fan-out, decoder, threshold store, merge, FIFO write side, sequencer and timestamp). The pipe clock is ``core_clk`` through one clock gate at the top, enabled by ``pwr_seq`` and with ``scan_en`` as its test enable, and it drives the ``clk`` pin of the four partitions. Each partition builds its own tree from that pin, and the top's tree balances the pipes' clock pins with its own registers, because the header, strip, threshold, report and credit paths cross the boundary register to register in one cycle. ``mgmt_clk`` clocks the egress, the FIFO read side and the acknowledge synchronizer.
+
+The clocks meet only in the FIFO macros, which are written on one clock and read on the other, the FIFO's Gray pointer synchronizers, the reset synchronizers that carry each reset into the other domain, and the two power handshake synchronizers. Inside each domain, clock gates sit on the fan-out data registers, on every macro and on the pipe clock, all with ``scan_en`` as test enable. In the ``shift`` mode both clocks run at 10 ns (100 MHz).
+
+The port budgets leave this time inside the design for the path between the pin and its register, before setup, clock-to-output and clock latency:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock period
+     - External delay
+     - Uncertainty
+     - Left inside
+   * - Header inputs
+     - 941 ps
+     - 420 ps
+     - 28 ps
+     - 493 ps
+   * - Strip outputs
+     - 941 ps
+     - 470 ps
+     - 28 ps
+     - 443 ps
+   * - Report stream and power controls
+     - 1,250 ps
+     - 550 ps
+     - 28 ps
+     - 672 ps
+
+Floorplan
+---------
+
+The top is an L: its bounding box less a notch at the northeast corner, which is kept free for the rewrite stage. Headers, strip lengths and ``core_clk`` are on the north edge, and reports, power controls, ``mgmt_clk`` and test on the west edge. The partitions are placed as drawn, with 12 um channels between them::
+
+    north edge: header inputs, strip outputs
+    +------------------------------------------+
+    | north channel: hdr_fanout, cfg_decoder   |
+    +-------------------+--+-------------------+        notch
+    |      u_pipe0      |  |      u_pipe1      |  (rewrite stage)
+    +-------+--+--------+--+-----+--+----------+--+------------------+
+    | hub   |  |      u_pipe2    |  |          u_pipe3               |
+    | SRAMs |  |                 |  |                                |
+    +-------+--+-----------------+--+--------------------------------+
+    west edge: reports, power control, test             south channel
+
+The hub in the southwest holds the threshold SRAM, the four FIFO macros, the merge and the egress, next to the west edge. All four partitions have the same orientation. A partition takes its headers on the western half of its north edge and returns its strip length there. Everything else (reports, threshold writes, credit, ``ready``, ``idle``, reset and scan) is on its south edge. The western half places the pins of ``u_pipe3`` straight below ``u_pipe1``. The header buses of ``u_pipe2`` and ``u_pipe3`` leave the north channel on M7 over ``u_pipe0`` and ``u_pipe1``, so the wrap around the notch costs no channel width. They are registered once in the top and once inside the pipe. A bus of 550 wires takes about 35 um of M7 tracks at the 64 nm pitch, about a fifth of a partition's width. The reports of ``u_pipe0`` and ``u_pipe1`` run west in the middle channel and those of ``u_pipe2`` and ``u_pipe3`` in the south channel to the hub. The clamps of each pipe stand in the channel beside its output pins.
+
+Inside a pipe the four flow-state SRAMs stand in a row along the south edge, in two pairs whose pins face a channel between the macros of each pair, and data flows from north to south. On a vertical layer such as M5 (48 nm pitch) the 561 header and strip pins use about one track in three along the 82 um western half of the starting outline.
+
+The partition's outline is set from the first scan netlist. The utilization of 52% is measured on the routed partition (standard cells, taps and macros over the core area), so the core area is
+
+   (1.15 x cell area of the scan netlist + taps + 4 x 702.2 um\ :sup:`2` of macros) / 0.52,
+
+where the 15% allows for the clock tree and repair, and the aspect stays at 2:1 or less. The planning outline is 165 x 85 um (aspect 1.94, 14,025 um\ :sup:`2`). At 52% it holds 7,293 um\ :sup:`2`, of which the four macros take 2,809, leaving 4,484 um\ :sup:`2` after growth, or 3,900 um\ :sup:`2` of cells and taps in the scan netlist. The four stores listed under Sink pipe take about 2,160 um\ :sup:`2` of that as scan flops (0.36 um\ :sup:`2` each), so the outline is expected to grow (estimate). It is set once, from that netlist, because a later change would move the header pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Top
+     - Partition
+   * - M1 to M6
+     - signals, rails, straps
+     - signals, rails, straps, with the supply pins on M6
+   * - M7
+     - signals, header buses over the partitions
+     - none
+   * - M8, M9
+     - power only
+     - none
+
+Power grid and IR drop
+----------------------
+
+The supplies are VDD for the top, VDD_SW for the partitions and VSS, shared and joined in metal. The UPF has the domain PD_TOP on VDD and one domain per pipe on VDD_SW, with the clamps as isolation at the parent. A bump array at 50 um covers the die. VDD_SW bumps lie only over partitions, with at least three VDD_SW and three VSS sites over each partition in a checkerboard. A 165 x 85 um partition spans three columns of the array and, with its rows aligned to the array, two rows, which gives six sites. VDD and VSS sites over the hub and along the north channel feed the always-on cells. M8 and M9 carry all three nets across the die. VDD_SW drops to M7 and to the partitions' M6 pins only over partitions, and VDD drops only outside them.
+
+Static IR drop must stay within 3% per rail at 1.25 times the peak load. Peak load is back-to-back eight-hop headers on all pipes, each updating flow state, which is the workload at which sign-off measures. A static drop scales with the load, so the limit is 3% / 1.25 = 2.4% at the workload's power. The drops of the two levels add, and the budget is split 2.0% for the top and 0.4% for a partition. A partition is fed from its M6 pins along every strap and needs only a small share, while the top's grid is limited by the three VDD_SW sites over each partition. Sign-off adds 1.5 mW for each ``fakeram_256x64`` and 1.0 mW for each 128x64 macro to the macro's own Liberty power, which the clock gating keeps small.
+
+Power sequence
+--------------
+
+The handshake seen at the pins is specified in *Interface of the INT sink digest engine*, section "Power control". Inside, the sequencer goes off in these steps after the synchronized ``pwr_off_req`` rises:
+
+#. The fan-out closes at the next start beat on each stream, so the headers already admitted are completed.
+#. When no stream is inside an admitted header, the sequencer waits eight cycles, so that the last beats have reached the pipes and the pipes' registered ``idle`` reflects them. The path from the fan-out register to ``idle`` at the top is about four cycles.
+#. It waits until all pipes are ``idle`` and for the merge to have no full slot and no credit outstanding. The merge and the pipes are then in their reset state toward each other, with one credit held by each pipe.
+#. It closes the clamps, asserts the pipes' ``rst_n`` and stops the pipe clock.
+#. It raises the acknowledge state, and ``pwr_off_ack`` rises after the two-stage synchronizer on ``mgmt_clk``. The rail may then go down.
+
+After the rail is up again and the synchronized ``pwr_off_req`` falls, it powers up:
+
+#. It runs the pipe clock with ``rst_n`` held for 16 cycles.
+#. It releases ``rst_n``, and the pipes start clearing their tables (256 cycles).
+#. Four cycles later it opens the clamps. The pipes' control outputs took their reset values during the hold and still show no strip length, report or ``ready``, so the clamps open onto defined values.
+#. It starts the restore sweep of the thresholds.
+#. It waits for the ready signal of all pipes and for the end of the sweep, then opens the fan-out and lowers the acknowledge state. The first header admitted is the next one whose start beat follows.
+
+A power-up thus takes about 280 ``core_clk`` cycles, about 0.26 us, set by the table clear (estimate). The sequencer completes a transition before it follows a new level of ``pwr_off_req``. While the pipes are off, the strip outputs are low, no header is admitted and configuration writes still update the master copy, which the sweep restores into the pipes at the next power-up.
+
+Resets
+------
+
+The effects of ``core_rst_n`` and ``mgmt_rst_n`` at the ports are specified in *Interface of the INT sink digest engine*, section "Clocks and resets". Each reset has asynchronous assertion through a reset synchronizer, and its release is synchronized in two stages. The logic resets synchronously. For the report FIFO each reset is also carried into the other clock domain through a reset synchronizer on that clock, fed with the AND of both raw resets, so that both pointers are cleared together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Pipes on
+     - Pipes off
+   * - ``core_rst_n`` alone
+     - The sequencer enters its off state at its first edge in reset. It closes the clamps and the fan-out, asserts the pipes' reset, stops their clock and raises ``pwr_off_ack``. After the release it powers the pipes up again, since ``pwr_off_req`` is low, and the pipes are reset for 16 cycles then. The table init runs, the FIFO is emptied on both sides, and the merge, its counts and the timestamp restart. The egress keeps a report it already offers. A header whose start beat came less than four cycles before the reset gets no strip length, and the rewrite stage leaves it unstripped.
+     - The sequencer resets to its off state, which matches the pipes, and stays there while ``pwr_off_req`` is high. Its request synchronizer is not reset, so it does not see a false low level and cannot open the clamps onto unpowered outputs. The table init runs and the FIFO is emptied.
+   * - ``mgmt_rst_n`` alone
+     - The egress is cleared and the FIFO is emptied on both sides. Reports that reach the FIFO while it is held empty are dropped and counted by the merge. The pipes, the fan-out, the thresholds and the power handshake are not affected.
+     - The same. The acknowledge synchronizer is not reset, so ``pwr_off_ack`` stays high.
+   * - Both together
+     - As a core reset, and the egress is cleared as well.
+     - As a core reset, and the egress is cleared as well.
+   * - Pipe ``rst_n`` from ``pwr_seq``
+     - Held for 16 cycles of the running pipe clock at each power-up. It clears the pipe's control registers and counts, and the table clear follows its release.
+     - Held low with the clock stopped.
+
+Both resets must be held for at least 16 cycles of ``core_clk`` and 16 cycles of ``mgmt_clk``. The longest chain that a reset must clear is in the report FIFO. The reset reaches the other domain asynchronously, clears the pointers at the next edge of each clock, and the two stages of each Gray pointer synchronizer, which have no reset, then need two more edges of their clock to carry the cleared pointer. That is three edges of each clock, after which both sides hold the empty state whichever leaves reset first. The other units clear at their first edge in reset, the pipes are clamped from that edge and get 16 cycles of reset from the sequencer, and the power handshake synchronizers are not reset and carry the true level within two edges. Sixteen cycles of each clock cover the three edges with a wide margin, and both clocks must run while either reset is asserted.
+
+Test
+----
+
+The design has full scan. The logic uses synchronous resets because the kit's scan flops have no asynchronous reset. Each pipe has two chains, the top's ``core_clk`` domain two and its ``mgmt_clk`` domain one, numbered as in *Interface of the INT sink digest engine*, section "Test", so that no chain crosses a supply or a clock. The reset and clock-domain synchronizer flops are kept off the chains and listed. All clock gates take ``scan_en`` as their test enable, and the reset synchronizers pass the reset pin directly while ``test_mode`` is high. The clamps are open while ``test_mode`` is high, so that the pipes' chains reach the pins, which requires the rail to be on in test mode. The chains are stitched in layout, and the RTL ties ``scan_out`` low. A scan shift simulation through every chain, partition chains included, is run on the stitched netlists at 100 MHz.
+
+Limits
+------
+
+- One-hop minimum-size frames at 400 Gb/s arrive at 555.6 Mpps, 4.6% above the digest rate of 531 Mpps. The headers that find the job queue full are not digested and are counted in the overrun count. Their strip lengths are unaffected.
+- A stream should carry at most one configuration packet in four cycles. A packet whose stream still holds a pending write is dropped.
+- A header with more than eight records, which includes every stack longer than the longest digested one of 432 bytes, is malformed. It is counted and gets its strip length, but it is not digested.
+- The pipes pass about 600 M reports/s to the FIFO together (estimate), below the drain's 800 M/s. Reports beyond that rate wait in the pipes' queues of four and are then dropped and counted.
+- ``test_mode`` may be raised only while the pipes' rail is on, since it opens the clamps.
