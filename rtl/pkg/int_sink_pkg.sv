@@ -82,6 +82,19 @@ package int_sink_pkg;
     logic [THRESHOLD_BITS-1:0] threshold;
   } thr_entry_t;
 
+  // header classification from the start beat, held for the whole header
+  typedef struct packed {
+    logic digest;
+    logic malformed;
+    logic config_packet;
+    logic [HOP_COUNT_BITS-1:0] hops;
+    logic [3:0] record_words;
+    logic [1:0] latency_word;
+    logic [STRIP_BITS-1:0] stack_bytes;
+    logic [FLOW_BITS-1:0] flow;
+    logic [PORT_BITS-1:0] port;
+  } header_info_t;
+
   // one extracted record
   typedef struct packed {
     logic [31:0] switch_id;
