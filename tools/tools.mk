@@ -1,0 +1,95 @@
+THREADS := 6
+GATESYN := gatesyn
+LAYPNR := laypnr -threads $(THREADS) -no_splash -exit
+EQCHECK := eqcheck
+SIGNOFF := signoff
+OPENROAD_PYTHON := openroad -python -no_splash -exit
+
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export TMPDIR := /tmp
+
+# slow corner of the three flavours, as flow/*/platform.tcl reads them
+LIBERTY_SLOW := $(foreach flavor,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+    $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_*.lib*)))
+
+# A stamp holds the content hashes of a stage's inputs and is rewritten only when one of them
+# changes, so a stage runs again for a new input and not for a new date.
+# $(call content_stamp,FILES)
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# messages of a constraint that names nothing, or that then does nothing
+UNMATCHED_CONSTRAINT := \[WARNING (STA-036[3-8]|STA-0471)\]|Warning: \[SDC-002\]
+
+# $(call check_constraints,LOG)
+define check_constraints
+	@if grep -E '$(UNMATCHED_CONSTRAINT)' $(1); then echo "$(1): a constraint matches nothing"; exit 1; fi
+endef
+
+# $(call synthesize,DESIGN,SDC,SOURCES,UNITS)
+define synthesize
+	@mkdir -p build/$(1)
+	@rm -f build/$(1)/1_synth.v
+	UNITS="$(4)" $(GATESYN) tools/synth.tcl $(1) build/$(1) $(2) $(3) > build/$(1)/synth.log 2>&1 \
+	    || { tail -20 build/$(1)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]' build/$(1)/synth.log
+	$(call check_constraints,build/$(1)/synth.log)
+endef
+
+# $(call layout_step,DESIGN,SCRIPT,NAME)
+define layout_step
+	BUILD_DIR=build/$(1) $(LAYPNR) -log build/$(1)/$(3).log $(2) > /dev/null 2>&1 \
+	    || { grep -E '^\[ERROR|^Error' build/$(1)/$(3).log | tail -20; exit 1; }
+	$(call check_constraints,build/$(1)/$(3).log)
+endef
+
+# Equivalence of the last netlist of the flow with the RTL. The scan outputs leave both designs,
+# since the chains will drive them; scan_en is held low. The checker refuses paths through a
+# link, which build/ is, and inputs in its own folder, so it runs in the real folder with the
+# inputs one level below.
+# $(call equivalence,DESIGN,SOURCES,MACRO_LIBS)
+define equivalence
+	@rm -rf build/$(1)/eqcheck
+	@mkdir -p build/$(1)/eqcheck/reference build/$(1)/eqcheck/netlist
+	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(LIBERTY_SLOW) $(3)) --remove-port scan_out \
+	    --findings build/$(1)/eqcheck/reference/findings.txt -o build/$(1)/eqcheck/reference/reference.v $(2) \
+	    > build/$(1)/eqcheck/reference.log 2>&1 || { tail -20 build/$(1)/eqcheck/reference.log; exit 1; }
+	BUILD_DIR=build/$(1) $(LAYPNR) -log build/$(1)/eqcheck/netlist.log tools/eqcheck_netlist.tcl > /dev/null 2>&1 \
+	    || { tail -20 build/$(1)/eqcheck/netlist.log; exit 1; }
+	@cp -r build/$(1)/synth_hints build/$(1)/eqcheck/hints
+	@{ echo "input_paths:"; \
+	   echo "  - ['reference/reference.v', 'reference/reference.v.boxes']"; \
+	   echo "  - ['netlist/netlist.v', 'reference/reference.v.boxes']"; \
+	   echo "verilog_design1_top: $(1)"; \
+	   echo "verilog_design2_top: $(1)"; \
+	   echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(LIBERTY_SLOW) $(3)))]"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: ['clk']"; \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "hints: ['hints']"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "budget_wall_s: 3600"; \
+	   echo "report_json: report.json"; \
+	   echo "log_file: eqcheck.log"; } > build/$(1)/eqcheck/job.yaml
+	cd $(realpath build)/$(1)/eqcheck && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	    status=$$?; tail -5 run.log; exit $$status
+endef
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# $(call early_signoff,DESIGN,DEF)
+define early_signoff
+	$(SIGNOFF) run signoff/$(1).toml --early $(2) --out build/$(1)/signoff_early
+endef
+
+# $(call check_floorplan,DEF,FLOW_DIR,LIMITS)
+define check_floorplan
+	( $(OPENROAD_PYTHON) flow/check_floorplan.py $(1) $(2) $(3) 2>&1 | { grep -v '^\[INFO ODB\|ORD-0039' || true; }; \
+	    exit $${PIPESTATUS[0]} )
+endef
