@@ -1,0 +1,282 @@
+import fnmatch
+import glob
+import os
+import re
+import sys
+import tomllib
+
+from openroad import Design, Tech
+
+# targets of the requirements and the plan
+UTILIZATION = 0.52
+GROWTH = 1.15
+UTILIZATION_TOLERANCE = 0.02
+MAX_ASPECT = 2.0
+NORTH_WEST_HALF = ["hdr_*"]
+SOUTH = ["rpt_*", "thr_wr_*", "ready", "idle", "scan_*"]
+BANK_MASTER = "fakeram_256x64"
+BANK_ORIENTATIONS = {"R0", "MY"}
+
+# rows shorter than this beside a bank get no tap
+MIN_TAPPED_ROW = 14.0
+
+misses = []
+
+
+def miss(text):
+    misses.append(text)
+    print(f"MISS {text}")
+
+
+def settings_of(path):
+    values = {}
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+            if found:
+                values[found.group(1)] = found.group(2).strip("{}")
+    return values
+
+
+def matches(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+
+def box_um(box, dbu):
+    return (box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def main():
+    if len(sys.argv) < 2:
+        print("usage: check_floorplan.py DEF [FLOW_DIR LIMITS]")
+        return 2
+    def_file = sys.argv[1]
+    flow_dir = sys.argv[2] if len(sys.argv) > 2 else "flow/sink_pipe"
+    limits_file = sys.argv[3] if len(sys.argv) > 3 else "signoff/sink_pipe.limits.toml"
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+
+    settings = settings_of(os.path.join(flow_dir, "settings.tcl"))
+    with open(limits_file, "rb") as handle:
+        limits = tomllib.load(handle)
+
+    tech = Tech()
+    tech.readLef(os.path.join(platform, "lef", "asap7_tech_1x_201209.lef"))
+    for flavor in ("L", "R", "SL"):
+        tech.readLef(glob.glob(os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavor}_1x_*.lef"))[0])
+    tech.readLef(os.path.join(platform, "lef", f"{BANK_MASTER}.lef"))
+    design = Design(tech)
+    try:
+        design.readDef(def_file)
+    except RuntimeError as error:
+        print(f"check_floorplan: {def_file} can't be read ({error})")
+        return 2
+    block = design.getBlock()
+    if block is None:
+        print(f"check_floorplan: no design in {def_file}")
+        return 2
+    dbu = block.getDbUnitsPerMicron()
+
+    # settings against the targets
+    if float(settings["utilization"]) != UTILIZATION:
+        miss(f"settings: utilization {settings['utilization']}, target {UTILIZATION}")
+    if float(settings["growth"]) != GROWTH:
+        miss(f"settings: growth {settings['growth']}, planned {GROWTH}")
+    if float(settings["aspect"]) > MAX_ASPECT:
+        miss(f"settings: aspect {settings['aspect']} over {MAX_ASPECT}")
+    top_layer = limits["routing"]["top_layer"]
+    top_supply_layer = limits["routing"]["top_supply_layer"]
+    if settings["routing_layer_top"] != top_layer:
+        miss(f"settings: routing to {settings['routing_layer_top']}, limit {top_layer}")
+    if settings["supply_pin_layer"] != top_supply_layer:
+        miss(f"settings: supply pins on {settings['supply_pin_layer']}, limit {top_supply_layer}")
+    top_level = tech.getDB().getTech().findLayer(top_layer).getRoutingLevel()
+
+    # outline
+    die = box_um(block.getDieArea(), dbu)
+    core = box_um(block.getCoreArea(), dbu)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    for name, outline in (("die", die), ("core", core)):
+        width = outline[2] - outline[0]
+        height = outline[3] - outline[1]
+        aspect = max(width, height) / min(width, height)
+        print(f"{name} {width:.3f} x {height:.3f} um, aspect {aspect:.2f}")
+        if aspect > MAX_ASPECT:
+            miss(f"{name}: aspect {aspect:.2f} over {MAX_ASPECT}")
+
+    # utilization as the routed partition will have it
+    halo = float(settings["macro_halo"])
+    cell_area = 0.0
+    tap_area = 0.0
+    macro_area = 0.0
+    banks = []
+    cells = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight() / dbu / dbu
+        if master.isBlock():
+            macro_area += area
+            banks.append(inst)
+        elif master.getType() == "CORE_WELLTAP" or master.getName().startswith("TAPCELL"):
+            tap_area += area
+        else:
+            cell_area += area
+            cells.append(inst)
+    # The target holds for the routed partition. At placement the cells have taken part of the
+    # growth planned for the tree and repair (port buffers, fan-out repair), so the utilization
+    # must lie between the target less that growth and the target.
+    placed = (cell_area + tap_area + macro_area) / core_area
+    lowest = UTILIZATION - (GROWTH - 1) * cell_area / core_area
+    print(f"utilization {placed:.3f} placed, {lowest:.3f} to {UTILIZATION:.3f} planned")
+    if placed > UTILIZATION + UTILIZATION_TOLERANCE or placed < lowest - UTILIZATION_TOLERANCE:
+        miss(f"utilization: {placed:.3f} placed, planned {lowest:.3f} to {UTILIZATION:.3f}"
+             f" +- {UTILIZATION_TOLERANCE}")
+
+    # memories: kind, orientation, pairs facing across a channel, south edge, overlap, halo
+    if len(banks) != 4 or any(bank.getMaster().getName() != BANK_MASTER for bank in banks):
+        miss(f"memories: {len(banks)} found, four {BANK_MASTER} planned")
+    banks.sort(key=lambda bank: bank.getBBox().xMin())
+    for bank in banks:
+        outline = box_um(bank.getBBox(), dbu)
+        orientation = bank.getOrient()
+        if orientation not in BANK_ORIENTATIONS:
+            miss(f"memory {bank.getName()}: orientation {orientation}, allowed {sorted(BANK_ORIENTATIONS)}")
+        if bank.getPlacementStatus() not in ("FIRM", "LOCKED", "FIXED", "COVER"):
+            miss(f"memory {bank.getName()}: not fixed ({bank.getPlacementStatus()})")
+        if abs(outline[1] - core[1]) > 1e-3:
+            miss(f"memory {bank.getName()}: not on the south edge of the core")
+        if outline[0] < core[0] - 1e-3 or outline[2] > core[2] + 1e-3 or outline[3] > core[3] + 1e-3:
+            miss(f"memory {bank.getName()}: outside the core")
+    for first, second in zip(banks, banks[1:]):
+        if overlaps(box_um(first.getBBox(), dbu), box_um(second.getBBox(), dbu)):
+            miss(f"memories {first.getName()} and {second.getName()} overlap")
+    for west, east in zip(banks[0::2], banks[1::2]):
+        channel = (east.getBBox().xMin() - west.getBBox().xMax()) / dbu
+        if west.getOrient() != "MY" or east.getOrient() != "R0":
+            miss(f"memories {west.getName()} and {east.getName()}: pins do not face each other")
+        if channel - 2 * halo < MIN_TAPPED_ROW:
+            miss(f"memories {west.getName()} and {east.getName()}: channel {channel:.2f} um leaves rows"
+                 f" under {MIN_TAPPED_ROW} um")
+    keep_outs = [box_um(bank.getBBox(), dbu) for bank in banks]
+    keep_outs = [(x0 - halo + 1e-3, y0 - halo + 1e-3, x1 + halo - 1e-3, y1 + halo - 1e-3)
+                 for x0, y0, x1, y1 in keep_outs]
+    intruders = [cell.getName() for cell in cells
+                 if any(overlaps(box_um(cell.getBBox(), dbu), keep_out) for keep_out in keep_outs)]
+    if intruders:
+        miss(f"halo: {len(intruders)} cells inside a memory's keep-out, such as {intruders[0]}")
+
+    # pins: sides, layers
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        signal = bterm.getSigType() not in ("POWER", "GROUND")
+        for pin in bterm.getBPins():
+            for shape in pin.getBoxes():
+                layer = shape.getTechLayer()
+                if signal and layer.getRoutingLevel() > top_level:
+                    miss(f"pin {name}: on {layer.getName()}, above {top_layer}")
+                if not signal and layer.getName() != top_supply_layer:
+                    miss(f"supply pin {name}: on {layer.getName()}, not {top_supply_layer}")
+        if not signal:
+            continue
+        placed_pin, x, y = bterm.getFirstPinLocation()
+        if not placed_pin:
+            miss(f"pin {name}: not placed")
+            continue
+        x /= dbu
+        y /= dbu
+        if matches(name, NORTH_WEST_HALF):
+            if abs(y - die[3]) > 1.0 or x > (die[0] + die[2]) / 2:
+                miss(f"pin {name}: not on the western half of the north edge ({x:.2f}, {y:.2f})")
+        elif matches(name, SOUTH):
+            if abs(y - die[1]) > 1.0:
+                miss(f"pin {name}: not on the south edge ({x:.2f}, {y:.2f})")
+
+    # layers of the supply grid
+    for net in block.getNets():
+        if not net.isSpecial():
+            continue
+        for swire in net.getSWires():
+            for shape in swire.getWires():
+                if shape.isVia():
+                    continue
+                if shape.getTechLayer().getRoutingLevel() > top_level:
+                    miss(f"supply {net.getName()}: wire on {shape.getTechLayer().getName()}, above {top_layer}")
+                    break
+
+    # supplies of every instance
+    unconnected = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                net = iterm.getNet()
+                expected = "VDD" if iterm.getSigType() == "POWER" else "VSS"
+                if net is None or net.getName() != expected:
+                    unconnected.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    if unconnected:
+        miss(f"supplies: {len(unconnected)} supply pins not on VDD or VSS, such as {unconnected[0]}")
+
+    # scan: every flop but the synchronizers is a scan flop on scan_en; the chains are not stitched
+    # at this stage, so SI is only required to be tied
+    synchronizers = settings["synchronizer_patterns"].split()
+    plain = []
+    scan = 0
+    loose = []
+    gates = []
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        if re.match(r"DFF[HL]Q", master):
+            if not matches(inst.getName(), synchronizers):
+                plain.append(inst.getName())
+        elif master.startswith("SDF"):
+            scan += 1
+            enable = inst.findITerm("SE").getNet()
+            scan_input = inst.findITerm("SI").getNet()
+            if enable is None or enable.getName() != "scan_en" and not is_buffered_from(enable, "scan_en"):
+                loose.append(f"{inst.getName()}/SE")
+            if scan_input is None:
+                loose.append(f"{inst.getName()}/SI")
+        elif master.startswith("ICG"):
+            enable = inst.findITerm("SE").getNet()
+            if enable is None or enable.getName() != "scan_en" and not is_buffered_from(enable, "scan_en"):
+                gates.append(inst.getName())
+    print(f"scan: {scan} scan flops, chains not stitched yet (SI tied)")
+    if plain:
+        miss(f"scan: {len(plain)} flops without scan, such as {plain[0]}")
+    if loose:
+        miss(f"scan: {len(loose)} scan pins not on scan_en or a tie, such as {loose[0]}")
+    if gates:
+        miss(f"scan: {len(gates)} clock gates whose test enable is not scan_en, such as {gates[0]}")
+
+    if misses:
+        print(f"FLOORPLAN CHECK FAIL: {len(misses)} misses")
+        return 1
+    print("FLOORPLAN CHECK PASS")
+    return 0
+
+
+def is_buffered_from(net, source, depth=16):
+    """True if the net carries the source net through buffers and pairs of inverters alone."""
+    inverted = False
+    for _ in range(depth):
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return False
+        cell = drivers[0].getInst()
+        kind = cell.getMaster().getName()
+        if kind.startswith("INV"):
+            inverted = not inverted
+        elif not kind.startswith(("BUF", "HB")):
+            return False
+        inputs = [iterm for iterm in cell.getITerms() if iterm.isInputSignal()]
+        net = inputs[0].getNet() if inputs else None
+        if net is None:
+            return False
+        if net.getName() == source:
+            return not inverted
+    return False
+
+
+sys.exit(main())
