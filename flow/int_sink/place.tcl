@@ -1,0 +1,105 @@
+set flow_dir [file dirname [info script]]
+set build_dir $::env(BUILD_DIR)
+source $flow_dir/platform.tcl
+read_liberty $::env(PIPE_LIB)
+
+read_db $build_dir/2_floorplan.odb
+read_sdc $flow_dir/int_sink.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Timing-driven global placement, with a moderate density that keeps each unit close to the pins
+# it serves. The placer's own buffering on its rough early places is left out, since it cost some
+# 3,800 more cells than repair on the final places, for 21 ps more slack.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.60
+
+# port buffers, then slew, load and fan-out
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# setup repair at the slow corner, ideal clocks
+repair_timing -setup
+detailed_placement
+check_placement
+
+# slow corner, ideal clocks
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout input_pins} -digits 1 \
+    > $build_dir/place_paths.txt
+report_checks -path_delay max -group_path_count 2000 -format end -digits 1 > $build_dir/place_endpoints.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $build_dir/place_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/place_electrical.txt
+
+# Cell count and flavour share, without taps, partitions and memories. Utilization counts cells,
+# taps and macros over the L-shaped die, whose core lacks only a row at the notch, once with
+# the partitions and once over the top's own area.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set cells 0
+set slvt 0
+set cell_area 0.0
+set tap_area 0.0
+set memory_area 0.0
+set partition_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master getName] eq "sink_pipe"} {
+        set partition_area [expr {$partition_area + $area}]
+    } elseif {[$master isBlock]} {
+        set memory_area [expr {$memory_area + $area}]
+    } elseif {[string match TAPCELL* [$master getName]]} {
+        set tap_area [expr {$tap_area + $area}]
+    } else {
+        incr cells
+        set cell_area [expr {$cell_area + $area}]
+        if {[string match *_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+}
+set core_area 0.0
+set corners [[$block getDieAreaPolygon] getPoints]
+foreach this $corners next [concat [lrange $corners 1 end] [lrange $corners 0 0]] {
+    lassign $this x0 y0
+    lassign $next x1 y1
+    set core_area [expr {$core_area + ($x0 * double($y1) - $x1 * double($y0)) / 2}]
+}
+set core_area [expr {abs($core_area) / double($dbu * $dbu)}]
+set summary [open $build_dir/place_summary.txt w]
+puts $summary [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
+puts $summary [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
+puts $summary [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
+puts $summary [format "cells %d" $cells]
+puts $summary [format "cell_area_um2 %.1f" $cell_area]
+puts $summary [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
+puts $summary [format "utilization_pct %.1f" \
+    [expr {100.0 * ($cell_area + $tap_area + $memory_area + $partition_area) / $core_area}]]
+puts $summary [format "top_utilization_pct %.1f" \
+    [expr {100.0 * ($cell_area + $tap_area + $memory_area) / ($core_area - $partition_area)}]]
+close $summary
+
+write_db $build_dir/3_place.odb
+write_def $build_dir/3_place.def
+write_verilog $build_dir/3_place.v
+
+# Stop on an unconstrained endpoint, an input without a delay or a supply in pieces; reports and
+# layout stay for a look. The reset ports have a bound on their paths in place of a delay.
+with_output_to_variable setup_findings {
+    check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops \
+        -generated_clocks
+}
+with_output_to_variable input_findings {check_setup -verbose -no_input_delay}
+foreach line [split $input_findings \n] {
+    if {[regexp {^\s+(\S+)$} $line -> port] && $port ni {core_rst_n mgmt_rst_n}} {
+        append setup_findings "input without a delay: $port\n"
+    }
+}
+if {[string trim $setup_findings] ne ""} {
+    puts $setup_findings
+    error "place: constraints leave endpoints or inputs untimed"
+}
+foreach net {VDD VDD_SW VSS} {
+    check_power_grid -net $net
+}
