@@ -28,25 +28,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "mgmt_clk", "period_ns": 1.25, "target_ns": 1.25}
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "mgmt_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "mgmt_rst_n", "active": "low", "sync": false}
+    {
+      "port": "mgmt_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "int_sink_tb",
-    "files": ["model/int_sink_model.sv", "tb/int_sink_tb_pkg.sv", "tb/int_sink_tb.sv"],
+    "files": [
+      "model/int_sink_model.sv",
+      "tb/int_sink_tb_pkg.sv",
+      "tb/int_sink_tb.sv"
+    ],
     "inc": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=config_power",
+      "+test=zero_hop",
+      "+test=rate",
+      "+test=power",
+      "+test=flows",
+      "+test=formats",
+      "+test=fifo_full",
+      "+test=core_reset",
+      "+test=mgmt_reset",
+      "+test=both_resets",
+      "+test=random +seed=7"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/int_sink_model.sv",
-  "macros": ["fakeram_256x64", "fakeram7_128x64", "fakeregfile_128x64", "sink_pipe"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "fakeregfile_128x64",
+    "sink_pipe"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/int_sink/int_sink.mk", "sdc": ["flow/int_sink/int_sink.sdc"]},
-  "goal": {"figure": "bench_mpps_per_pipe", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/int_sink/int_sink.mk",
+    "sdc": [
+      "flow/int_sink/int_sink.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mpps_per_pipe",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
