@@ -4,6 +4,8 @@ LAYPNR := laypnr -threads $(THREADS) -no_splash -exit
 EQCHECK := eqcheck
 SIGNOFF := signoff
 OPENROAD_PYTHON := openroad -python -no_splash -exit
+OPENROAD_BATCH := openroad -no_splash -exit
+KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export TMPDIR := /tmp
@@ -39,9 +41,9 @@ define synthesize
 	$(call check_constraints,build/$(1)/synth.log)
 endef
 
-# $(call layout_step,DESIGN,SCRIPT,NAME)
+# $(call layout_step,DESIGN,SCRIPT,NAME[,ENVIRONMENT])
 define layout_step
-	BUILD_DIR=build/$(1) $(LAYPNR) -log build/$(1)/$(3).log $(2) > /dev/null 2>&1 \
+	$(4) BUILD_DIR=build/$(1) $(LAYPNR) -log build/$(1)/$(3).log $(2) > /dev/null 2>&1 \
 	    || { grep -E '^\[ERROR|^Error' build/$(1)/$(3).log | tail -20; exit 1; }
 	$(call check_constraints,build/$(1)/$(3).log)
 endef
@@ -93,3 +95,36 @@ define check_floorplan
 	( $(OPENROAD_PYTHON) flow/check_floorplan.py $(1) $(2) $(3) 2>&1 | { grep -v '^\[INFO ODB\|ORD-0039' || true; }; \
 	    exit $${PIPESTATUS[0]} )
 endef
+
+# GDS of a routed DEF, merged from the kit's cell layouts by KLayout
+# $(call stream_gds,SCRIPT,DEF,GDS)
+define stream_gds
+	$(KLAYOUT_PYTHON) $(1) $(2) $(3) > $(3:.gds=_gds.log) 2>&1 || { tail -20 $(3:.gds=_gds.log); exit 1; }
+endef
+
+# picture of a routed DEF, drawn by OpenROAD's viewer without a display
+# $(call layout_picture,SCRIPT,DEF,PNG,LOG)
+define layout_picture
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(2) PICTURE=$(3) $(OPENROAD_BATCH) $(1) > $(4) 2>&1 \
+	    || { tail -20 $(4); exit 1; }
+endef
+
+# Top level. Its steps run beside the partition's flow, so the router and the placer take four
+# threads, and synthesis, whose script sets six, is held to four cores.
+TOP_THREADS := 4
+TOP_CPUS ?= 0-3
+LAYPNR_TOP := laypnr -threads $(TOP_THREADS) -no_splash -exit
+build/int_sink/1_synth.v: GATESYN := taskset -c $(TOP_CPUS) gatesyn
+
+# $(call top_layout_step,SCRIPT,NAME[,ENVIRONMENT])
+define top_layout_step
+	$(3) BUILD_DIR=build/int_sink $(LAYPNR_TOP) -log build/int_sink/$(2).log $(1) > /dev/null 2>&1 \
+	    || { grep -E '^\[ERROR|^Error' build/int_sink/$(2).log | tail -20; exit 1; }
+	$(call check_constraints,build/int_sink/$(2).log)
+endef
+
+# every tool the flow calls must be on PATH
+.PHONY: tools-present
+tools-present:
+	@for tool in $(firstword $(GATESYN)) $(firstword $(LAYPNR)) $(EQCHECK) $(SIGNOFF) poppy openroad klayout; do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
