@@ -6,7 +6,8 @@ include tools/tools.mk
 
 json_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
 
-# sink_pipe partition: synthesis, floorplan, scan swap, placement
+# sink_pipe partition: synthesis, floorplan, scan swap, placement with the chains, clock tree,
+# routing, GDS, hand-off views and sign-off
 
 PIPE := build/sink_pipe
 PIPE_FLOW := flow/sink_pipe
@@ -15,8 +16,11 @@ PIPE_UNITS := int_aligner stack_extract path_digest flow_state thr_shadow rpt_ou
 PIPE_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 PIPE_SDC := $(PIPE_FLOW)/sink_pipe.sdc $(PIPE_FLOW)/sink_pipe_drive.sdc
 PIPE_COMMON := $(PIPE_FLOW)/platform.tcl $(PIPE_FLOW)/settings.tcl $(PIPE_SDC)
+PIPE_VIEW_CORNERS := slow typical fast
+PIPE_VIEWS := $(foreach corner,$(PIPE_VIEW_CORNERS),$(PIPE)/views/sink_pipe_$(corner).lib)
 
-.PHONY: synth-sink_pipe floorplan-sink_pipe scan-sink_pipe place-sink_pipe equiv-sink_pipe early-sink_pipe
+.PHONY: synth-sink_pipe floorplan-sink_pipe scan-sink_pipe place-sink_pipe equiv-sink_pipe early-sink_pipe \
+    cts-sink_pipe route-sink_pipe gds-sink_pipe views-sink_pipe signoff-sink_pipe picture-sink_pipe
 
 synth-sink_pipe: $(PIPE)/1_synth.v
 floorplan-sink_pipe: $(PIPE)/2_1_floorplan.odb
@@ -43,10 +47,50 @@ $(PIPE)/2_2_scan.odb: $(PIPE)/scan.stamp
 	$(call layout_step,sink_pipe,$(PIPE_FLOW)/scan.tcl,2_2_scan)
 
 $(PIPE)/place.stamp: $(PIPE)/2_2_scan.odb FORCE
-	$(call content_stamp,$< $(PIPE_COMMON) $(PIPE_FLOW)/place.tcl)
+	$(call content_stamp,$< $(PIPE_COMMON) $(PIPE_FLOW)/place.tcl $(PIPE_FLOW)/scan_stitch.tcl \
+	    $(PIPE_FLOW)/scan_cells.tcl)
 
 $(PIPE)/3_place.odb: $(PIPE)/place.stamp
 	$(call layout_step,sink_pipe,$(PIPE_FLOW)/place.tcl,3_place)
+
+cts-sink_pipe: $(PIPE)/4_cts.odb
+route-sink_pipe: $(PIPE)/6_final.def
+gds-sink_pipe: $(PIPE)/6_final.gds
+views-sink_pipe: $(PIPE_VIEWS)
+picture-sink_pipe: doc/sink_pipe_layout.png
+
+$(PIPE)/cts.stamp: $(PIPE)/3_place.odb FORCE
+	$(call content_stamp,$< $(PIPE_COMMON) $(PIPE_FLOW)/cts.tcl $(PIPE_FLOW)/cts_repair.tcl)
+
+$(PIPE)/4_cts.odb: $(PIPE)/cts.stamp
+	$(call layout_step,sink_pipe,$(PIPE_FLOW)/cts.tcl,4_1_cts)
+	$(call layout_step,sink_pipe,$(PIPE_FLOW)/cts_repair.tcl,4_2_repair)
+
+$(PIPE)/route.stamp: $(PIPE)/4_cts.odb FORCE
+	$(call content_stamp,$< $(PIPE_COMMON) $(PIPE_FLOW)/global_route.tcl $(PIPE_FLOW)/route.tcl \
+	    $(PIPE_FLOW)/eco.tcl $(PIPE_FLOW)/final.tcl)
+
+$(PIPE)/6_final.def: $(PIPE)/route.stamp
+	$(call layout_step,sink_pipe,$(PIPE_FLOW)/global_route.tcl,5_1_grt)
+	$(call layout_step,sink_pipe,$(PIPE_FLOW)/route.tcl,5_route)
+	$(call layout_step,sink_pipe,$(PIPE_FLOW)/eco.tcl,5_3_eco)
+	$(call layout_step,sink_pipe,$(PIPE_FLOW)/final.tcl,6_final)
+
+$(PIPE)/6_final.gds: $(PIPE)/6_final.def $(PIPE_FLOW)/stream_gds.py
+	$(call stream_gds,$(PIPE_FLOW)/stream_gds.py,$<,$@)
+
+doc/sink_pipe_layout.png: $(PIPE)/6_final.def $(PIPE_FLOW)/picture.tcl
+	$(call layout_picture,$(PIPE_FLOW)/picture.tcl,$<,$@,$(PIPE)/picture.log)
+
+# Each timing view is written in a session with its corner alone, since with several loaded every
+# view takes the slow corner's clock-to-output. The slow session also writes the abstract, the
+# netlist and the constraints.
+$(PIPE)/views/sink_pipe_%.lib: $(PIPE)/6_final.def $(PIPE_COMMON) $(PIPE_FLOW)/views.tcl
+	@mkdir -p $(@D)
+	$(call layout_step,sink_pipe,$(PIPE_FLOW)/views.tcl,views_$*,VIEW_CORNER=$*)
+
+signoff-sink_pipe: $(PIPE)/6_final.gds $(PIPE_VIEWS)
+	$(SIGNOFF) run signoff/sink_pipe.toml --out build/signoff_pipe_full
 
 equiv-sink_pipe: $(PIPE)/3_place.odb
 	$(call equivalence,sink_pipe,$(PIPE_RTL),$(PIPE_MACRO_LIBS))
@@ -70,3 +114,17 @@ check-floorplan-bad:
 ci-flow: place-sink_pipe check-floorplan check-floorplan-bad equiv-sink_pipe early-sink_pipe
 
 -include flow/int_sink/int_sink.mk
+
+# checks on every landing: the function group, the partition's flow through placement with its
+# equivalence, floorplan and early checks, and the top's early check on its synthesized netlist
+
+.PHONY: test function-checks early-int_sink-synth
+
+test: function-checks ci-flow early-int_sink-synth
+
+function-checks:
+	$(SIGNOFF) run signoff/int_sink.toml --only lock,design,bench,mutants --out build/signoff_function
+
+# CI builds no partition views, so the top is judged with the partition as its RTL ports.
+early-int_sink-synth: build/int_sink/1_synth.v
+	$(SIGNOFF) run signoff/int_sink.toml --early $< -D pipe_views=build/no_views --out build/int_sink/signoff_early_synth

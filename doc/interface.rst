@@ -230,7 +230,7 @@ The report fields, from bit 0 up:
    * - 183 to 168
      - Drop count: reports of this pipe lost since its previous report that reached the FIFO, saturating at 65,535.
    * - 215 to 184
-     - Timestamp: ``core_clk`` cycles since the core reset, when the report entered the FIFO.
+     - Timestamp: ``core_clk`` cycles counted from the first edge after the core reset is released inside, when the report entered the FIFO. It wraps at 2\ :sup:`32`.
    * - 231 to 216
      - Overrun count: headers of this pipe not digested because the queue was full, since its previous report, saturating.
    * - 247 to 232
@@ -258,7 +258,7 @@ Power control
 
 Both ports are timed on ``mgmt_clk`` at the pins and synchronized inside. The handshake has four phases: the controller raises ``pwr_off_req``, waits for ``pwr_off_ack`` to rise, turns the rail off, and later turns it on, lowers ``pwr_off_req`` and waits for ``pwr_off_ack`` to fall. The sequencer finishes a transition that has begun before it follows a new level.
 
-Power-off: the fan-out closes at the next start beat on each stream, so every header already admitted is completed. The sequencer waits for every pipe to be idle and for the merge to hold no report of any pipe, then closes the clamps, resets the pipes, stops their clock and raises ``pwr_off_ack``.
+Power-off: the fan-out closes within 32 cycles of ``core_clk`` after ``pwr_off_req`` rises at the pins, at a header boundary on each stream, so every header already admitted is completed. A header that is still open (its end beat not yet seen) is ended in the pipe by the next start beat on its stream, which is not admitted, and is then counted as malformed. The sequencer waits for every pipe to be idle and for the merge to hold no report of any pipe, then closes the clamps, resets the pipes, stops their clock and raises ``pwr_off_ack``. A header left open with no later start beat holds the power-off back.
 
 Power-up: the sequencer starts the pipes' clock with their reset held for 16 cycles, releases the reset, opens the clamps four cycles later, waits for every pipe's table to be cleared and for the restore sweep of the thresholds, opens the fan-out and lowers ``pwr_off_ack``. A header is admitted only from a start beat after the fan-out has opened.
 

@@ -17,6 +17,9 @@ SOUTH = ["rpt_*", "thr_wr_*", "ready", "idle", "scan_*"]
 BANK_MASTER = "fakeram_256x64"
 BANK_ORIENTATIONS = {"R0", "MY"}
 
+# a bank may stand this far above the core's edge, one M4 track pitch, to put its pins on tracks
+BANK_LIFT = 0.048
+
 # rows shorter than this beside a bank get no tap
 MIN_TAPPED_ROW = 14.0
 
@@ -146,7 +149,7 @@ def main():
             miss(f"memory {bank.getName()}: orientation {orientation}, allowed {sorted(BANK_ORIENTATIONS)}")
         if bank.getPlacementStatus() not in ("FIRM", "LOCKED", "FIXED", "COVER"):
             miss(f"memory {bank.getName()}: not fixed ({bank.getPlacementStatus()})")
-        if abs(outline[1] - core[1]) > 1e-3:
+        if not 0 <= outline[1] - core[1] < BANK_LIFT:
             miss(f"memory {bank.getName()}: not on the south edge of the core")
         if outline[0] < core[0] - 1e-3 or outline[2] > core[2] + 1e-3 or outline[3] > core[3] + 1e-3:
             miss(f"memory {bank.getName()}: outside the core")
@@ -218,11 +221,10 @@ def main():
     if unconnected:
         miss(f"supplies: {len(unconnected)} supply pins not on VDD or VSS, such as {unconnected[0]}")
 
-    # scan: every flop but the synchronizers is a scan flop on scan_en; the chains are not stitched
-    # at this stage, so SI is only required to be tied
+    # scan: every flop but the synchronizers is a scan flop on scan_en, and on exactly one chain
     synchronizers = settings["synchronizer_patterns"].split()
     plain = []
-    scan = 0
+    scan_flops = {}
     loose = []
     gates = []
     for inst in block.getInsts():
@@ -231,24 +233,22 @@ def main():
             if not matches(inst.getName(), synchronizers):
                 plain.append(inst.getName())
         elif master.startswith("SDF"):
-            scan += 1
+            scan_flops[inst.getName()] = inst
             enable = inst.findITerm("SE").getNet()
-            scan_input = inst.findITerm("SI").getNet()
             if enable is None or enable.getName() != "scan_en" and not is_buffered_from(enable, "scan_en"):
                 loose.append(f"{inst.getName()}/SE")
-            if scan_input is None:
-                loose.append(f"{inst.getName()}/SI")
         elif master.startswith("ICG"):
             enable = inst.findITerm("SE").getNet()
             if enable is None or enable.getName() != "scan_en" and not is_buffered_from(enable, "scan_en"):
                 gates.append(inst.getName())
-    print(f"scan: {scan} scan flops, chains not stitched yet (SI tied)")
     if plain:
         miss(f"scan: {len(plain)} flops without scan, such as {plain[0]}")
     if loose:
-        miss(f"scan: {len(loose)} scan pins not on scan_en or a tie, such as {loose[0]}")
+        miss(f"scan: {len(loose)} scan enables not on scan_en, such as {loose[0]}")
     if gates:
         miss(f"scan: {len(gates)} clock gates whose test enable is not scan_en, such as {gates[0]}")
+    check_chains(block, scan_flops, int(settings["scan_chain_count"]), synchronizers,
+                 os.path.join(os.path.dirname(def_file), "scan_chains.txt"))
 
     if misses:
         print(f"FLOORPLAN CHECK FAIL: {len(misses)} misses")
@@ -277,6 +277,87 @@ def is_buffered_from(net, source, depth=16):
         if net.getName() == source:
             return not inverted
     return False
+
+
+def chain_successors(net, inverted=False, depth=16):
+    """SI pins and ports that the net reaches through buffers and inverters, with the parity."""
+    found = []
+    if net is None or depth == 0:
+        return found
+    for bterm in net.getBTerms():
+        if bterm.getName().startswith("scan_out"):
+            found.append((bterm.getName(), None, inverted))
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        cell = iterm.getInst()
+        kind = cell.getMaster().getName()
+        if iterm.getMTerm().getName() == "SI" and kind.startswith("SDF"):
+            found.append((cell.getName(), cell, inverted))
+        elif kind.startswith(("BUF", "HB", "INV")):
+            outputs = [out for out in cell.getITerms() if out.isOutputSignal()]
+            if outputs:
+                found += chain_successors(outputs[0].getNet(), inverted != kind.startswith("INV"), depth - 1)
+    return found
+
+
+def check_chains(block, scan_flops, chain_count, synchronizers, order_file):
+    """Traces each chain from scan_in to scan_out and holds it to the order file."""
+    recorded = {}
+    if os.path.exists(order_file):
+        with open(order_file) as handle:
+            for line in handle:
+                fields = line.split()
+                if len(fields) == 4 and not line.startswith("#"):
+                    recorded[(int(fields[0]), fields[1])] = (fields[2], int(fields[3]))
+    else:
+        miss(f"scan: no chain order file {order_file}")
+    seen = set()
+    lengths = []
+    for chain in range(chain_count):
+        port = block.findBTerm(f"scan_in[{chain}]")
+        if port is None:
+            miss(f"scan: no port scan_in[{chain}]")
+            continue
+        net = port.getNet()
+        inverted = False
+        length = 0
+        agrees = bool(recorded)
+        while True:
+            successors = chain_successors(net, inverted)
+            if len(successors) != 1:
+                where = "scan_in" if length == 0 else f"flop {length - 1}"
+                miss(f"scan: chain {chain} splits or ends after {where} ({len(successors)} successors)")
+                break
+            name, cell, inverted = successors[0]
+            if cell is None:
+                if name != f"scan_out[{chain}]":
+                    miss(f"scan: chain {chain} ends at {name}")
+                elif agrees and recorded.get((chain, "scan_out")) != (name, int(inverted)):
+                    miss(f"scan: chain {chain} reaches {name} with inversion {int(inverted)}, unlike the order file")
+                break
+            plain_name = name.replace("\\", "")
+            if name in seen:
+                miss(f"scan: chain {chain} meets {name} a second time")
+                break
+            seen.add(name)
+            if matches(name, synchronizers):
+                miss(f"scan: synchronizer {name} on chain {chain}")
+            if agrees and recorded.get((chain, str(length))) != (plain_name, int(inverted)):
+                miss(f"scan: chain {chain} position {length} is {plain_name} with inversion {int(inverted)},"
+                     f" unlike the order file")
+                agrees = False
+            length += 1
+            # SDFH has only QN, so each flop inverts the chain
+            net = cell.findITerm("QN").getNet()
+            inverted = not inverted
+        lengths.append(length)
+    left_out = sorted(set(scan_flops) - seen)
+    if left_out:
+        miss(f"scan: {len(left_out)} scan flops on no chain, such as {left_out[0]}")
+    if lengths and max(lengths) - min(lengths) > 1:
+        miss(f"scan: chains of {lengths} flops are not balanced")
+    print(f"scan: {len(scan_flops)} scan flops, chains of {lengths} flops")
 
 
 sys.exit(main())

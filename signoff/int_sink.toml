@@ -1,9 +1,14 @@
 include = "signoff/int_sink.limits.toml"
 design = "design.json"
 
+# the partition's hand-off views; CI points this at an empty folder, since it builds no views
+[vars]
+pipe_views = "build/sink_pipe/views"
+
 [files]
 synth = "build/int_sink/1_synth.v"
-def = "build/int_sink/3_place.def"
+def = "build/int_sink/6_final.def"
+gds = "build/int_sink/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -29,10 +34,13 @@ model = ["model/macros/fakeram7_128x64.sv"]
 name = "fakeregfile_128x64"
 model = ["model/macros/fakeregfile_128x64.sv"]
 
+# The partition's drc and lvs come from its own whole run on the same GDS.
 [[macro]]
 name = "sink_pipe"
-lef = "build/sink_pipe/views/sink_pipe.lef"
-lib = { slow = "build/sink_pipe/views/sink_pipe_slow.lib", typical = "build/sink_pipe/views/sink_pipe_typical.lib", fast = "build/sink_pipe/views/sink_pipe_fast.lib" }
+lef = "$pipe_views/sink_pipe.lef"
+gds = "build/sink_pipe/6_final.gds"
+report = "build/signoff_pipe_full/report.json"
+lib = { slow = "$pipe_views/sink_pipe_slow.lib", typical = "$pipe_views/sink_pipe_typical.lib", fast = "$pipe_views/sink_pipe_fast.lib" }
 
 # test ports in the functional modes: held by case analysis, budgeted like the core ports
 [[timing.port]]
@@ -56,3 +64,15 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# Feed points: one on each M9 strap of the net under each bump of the bump plan, flow/int_sink/bumps.csv.
+[power]
+sources.VDD = [["M9", 58.600, 74.000], ["M9", 49.000, 74.000], ["M9", 106.600, 224.000], ["M9", 97.000, 224.000], ["M9", 202.600, 124.000], ["M9", 202.600, 224.000], ["M9", 308.200, 224.000], ["M9", 298.600, 224.000]]
+sources.VDD_SW = [["M9", 55.400, 174.000], ["M9", 45.800, 174.000], ["M9", 103.400, 24.000], ["M9", 103.400, 124.000], ["M9", 151.400, 74.000], ["M9", 151.400, 174.000], ["M9", 209.000, 24.000], ["M9", 199.400, 24.000], ["M9", 257.000, 74.000], ["M9", 247.400, 74.000], ["M9", 257.000, 174.000], ["M9", 247.400, 174.000], ["M9", 305.000, 24.000], ["M9", 295.400, 24.000], ["M9", 305.000, 124.000], ["M9", 295.400, 124.000], ["M9", 353.000, 74.000], ["M9", 353.000, 174.000], ["M9", 401.000, 24.000], ["M9", 458.600, 74.000], ["M9", 449.000, 74.000]]
+sources.VSS = [["M9", 52.200, 24.000], ["M9", 52.200, 124.000], ["M9", 52.200, 224.000], ["M9", 109.800, 74.000], ["M9", 100.200, 74.000], ["M9", 109.800, 174.000], ["M9", 100.200, 174.000], ["M9", 157.800, 24.000], ["M9", 148.200, 24.000], ["M9", 157.800, 124.000], ["M9", 148.200, 124.000], ["M9", 157.800, 224.000], ["M9", 148.200, 224.000], ["M9", 205.800, 74.000], ["M9", 196.200, 74.000], ["M9", 205.800, 174.000], ["M9", 196.200, 174.000], ["M9", 253.800, 24.000], ["M9", 244.200, 24.000], ["M9", 253.800, 124.000], ["M9", 244.200, 124.000], ["M9", 253.800, 224.000], ["M9", 244.200, 224.000], ["M9", 301.800, 74.000], ["M9", 301.800, 174.000], ["M9", 359.400, 24.000], ["M9", 349.800, 24.000], ["M9", 359.400, 124.000], ["M9", 349.800, 124.000], ["M9", 359.400, 224.000], ["M9", 349.800, 224.000], ["M9", 407.400, 74.000], ["M9", 397.800, 74.000], ["M9", 455.400, 24.000], ["M9", 445.800, 24.000]]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan, and chains 8 to 10 are stitched after placement in place of the constant that the RTL drives on scan_out[10:8]"

@@ -3,7 +3,8 @@ design = "designs/sink_pipe.json"
 
 [files]
 synth = "build/sink_pipe/1_synth.v"
-def = "build/sink_pipe/3_place.def"
+def = "build/sink_pipe/6_final.def"
+gds = "build/sink_pipe/6_final.gds"
 
 [[mode]]
 name = "func"

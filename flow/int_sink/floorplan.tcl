@@ -1,8 +1,8 @@
 set flow_dir [file dirname [info script]]
 set build_dir $::env(BUILD_DIR)
 source $flow_dir/platform.tcl
-read_lef $::env(PIPE_LEF)
-read_liberty $::env(PIPE_LIB)
+source $flow_dir/settings.tcl
+read_lef $::env(PIPE_VIEWS)/sink_pipe.lef
 
 read_verilog $build_dir/1_synth.v
 link_design int_sink
@@ -138,6 +138,55 @@ set table_top [expr {$middle_y - [[$tech findLayer M4] getPitch]}]
 set table_y [floor_to [expr {$table_top - [$table_master getHeight]}] $y_grid]
 place_macro -macro_name [$table_inst getName] -location [list [um $pin_channel] [um $table_y]] -orientation R0
 
+# An M5 track right over a memory's pin column brings the router's vias onto the pins, and their
+# M4 enclosure then comes too close to the ends of the memory's own supply bars. Each memory moves
+# east by less than a track, so that its pins lie clear of the M5 tracks and are reached along M4.
+# A pair that abuts moves as one, since a gap of a few nanometres between them breaks spacing.
+set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+set m5_first [lindex $m5_tracks 0]
+set m5_pitch [expr {[lindex $m5_tracks 1] - $m5_first}]
+
+proc pin_column {inst} {
+    set low {}
+    set high {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            lappend low [[$iterm getBBox] xMin]
+            lappend high [[$iterm getBBox] xMax]
+        }
+    }
+    list [tcl::mathfunc::min {*}$low] [tcl::mathfunc::max {*}$high]
+}
+
+# distance from a pin column moved by shift to the nearest M5 track
+proc track_clearance {column shift} {
+    lassign $column low high
+    set low [expr {$low + $shift - $::m5_first}]
+    set high [expr {$high + $shift - $::m5_first}]
+    set below [expr {$low % $::m5_pitch}]
+    if {$high - $low + $below >= $::m5_pitch} {
+        return 0
+    }
+    expr {min($below, $::m5_pitch - ($high - $low + $below))}
+}
+
+foreach group [list [lrange $fifo_macros 0 1] [lrange $fifo_macros 2 3] $table_macros] {
+    set best_shift 0
+    set best_clearance -1
+    for {set shift 0} {$shift < $m5_pitch} {incr shift} {
+        set clearance [tcl::mathfunc::min {*}[lmap inst $group {track_clearance [pin_column $inst] $shift}]]
+        if {$clearance > $best_clearance} {
+            set best_shift $shift
+            set best_clearance $clearance
+        }
+    }
+    foreach inst $group {
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {$x + $best_shift}] $y
+    }
+}
+
 foreach inst [concat $pipes $fifo_macros $table_macros] {
     $inst setPlacementStatus FIRM
 }
@@ -154,6 +203,36 @@ foreach inst $pipes {
 # rows cut around macros, taps
 set endcap TAPCELL_ASAP7_75t_R
 tapcell -distance 25 -tapcell_master $endcap -endcap_master $endcap -halo_width_x 1 -halo_width_y 1
+
+# The memories' signal pins stand close together on one M4 edge. A strip along that edge is kept
+# free of cells, so that the router can reach every pin past the cells' own pins and vias. The
+# taps that tapcell put there go, since each row keeps others within its tap distance.
+set pin_strip [expr {int($memory_pin_strip * $dbu)}]
+foreach inst [concat $fifo_macros $table_macros] {
+    set box [$inst getBBox]
+    set pin_xs {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            set pin_box [$iterm getBBox]
+            lappend pin_xs [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        }
+    }
+    set pin_x [expr {[tcl::mathop::+ {*}$pin_xs] / [llength $pin_xs]}]
+    if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+        set strip [list [expr {[$box xMin] - $pin_strip}] [$box yMin] [$box xMin] [$box yMax]]
+    } else {
+        set strip [list [$box xMax] [$box yMin] [expr {[$box xMax] + $pin_strip}] [$box yMax]]
+    }
+    odb::dbBlockage_create $block {*}$strip
+    lassign $strip x0 y0 x1 y1
+    foreach tap [$block getInsts] {
+        set tap_box [$tap getBBox]
+        if {[[$tap getMaster] getType] eq "CORE_WELLTAP" && [$tap_box xMax] > $x0 && [$tap_box xMin] < $x1 &&
+            [$tap_box yMax] > $y0 && [$tap_box yMin] < $y1} {
+            odb::dbInst_destroy $tap
+        }
+    }
+}
 
 source $flow_dir/pins.tcl
 source $flow_dir/pdn.tcl

@@ -1,22 +1,105 @@
 set flow_dir [file dirname [info script]]
 set build_dir $::env(BUILD_DIR)
 source $flow_dir/platform.tcl
-read_liberty $::env(PIPE_LIB)
+source $flow_dir/settings.tcl
+source $flow_dir/scan_cells.tcl
 
-read_db $build_dir/2_floorplan.odb
+read_db $build_dir/2_2_scan.odb
 read_sdc $flow_dir/int_sink.sdc
 source $platform_dir/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal $routing_layer_bottom-$routing_layer_top -clock $clock_layer_bottom-$routing_layer_top
 
-# Timing-driven global placement, with a moderate density that keeps each unit close to the pins
-# it serves. The placer's own buffering on its rough early places is left out, since it cost some
-# 3,800 more cells than repair on the final places, for 21 ps more slack.
-global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.60
+# The report path and the threshold store are placed in the hub beside their memories, as drawn in
+# the plan. Left free, the placer packs the merge into the south channel between the partitions'
+# report pins, which then has no room for the hold buffers of the ports.
+set block [ord::get_db_block]
+set hub [odb::dbRegion_create $block hub]
+$hub setRegionType INCLUSIVE
+odb::dbBox_create $hub 0 0 [[[$block findInst u_pipe2] getBBox] xMin] [[[$block findInst u_pipe0] getBBox] yMin]
+set hub_group [odb::dbGroup_create $hub hub]
+foreach inst [$block getInsts] {
+    foreach pattern $hub_units {
+        if {[string match $pattern [$inst getName]]} {
+            $hub_group addInst $inst
+        }
+    }
+}
+# Synthesis leaves the logic of some units unnamed at the top. A gate joins the hub when most of
+# the cells on its nets are in it already, a few rounds over, so that it does not stand far away
+# from the registers that it serves.
+proc neighbours {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 24} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[$other getInst] ne $inst} {
+                lappend found [$other getInst]
+            }
+        }
+    }
+    return $found
+}
+for {set round 0} {$round < 4} {incr round} {
+    set members [dict create]
+    foreach inst [$hub_group getInsts] {
+        dict set members $inst 1
+    }
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $members $inst] || [[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
+            continue
+        }
+        set others [neighbours $inst]
+        set inside 0
+        foreach other $others {
+            if {[dict exists $members $other]} {
+                incr inside
+            }
+        }
+        if {[llength $others] > 0 && 2 * $inside > [llength $others]} {
+            $hub_group addInst $inst
+            incr joined
+        }
+    }
+    if {$joined == 0} {
+        break
+    }
+}
+puts "place: [llength [$hub_group getInsts]] cells held in the hub"
+
+# A first placement gives the flops their places for the chains and the scan enable tree. The
+# timing-driven placement then goes on from there, with a moderate density that keeps each unit
+# close to the pins it serves. It has to be incremental, since a full one would take out the
+# tree's buffers. The placer's own buffering on its rough early places is left out, since it cost
+# some 3,800 more cells than repair on the final places, for 21 ps more slack.
+global_placement -density $place_density
+source $flow_dir/scan_stitch.tcl
+global_placement -timing_driven -incremental -keep_resize_below_overflow 0 -density $place_density
+
+# The hub's fence served the placer alone. Repair gives its new buffers the group of their driver,
+# and legalizing would then pull a buffer meant for a far partition pin back into the hub.
+odb::dbGroup_destroy $hub_group
+odb::dbRegion_destroy $hub
 
 # port buffers, then slew, load and fan-out
 estimate_parasitics -placement
 buffer_ports
+
+# Every mode holds scan_en constant, so repair passes over its tree, whose upper nets span the
+# die. The tree is released and the constant lifted for this one repair, which then buffers
+# those nets for slew.
+foreach inst [$block getInsts] {
+    if {[string match scan_en_buffer_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        [[$inst findITerm Y] getNet] setDoNotTouch 0
+    }
+}
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # setup repair at the slow corner, ideal clocks
 repair_timing -setup

@@ -86,12 +86,27 @@ set bank_places [list \
     [list [expr {$core_llx + $bank_width + $macro_channel}] R0] \
     [list [expr {$core_urx - $pair_width}] MY] \
     [list [expr {$core_urx - $bank_width}] R0]]
+# The banks' pins are small squares on M4, which the router enters only on its tracks, so the
+# row of banks moves up from the core's edge to the first place that puts them on the M4 grid.
+set pin_layer [[ord::get_db_tech] findLayer M4]
+lassign [[$block findTrackGrid $pin_layer] getGridPatternY 0] track_origin track_count track_step
+foreach mterm [$bank_master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+        set pin_box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        break
+    }
+}
+set core_bottom [$core yMin]
+set lift [expr {(($track_origin - $core_bottom - $pin_y) % $track_step + $track_step) % $track_step}]
+set bank_y [expr {($core_bottom + $lift) / double($dbu)}]
+
 foreach inst $macros place $bank_places {
     lassign $place x orientation
     set x [expr {round($x / $site_width) * $site_width}]
-    place_macro -macro_name [$inst getName] -location [list $x $core_lly] -orientation $orientation -exact
+    place_macro -macro_name [$inst getName] -location [list $x $bank_y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
-    puts [format "floorplan: %s at (%.3f, %.3f) %s" [$inst getName] $x $core_lly $orientation]
+    puts [format "floorplan: %s at (%.3f, %.3f) %s" [$inst getName] $x $bank_y $orientation]
 }
 
 # pins by edge and order from the pin file

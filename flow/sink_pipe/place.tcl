@@ -2,14 +2,19 @@ set flow_dir [file dirname [info script]]
 set build_dir $::env(BUILD_DIR)
 source $flow_dir/platform.tcl
 source $flow_dir/settings.tcl
+source $flow_dir/scan_cells.tcl
 
 read_db $build_dir/2_2_scan.odb
 read_sdc $flow_dir/sink_pipe.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $routing_layer_bottom-$routing_layer_top -clock $clock_layer_bottom-$routing_layer_top
 
-# timing-driven global placement, clock gates and scan flops in
-global_placement -timing_driven -density $place_density
+# A first placement gives the flops their places for the chains and the scan enable tree, and the
+# timing-driven placement goes on from there. It has to be incremental, since a full one would take
+# out the tree's buffers.
+global_placement -density $place_density
+source $flow_dir/scan_stitch.tcl
+global_placement -timing_driven -incremental -density $place_density
 
 # port buffers, then slew, load and fan-out, scan_en's tree among them
 estimate_parasitics -placement

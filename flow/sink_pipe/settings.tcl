@@ -20,6 +20,28 @@ set supply_pin_layer M6
 # scan
 set synchronizer_patterns {*u_sync*}
 set scan_ties_per_cell 32
+set scan_chain_count 2
+set scan_strip_width 3.0
+set scan_out_buffer BUFx4f_ASAP7_75t_R
+set scan_enable_fanout 16
+set scan_enable_branching 6
+set scan_enable_buffers {BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
 # placement
 set place_density 0.60
+
+# clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_max_skew 25
+
+# timing repair; hold inside the partition keeps 5 ps, as flat timing at the top reads hold a few
+# picoseconds worse than the partition alone
+set repair_corners {slow fast}
+set setup_margin 0
+set hold_margin 5
+
+# routing and fill
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+    DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -17,7 +17,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # boundary
 set_load 4 [all_outputs]
-source [file join [file dirname [info script]] sink_pipe_drive.sdc]
+
+# The partition's timing views are written without the input driver, which would otherwise be
+# counted into every arc of the view and again by the top.
+if {![info exists ::partition_view]} {
+    source [file join [file dirname [info script]] sink_pipe_drive.sdc]
+}
 
 # Every port of the partition meets a register on both sides, one in the top and one in here, so a
 # boundary path is one cycle of 941 ps less 28 ps of setup uncertainty. The top's side holds the

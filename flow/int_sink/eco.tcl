@@ -1,0 +1,49 @@
+set flow_dir [file dirname [info script]]
+set build_dir $::env(BUILD_DIR)
+source $flow_dir/settings.tcl
+set timing_corners $repair_corners
+source $flow_dir/platform.tcl
+
+read_db $build_dir/5_route.odb
+set_routing_layers -signal $routing_layer_bottom-$routing_layer_top -clock $clock_layer_bottom-$routing_layer_top
+
+# The last repair runs on the extracted wires of the routed top. Parasitics come before the
+# constraints, whose port budgets count from the clock arrival that they give.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_route.spef
+read_spef $build_dir/5_route.spef
+set ::clock_tree_built 1
+read_sdc $flow_dir/int_sink.sdc
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Cells that stay are locked, so that only new and resized cells move.
+remove_fillers
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend before $inst
+    }
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
+detailed_placement
+foreach inst $before {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+global_route -end_incremental
+
+filler_placement $fill_cells
+global_connect
+check_placement
+detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+
+write_db $build_dir/5_3_eco.odb
