@@ -19,7 +19,7 @@ First review
      - high
      - A threshold write sent while the pipes were off was lost, because the fan-out register that fed the configuration tap was gated off with the pipes. The restore sweep at power-up then brought back the old threshold.
      - The configuration decoder has an ungated tap register of its own. Only the pipe-side fan-out stage is gated, and it holds the pipe's valid low from a start beat.
-     - ``test=config_off``
+     - ``test=config_power``
    * - R2
      - high
      - A zero-hop header held the extractor for one cycle but still made a flow-state access. Three accesses in consecutive cycles overran the one-entry write buffer, and the hop count 0 written back emptied the entry of a tracked flow.
@@ -44,17 +44,17 @@ First review
      - medium
      - With one entry per flow index, two flows that shared an index evicted each other. A path change of one, arriving after a packet of the other, was installed without a report, and with two alternating flows this happened every time.
      - The four banks are four ways of 256 sets. A miss takes the lowest empty way, or the victim way named by the flow hash. The forward still reaches back one access.
-     - ``test=two_flows``
+     - ``test=flows`` (two alternating flows in one set, one changing path; five flows in one set)
    * - R7
      - high
      - Comparing latency with the stored baseline missed a flow congested from its first packet (60 us against a 20 us threshold), and a flow whose baseline had stuck high.
      - The latency sum of each digested header, first packets included, is compared with the port's threshold. The baseline follows the sum on every hit and restarts with it on a path change.
-     - ``test=latency``
+     - ``test=flows`` (a flow over threshold from its first header, and one that falls and rises again)
    * - R8
      - medium
      - The pipe's estimate left out the queue of two packets' stacks (4,600 to 6,700 flops for records of 16 to 32 bytes) and the threshold copy (2,300 flops and an 18-bit 128-to-1 read). That put the pipe at 26,000 to 30,000 cells, in a floorplan sized for 22,000.
      - The specification states the longest stack digested. The queue holds only the switch ID and hop latency of each record, and the estimate is raised to about 26,000 cells.
-     - Cell count by unit of the first synthesis, in its run record (not yet run)
+     - Cell count by unit of the first synthesis, in the run record "sink_pipe synthesis 1" (28,625 cells against 26,000 planned)
    * - R9
      - high
      - The kit's SRAM Liberty charges 1.345 pJ on every clock edge, so free-running macros drew about 3 mW each (5 mW for the two-clock macro) before the required 1.5 mW and 1.0 mW were added. IR drop would have been judged at several times the required load of the hub.
@@ -69,7 +69,7 @@ First review
      - medium
      - Sizing the partition at 52% from the first synthesis left the routed partition at 58 to 63%, since scan adds 11 to 13% and the clock tree and repair 8 to 24% more. Resizing later would move the header pins.
      - The 52% is measured on the routed partition, and the outline is set from the first scan netlist with 15% growth.
-     - Floorplan check script in CI, and the routed utilization in the run record (routing not yet done)
+     - Floorplan check script in CI (``make check-floorplan``, which also rejects a bad floorplan), and the routed utilization in the run record (routing not yet recorded)
 
 Second review
 -------------
@@ -89,29 +89,29 @@ A second review of the plan found six further cases.
      - high
      - A reset of one clock domain while the pipes were off could open the clamps onto unpowered outputs, if the sequencer came out of reset in its on state or saw a reset value in place of the level of ``pwr_off_req``.
      - The sequencer resets to the off state and then follows the level of the request. The handshake synchronizers are outside the management reset, and neither is reset, so they carry the true levels.
-     - ``test=reset_off``
+     - ``test=config_power`` (a core reset and a management reset while the pipes are off), ``test=mgmt_reset``
    * - S2
      - high
      - The rewrite stage could not match strip lengths to headers after a power-off, since headers that arrived while the pipes were off or powering up got no strip length and the order was lost.
      - The strip latency is fixed at four cycles from the start beat at the pins. A header with no valid strip length in that cycle was not admitted and is not stripped.
-     - ``test=power``
+     - ``test=power`` (strip lengths checked at their fixed cycle around every power-off and power-up)
    * - S3
      - high
      - Legal eight-hop stacks longer than four beats were never digested, because the queue was sized on the assumption that a stack fits in four beats.
      - The extractor is sized for eight records of 13 words (432 bytes, seven beats), and the queue holds only the 64 bits of switch ID and hop latency of each record.
-     - ``test=long_stack``
+     - ``test=formats`` (eight-hop stacks of 32-, 40- and 52-byte records, five to seven beats)
    * - S4
      - medium
      - The threshold SRAM has no defined contents after power-up, so the restore sweep could load arbitrary thresholds and enables into the pipes.
      - After each core reset the store writes disabled entries into all 128 ports before it applies configuration or runs a sweep. A pipe power-up does not repeat this, so configured thresholds survive it.
-     - ``test=config_reset``
+     - ``test=flows`` and ``test=core_reset`` (traffic before any configuration makes no report)
    * - S5
      - high
      - Reports were lost between the pipes and the merge, uncounted, even with the FIFO empty, when several pipes reported at once and a pipe's next report overwrote its slot in the merge.
      - A pipe sends a report only while it holds a credit, which the merge returns when the slot is written or dropped. Reports that the pipe cannot send wait in its queue of four, and those that find the queue full are counted in the pipe's next report.
-     - ``test=report_burst``
+     - ``test=flows`` (four pipes reporting in one cycle with the FIFO empty), ``test=fifo_full``
    * - S6
      - high
      - Latency sums above 16 bits wrapped, so a heavily congested path could compare below its threshold and make no report.
      - The sum is 35 bits wide and compared in full with the zero-extended threshold. Only the stored baseline is saturated at 65,535, and the report carries the full sum.
-     - ``test=latency``
+     - ``test=flows`` (eight hops of 9,000 against a threshold of 50,000, and sums above 2\ :sup:`32`)
