@@ -191,7 +191,7 @@ The queue of four jobs absorbs headers that arrive closer together than two cycl
 Top level
 ---------
 
-The top is estimated at about 14,000 cells, corrected at its first synthesis. Its units are listed in the order of the data.
+The top was estimated at about 14,000 cells, and its first synthesis gave 12,147. The partition's planned size is corrected to about 28,600 cells by its first synthesis, mostly for the extractor's word selects and job queue (see the run record of that synthesis). Its units are listed in the order of the data.
 
 hdr_fanout
 ~~~~~~~~~~

@@ -117,5 +117,18 @@ Gating removes the hold multiplexers of the register banks (threshold copy, job 
 queue), which saves 23% of the cells and 10% of the area. The fixed threshold of eight bits
 gives fewer gates than the automatic choice and the smallest netlist, so it was kept.
 
+Sizing parameter and corrected size
+-----------------------------------
+
+The accepted range of ``HOPS_PER_CYCLE`` is 2 to 8, and 2 and 3 miss the rate, which leaves 4 to 8.
+At 4 the partition is already 30% above the requirements' 22,000 cells, and a larger value only
+widens the digest (the CRC matrix grows with the words folded a cycle, and the sum with the
+operands), so 4 is the value nearest the size and it is kept. No function was added or removed to
+move the count. The planned size of the partition is corrected to about 28,600 cells, for three
+reasons: the sixteen 16:1 word selects and the four-job queue of the extractor (13,400 cells,
+against 6,000 planned), the threshold copy of 2,304 registers with its 128:1 read, and one
+inverter on each register that keeps its polarity, since the kit's flops have only an inverted
+output. The top's first synthesis gave 12,147 cells against its estimate of 14,000.
+
 Not checked here: timing with real wires and scan flops (see the placement record), and the
 equivalence of this netlist alone, which the flow checks on the placed netlist instead.
