@@ -4,7 +4,7 @@ LAYPNR := laypnr -threads $(THREADS) -no_splash -exit
 EQCHECK := eqcheck
 SIGNOFF := signoff
 OPENROAD_PYTHON := openroad -python -no_splash -exit
-OPENROAD_BATCH := openroad -no_splash -exit
+OPENROAD_BATCH := openroad -threads $(THREADS) -no_splash -exit
 KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -128,3 +128,57 @@ endef
 tools-present:
 	@for tool in $(firstword $(GATESYN)) $(firstword $(LAYPNR)) $(EQCHECK) $(SIGNOFF) poppy openroad klayout; do \
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# The project's own checks simulate on two threads. A netlist runs from an unknown state with the
+# kit's cell models and without their timing. The testbench decides, and the simulator exits 1 on
+# its error or on a failed assertion.
+CHECK_THREADS := 2
+CHECK_SIMULATOR := poppy sim --seed 1 --threads $(CHECK_THREADS)
+
+# $(call simulate_netlist,FILE_LIST,TOP,LOG)
+define simulate_netlist
+	( $(CHECK_SIMULATOR) -f $(1) --top $(2) -nospecify > $(3) 2>&1 )
+endef
+
+# $(call simulate_rtl,FILE_LIST,TOP,LOG[,PLUSARGS])
+define simulate_rtl
+	( $(CHECK_SIMULATOR) -f $(1) --top $(2) $(4) > $(3) 2>&1 )
+endef
+
+# $(call openroad_script,SCRIPT ARGUMENTS,LOG)
+define openroad_script
+	( $(OPENROAD_PYTHON) $(1) > $(2) 2>&1 )
+endef
+
+# Own checks across the hierarchy: flat timing and clock arrival in the router's timer, one session
+# for each mode and corner, with the design named by FLAT_* variables in ENVIRONMENT. Each is a
+# single command, so that a target can expect it to fail.
+CHECK_THREADS := 4
+LAYPNR_CHECK := laypnr -threads $(CHECK_THREADS) -no_splash -exit
+
+# $(call flat_timing,OUT,MODE=SDC ...,CORNERS,ENVIRONMENT)
+define flat_timing
+	( rm -rf $(1) && mkdir -p $(1) && status=0 && \
+	for entry in $(2); do for corner in $(3); do \
+	    mode=$${entry%%=*}; \
+	    $(4) FLAT_MODE=$$mode FLAT_SDC=$${entry#*=} FLAT_CORNER=$$corner FLAT_REPORT=$(1)/$${mode}_$$corner.rpt \
+	        $(LAYPNR_CHECK) checks/timing/flat_timing.tcl > $(1)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -h '^Error' $(1)/$${mode}_$$corner.log; \
+	done; done; \
+	{ echo "ps     mode       corner     setup  setup TNS      hold   hold TNS  in setup   in hold out setup  out hold"; \
+	  cat $(1)/*.log | grep '^RESULT'; } > $(1)/summary.txt; cat $(1)/summary.txt; \
+	test $$(grep -c '^RESULT' $(1)/summary.txt) -eq $$(( $(words $(2)) * $(words $(3)) )) -a $$status -eq 0 -a \
+	    $(words $(2)) -gt 0 && echo "FLAT TIMING PASS" || { echo "FLAT TIMING FAIL"; exit 1; } )
+endef
+
+# $(call clock_skew,OUT,SDC,CORNERS,ENVIRONMENT)
+define clock_skew
+	( rm -rf $(1) && mkdir -p $(1) && status=0 && \
+	for corner in $(3); do \
+	    $(4) FLAT_SDC=$(2) FLAT_CORNER=$$corner SKEW_REPORT=$(1)/$$corner.rpt \
+	        $(LAYPNR_CHECK) checks/timing/clock_skew.tcl > $(1)/$$corner.log 2>&1 || status=1; \
+	    grep -h '^Error\|^RESULT' $(1)/$$corner.log; \
+	done; \
+	test $$(cat $(1)/*.log | grep -c '^RESULT') -eq $(words $(3)) -a $$status -eq 0 -a $(words $(3)) -gt 0 \
+	    && echo "CLOCK SKEW PASS" || { echo "CLOCK SKEW FAIL"; exit 1; } )
+endef
