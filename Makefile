@@ -76,21 +76,30 @@ $(PIPE)/6_final.def: $(PIPE)/route.stamp
 	$(call layout_step,sink_pipe,$(PIPE_FLOW)/eco.tcl,5_3_eco)
 	$(call layout_step,sink_pipe,$(PIPE_FLOW)/final.tcl,6_final)
 
-$(PIPE)/6_final.gds: $(PIPE)/6_final.def $(PIPE_FLOW)/stream_gds.py
-	$(call stream_gds,$(PIPE_FLOW)/stream_gds.py,$<,$@)
+$(PIPE)/gds.stamp: $(PIPE)/6_final.def FORCE
+	$(call content_stamp,$< $(PIPE_FLOW)/stream_gds.py)
 
-doc/sink_pipe_layout.png: $(PIPE)/6_final.def $(PIPE_FLOW)/picture.tcl
-	$(call layout_picture,$(PIPE_FLOW)/picture.tcl,$<,$@,$(PIPE)/picture.log)
+$(PIPE)/6_final.gds: $(PIPE)/gds.stamp
+	$(call stream_gds,$(PIPE_FLOW)/stream_gds.py,$(PIPE)/6_final.def,$@)
+
+$(PIPE)/picture.stamp: $(PIPE)/6_final.def FORCE
+	$(call content_stamp,$< $(PIPE_FLOW)/picture.tcl)
+
+doc/sink_pipe_layout.png: $(PIPE)/picture.stamp
+	$(call layout_picture,$(PIPE_FLOW)/picture.tcl,$(PIPE)/6_final.def,$@,$(PIPE)/picture.log)
 
 # Each timing view is written in a session with its corner alone, since with several loaded every
 # view takes the slow corner's clock-to-output. The slow session also writes the abstract, the
 # netlist and the constraints.
-$(PIPE)/views/sink_pipe_%.lib: $(PIPE)/6_final.def $(PIPE_COMMON) $(PIPE_FLOW)/views.tcl
+$(PIPE)/views.stamp: $(PIPE)/6_final.def FORCE
+	$(call content_stamp,$< $(PIPE_COMMON) $(PIPE_FLOW)/views.tcl)
+
+$(PIPE)/views/sink_pipe_%.lib: $(PIPE)/views.stamp
 	@mkdir -p $(@D)
 	$(call layout_step,sink_pipe,$(PIPE_FLOW)/views.tcl,views_$*,VIEW_CORNER=$*)
 
 signoff-sink_pipe: $(PIPE)/6_final.gds $(PIPE_VIEWS)
-	$(SIGNOFF) run signoff/sink_pipe.toml --out build/signoff_pipe_full
+	$(SIGNOFF) run -j $(THREADS) signoff/sink_pipe.toml --out build/signoff_pipe_full
 
 equiv-sink_pipe: $(PIPE)/3_place.odb
 	$(call equivalence,sink_pipe,$(PIPE_RTL),$(PIPE_MACRO_LIBS))

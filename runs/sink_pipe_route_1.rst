@@ -89,11 +89,11 @@ together), and from sign-off where marked.
    * - Setup WNS, slow (ps)
      - -7.2 (TNS -13.6)
      - +33.9 (sign-off +37.3)
-     - +22.7
+     - +22.7 (sign-off +28.2)
    * - Hold WNS, slow and fast (ps)
      - +32.6, +10.1
      - +36.2, +11.5 (sign-off +33.3, +11.3)
-     - +36.2, +10.3
+     - +36.2, +10.3 (sign-off +34.3, +10.3)
    * - Router violations
      - 0
      - 0
@@ -119,9 +119,12 @@ together), and from sign-off where marked.
      - 0.51%
      - 0.18%
 
-The estimates before routing put setup 20 to 40 ps lower than extraction does: repair at
-placement and at global routing aims at the estimates, and the ECO stage on the extracted wires
-added hold buffers only. Antenna rules: the kit's LEF states none, and ``check_antennas`` found
+The estimates before routing put setup about 10 to 20 ps lower than extraction does, and repair at
+the tree and at global routing aims at them. In run 5 the extracted wires gave +22.8 ps of setup
+and +8.5 ps of hold when the ECO stage began, so it found nothing to repair, but it padded 1,008
+endpoints that met hold by less than its own allowance for coupling with 762 buffers (about
+0.6% of the cell area). The repair after the tree had added 1,987 hold buffers and the one at
+global routing 608. Antenna rules: the kit's LEF states none, and ``check_antennas`` found
 nothing on the global and detailed routes, so no repair ran. The netlist came from a new
 synthesis at most runs, as the RTL and the flow's own files changed, so the slacks of different
 runs are not of one netlist.

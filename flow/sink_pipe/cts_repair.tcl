@@ -29,12 +29,6 @@ foreach corner $timing_corners {
 }
 report_clock_skew -digits 1 > $build_dir/cts_skew.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/cts_electrical.txt
-set summary [open $build_dir/cts_summary.txt w]
-foreach corner $timing_corners {
-    puts $summary [format "%s setup_wns_ps %.1f tns_ps %.1f hold_wns_ps %.1f" $corner \
-        [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-        [sta::worst_slack -min -corner $corner]]
-}
-close $summary
+write_slack_summary $build_dir/cts_summary.txt $timing_corners
 
 write_db $build_dir/4_cts.odb

@@ -27,10 +27,6 @@ foreach inst [$block getInsts] {
         lappend before $inst
     }
 }
-set nets_before [dict create]
-foreach net [$block getNets] {
-    dict set nets_before [$net getName] [llength [$net getITerms]]
-}
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin

@@ -56,12 +56,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-set summary [open $build_dir/final_summary.txt w]
-foreach corner $timing_corners {
-    puts $summary [format "%s setup_wns_ps %.1f tns_ps %.1f hold_wns_ps %.1f" $corner \
-        [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-        [sta::worst_slack -min -corner $corner]]
-}
+write_slack_summary $build_dir/final_summary.txt $timing_corners
+set summary [open $build_dir/final_summary.txt a]
 puts $summary [format "utilization_pct %.1f" [expr {100.0 * $used / $core_area}]]
 puts $summary [format "cells %d" $cells]
 puts $summary [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]

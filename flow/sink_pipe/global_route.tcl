@@ -33,12 +33,6 @@ foreach corner $timing_corners {
     report_checks -corner $corner -path_delay min -group_path_count 10 -digits 1 > $build_dir/grt_hold_$corner.txt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/grt_electrical.txt
-set summary [open $build_dir/grt_summary.txt w]
-foreach corner $timing_corners {
-    puts $summary [format "%s setup_wns_ps %.1f tns_ps %.1f hold_wns_ps %.1f" $corner \
-        [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-        [sta::worst_slack -min -corner $corner]]
-}
-close $summary
+write_slack_summary $build_dir/grt_summary.txt $timing_corners
 
 write_db $build_dir/5_1_grt.odb

@@ -57,3 +57,14 @@ proc physical_cells {} {
     }
     return $names
 }
+
+# worst setup, total setup and worst hold slack of each corner, one line a corner
+proc write_slack_summary {path corners} {
+    set summary [open $path w]
+    foreach corner $corners {
+        puts $summary [format "%s setup_wns_ps %.1f tns_ps %.1f hold_wns_ps %.1f" $corner \
+            [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+            [sta::worst_slack -min -corner $corner]]
+    }
+    close $summary
+}

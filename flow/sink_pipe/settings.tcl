@@ -33,7 +33,7 @@ set place_density 0.60
 # clock tree
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_root_buffer BUFx12f_ASAP7_75t_R
+# Sign-off holds the registers on port paths within 5% of the period (47 ps) of the mean arrival.
 set clock_max_skew 25
 
 # timing repair; hold inside the partition keeps 5 ps, as flat timing at the top reads hold a few

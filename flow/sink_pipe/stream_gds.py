@@ -49,7 +49,11 @@ def main():
     for name in extra:
         layout.delete_cell_rec(layout.cell(name).cell_index())
 
-    layout.write(gds_file)
+    # no time stamp, so that the same layout gives the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    save.gds2_libname = top.name
+    layout.write(gds_file, save)
     print(f"stream_gds: wrote {gds_file}")
     return 0
 
