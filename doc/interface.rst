@@ -238,7 +238,7 @@ The report fields, from bit 0 up:
    * - 255 to 248
      - Zero.
 
-Reports of one pipe leave in the order of their headers. A pipe queues four reports. A report that finds its pipe's queue full is lost and counted, and the overrun and malformed counts then stay with the pipe for its next report. The merge takes at most one report a cycle into the 128-entry FIFO, round robin over the pipes whose reports are complete in that cycle, starting after the pipe taken last. A report that finds the FIFO full, or the FIFO held empty by a reset, is lost and counted. Every lost report is counted exactly once, in the drop count of a later report of its pipe that reaches the FIFO: a report lost in the pipe's queue is counted in the next report that the pipe queues, and a report lost at the merge in the next report of that pipe that the merge writes. The overrun and malformed counts that a report lost at the merge carried are lost with it. The pipe's own counts restart at zero when it is reset. The merge's drop count of a pipe is kept through a power cycle of the pipes and cleared only by a core reset.
+Reports of one pipe leave in the order of their headers. A pipe queues four reports. A report that finds its pipe's queue full is lost and counted, and the overrun and malformed counts then stay with the pipe for its next report. The merge takes at most one report a cycle into the 128-entry FIFO, round robin over the pipes whose reports are complete in that cycle, starting after the pipe taken last. A report that finds the FIFO full, or the FIFO held empty by a reset, is lost and counted. Every lost report is counted exactly once, in the drop count of a later report of its pipe that reaches the FIFO: a report lost in the pipe's queue is counted in the next report that the pipe queues, and a report lost at the merge in the next report of that pipe that the merge writes. The overrun and malformed counts that a report lost at the merge carried are added to that next report too. The pipe's own counts restart at zero when it is reset. The merge's drop count of a pipe is kept through a power cycle of the pipes and cleared only by a core reset.
 
 Power control
 -------------

@@ -251,7 +251,7 @@ A pipe sends a report only while it holds a credit. It holds one after its reset
 
 The credit's round trip takes about seven cycles. The report's two beats leave the pipe's output register, pass the merge's boundary register and complete the slot, and the credit passes its register at the top, the pipe's input register and the credit counter. A pipe therefore passes one report in about seven cycles, about 150 M reports/s, and the four pipes together about 600 M/s (estimates). The drain moves one 256-bit report per ``mgmt_clk`` cycle, 800 M reports/s. If every digested header made a report, the four pipes would make 4 x 531 = 2,125 M/s, about 2.1 G/s. Reports above the rate that the credits and the drain carry are dropped and counted, not stalled. The 128-entry FIFO absorbs bursts and pauses of ``rpt_tready``.
 
-The merge drops a report when the FIFO is full or held empty by a reset. For each pipe it counts the reports it dropped and adds that count, saturating, to the drop count of the next report of that pipe that it writes into the FIFO. The overrun and malformed counts carried by a dropped report are lost with it, while the report itself is counted. A lost report is thus counted once, in a later report of its pipe that reaches the FIFO. The merge's counts are in the always-on top and are cleared by a core reset, not by a pipe power cycle. The timestamp is a 32-bit count of ``core_clk`` cycles since the core reset, inserted when the report enters the FIFO, and it wraps after 4.04 s.
+The merge drops a report when the FIFO is full or held empty by a reset. For each pipe it counts the reports it dropped and adds that count, saturating, to the drop count of the next report of that pipe that it writes into the FIFO. The overrun and malformed counts carried by a dropped report are held the same way and added to that next report. A lost report is thus counted once, in a later report of its pipe that reaches the FIFO. The merge's counts are in the always-on top and are cleared by a core reset, not by a pipe power cycle. The timestamp is a 32-bit count of ``core_clk`` cycles since the core reset, inserted when the report enters the FIFO, and it wraps after 4.04 s.
 
 Strip-length latency
 --------------------
@@ -435,3 +435,4 @@ Limits
 - A header with more than eight records, which includes every stack longer than the longest digested one of 432 bytes, is malformed. It is counted and gets its strip length, but it is not digested.
 - The pipes pass about 600 M reports/s to the FIFO together (estimate), below the drain's 800 M/s. Reports beyond that rate wait in the pipes' queues of four and are then dropped and counted.
 - ``test_mode`` may be raised only while the pipes' rail is on, since it opens the clamps.
+- Configuration writes take the threshold table's port ahead of the restore sweep, so that none is lost during a power-up. Each write applied during the sweep delays the power-up by one cycle, and configuration traffic that fills every cycle would hold the power-up back for as long as it lasts.

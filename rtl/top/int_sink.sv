@@ -382,7 +382,6 @@ module int_sink
     .clk(core_clk),
     .rst_n(core_reset_n),
     .scan_en(scan_en),
-    .pipe_rst_n(pipe_rst_n),
     .pipe_rpt_valid(clamped_rpt_valid),
     .pipe_rpt_data(clamped_rpt_data),
     .pipe_rpt_credit(rpt_credit),

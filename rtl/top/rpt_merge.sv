@@ -4,7 +4,6 @@ module rpt_merge
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
-  input  logic pipe_rst_n,
   input  logic [PIPES-1:0] pipe_rpt_valid,
   input  logic [PIPES-1:0][REPORT_BEAT_BITS-1:0] pipe_rpt_data,
   output logic [PIPES-1:0] pipe_rpt_credit,
@@ -122,9 +121,10 @@ module rpt_merge
 
     assign slot_high[k] = high_register;
 
-    // counts held for the next report, cleared with the pipes
+    // Counts held for the next report. They outlive a power cycle of the pipes, so that a
+    // report dropped just before a power-off is still counted once.
     always_ff @(posedge clk) begin
-      if (!rst_n || !pipe_rst_n) begin
+      if (!rst_n) begin
         lost_drop[k] <= '0;
         lost_overrun[k] <= '0;
         lost_malformed[k] <= '0;
