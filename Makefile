@@ -123,6 +123,8 @@ check-floorplan-bad:
 ci-flow: place-sink_pipe check-floorplan check-floorplan-bad equiv-sink_pipe early-sink_pipe
 
 -include flow/int_sink/int_sink.mk
+-include checks/checks.mk
+-include checks/timing.mk
 
 # checks on every landing: the function group, the partition's flow through placement with its
 # equivalence, floorplan and early checks, and the top's early check on its synthesized netlist

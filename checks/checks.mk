@@ -1,0 +1,165 @@
+# Each check has a target that runs it on its bad input from tests/cases. That target passes only
+# when the check rejects the input with the finding that the input was made for.
+
+CHECKS := build/checks
+CELL_MODELS := $(CHECKS)/asap7_cells.v
+MACRO_MODELS := model/macros/fakeram_256x64.sv model/macros/fakeram7_128x64.sv model/macros/fakeregfile_128x64.sv
+
+# inputs, which the checks read but never build
+SCAN_PIPE_NETLIST ?= build/sink_pipe/6_final.v
+SCAN_PIPE_CHAINS ?= build/sink_pipe/scan_chains.txt
+SCAN_TOP_NETLIST ?= build/int_sink/6_final.v
+SCAN_TOP_CHAINS ?= build/int_sink/scan_chains.txt
+CLAMP_DEF ?= build/int_sink/6_final.def
+CLAMP_PIPE_LEF ?= build/sink_pipe/views/sink_pipe.lef
+XPROP_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2> /dev/null)
+
+.PHONY: own-checks own-checks-bad check-scan check-scan-pipe check-scan-top check-scan-bad \
+    check-xprop check-xprop-bad check-clamps check-clamps-bad
+
+own-checks: check-scan check-xprop check-clamps
+own-checks-bad: check-scan-bad check-xprop-bad check-clamps-bad
+
+# $(call require,FILES)
+define require
+	@for file in $(1); do test -s $$file || { echo "missing input: $$file"; exit 1; }; done
+endef
+
+$(CELL_MODELS): checks/cell_models.py
+	@mkdir -p $(@D)
+	python3 checks/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@
+
+# scan shift through every chain
+
+# $(call scan_bench,FOLDER,TESTBENCH,NETLISTS,CHAIN_FILE_OPTIONS)
+define scan_bench
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	python3 checks/scan_chains.py $(4) --output $(1)/scan_chains.svh
+	@printf '%s\n' +incdir+$(1) $(CELL_MODELS) $(MACRO_MODELS) $(3) tests/scan/scan_chain_check.sv \
+	    tests/scan/$(2).sv > $(1)/files.f
+endef
+
+# $(call scan_shift,FOLDER,TESTBENCH)
+define scan_shift
+	$(call simulate_netlist,$(1)/files.f,$(2),$(1)/shift.log) || { tail -20 $(1)/shift.log; exit 1; }
+	@grep '^scan ' $(1)/shift.log
+	@grep -qE '^scan shift: ([0-9]+) chains, \1 pass$$' $(1)/shift.log || { echo "$(1)/shift.log: no pass"; exit 1; }
+endef
+
+check-scan: check-scan-pipe check-scan-top
+
+check-scan-pipe: $(CELL_MODELS)
+	$(call require,$(SCAN_PIPE_NETLIST) $(SCAN_PIPE_CHAINS))
+	@echo "scan shift of $(SCAN_PIPE_NETLIST) alone"
+	$(call scan_bench,$(CHECKS)/scan/pipe,sink_pipe_scan_tb,$(SCAN_PIPE_NETLIST),--pipe $(SCAN_PIPE_CHAINS))
+	$(call scan_shift,$(CHECKS)/scan/pipe,sink_pipe_scan_tb)
+
+check-scan-top: $(CELL_MODELS)
+	$(call require,$(SCAN_PIPE_NETLIST) $(SCAN_PIPE_CHAINS) $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS))
+	@echo "scan shift of $(SCAN_TOP_NETLIST) with $(SCAN_PIPE_NETLIST) in its partitions"
+	$(call scan_bench,$(CHECKS)/scan/top,int_sink_scan_tb,$(SCAN_PIPE_NETLIST) $(SCAN_TOP_NETLIST),\
+	    --pipe $(SCAN_PIPE_CHAINS) --top $(SCAN_TOP_CHAINS))
+	$(call scan_shift,$(CHECKS)/scan/top,int_sink_scan_tb)
+
+SCAN_BAD_CASE := tests/cases/scan_skipped_flop.txt
+SCAN_BAD_CHAIN = $(shell awk '$$1 == "chain" {print $$2}' $(SCAN_BAD_CASE))
+
+check-scan-bad: $(CELL_MODELS)
+	$(call require,$(SCAN_PIPE_NETLIST) $(SCAN_PIPE_CHAINS) $(SCAN_BAD_CASE))
+	$(call scan_bench,$(CHECKS)/scan/bad,sink_pipe_scan_tb,$(CHECKS)/scan/bad/sink_pipe.v,--pipe $(SCAN_PIPE_CHAINS))
+	python3 checks/scan_skip_link.py $(SCAN_PIPE_NETLIST) $(SCAN_PIPE_CHAINS) $(SCAN_BAD_CASE) \
+	    $(CHECKS)/scan/bad/sink_pipe.v
+	@if $(call simulate_netlist,$(CHECKS)/scan/bad/files.f,sink_pipe_scan_tb,$(CHECKS)/scan/bad/shift.log); then \
+	    grep '^scan ' $(CHECKS)/scan/bad/shift.log; echo "the scan shift passed $(SCAN_BAD_CASE)"; exit 1; fi
+	@grep '^scan ' $(CHECKS)/scan/bad/shift.log || tail -20 $(CHECKS)/scan/bad/shift.log
+	@grep -q '^scan chain $(SCAN_BAD_CHAIN): FAIL' $(CHECKS)/scan/bad/shift.log \
+	    || { echo "the scan shift did not name chain $(SCAN_BAD_CHAIN)"; exit 1; }
+	@echo "the scan shift rejects $(SCAN_BAD_CASE), as it must"
+
+# four-state simulation from reset, and with the pipes unknown behind closed clamps
+
+XPROP_BENCH := tests/xprop/int_sink_xprop_tb.sv
+XPROP_STUB := tests/xprop/sink_pipe_unknown.sv
+
+# $(call xprop_lists,FOLDER,RTL_PREFIX)
+define xprop_lists
+	@test -n "$(XPROP_RTL)" || { echo "design.json lists no RTL"; exit 1; }
+	@mkdir -p $(1)
+	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(addprefix $(2),$(XPROP_RTL)) $(XPROP_BENCH) > $(1)/reset.f
+	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(addprefix $(2),$(filter-out rtl/pipe/%,$(XPROP_RTL))) \
+	    $(XPROP_STUB) $(XPROP_BENCH) > $(1)/clamped.f
+endef
+
+check-xprop: $(CELL_MODELS)
+	$(call xprop_lists,$(CHECKS)/xprop/design,)
+	$(call simulate_rtl,$(CHECKS)/xprop/design/reset.f,int_sink_xprop_tb,$(CHECKS)/xprop/design/reset.log) \
+	    || { tail -20 $(CHECKS)/xprop/design/reset.log; exit 1; }
+	@grep '^xprop' $(CHECKS)/xprop/design/reset.log
+	@grep -q '^xprop: design from an unknown state, .*, 0 unknown$$' $(CHECKS)/xprop/design/reset.log \
+	    || { echo "$(CHECKS)/xprop/design/reset.log: no pass"; exit 1; }
+	$(call simulate_rtl,$(CHECKS)/xprop/design/clamped.f,int_sink_xprop_tb,$(CHECKS)/xprop/design/clamped.log,\
+	    +pipes_unknown) || { tail -20 $(CHECKS)/xprop/design/clamped.log; exit 1; }
+	@grep '^xprop' $(CHECKS)/xprop/design/clamped.log
+	@grep -q '^xprop: pipes unknown and clamped, .*, 0 unknown$$' $(CHECKS)/xprop/design/clamped.log \
+	    || { echo "$(CHECKS)/xprop/design/clamped.log: no pass"; exit 1; }
+
+# Each bad input is a patch that is applied to a copy of the RTL. Its line "Expected: TEXT"
+# gives the finding that the check must report.
+XPROP_BAD_CASES := $(patsubst tests/cases/%.patch,%,$(wildcard tests/cases/xprop_*.patch))
+XPROP_BAD_TARGETS := $(addprefix check-,$(XPROP_BAD_CASES))
+.PHONY: $(XPROP_BAD_TARGETS)
+
+check-xprop-bad: $(XPROP_BAD_TARGETS)
+	@test -n "$(XPROP_BAD_CASES)" || { echo "no tests/cases/xprop_*.patch"; exit 1; }
+
+$(XPROP_BAD_TARGETS): check-%: $(CELL_MODELS)
+	@rm -rf $(CHECKS)/xprop/$*
+	@for file in $(XPROP_RTL); do mkdir -p $(CHECKS)/xprop/$*/$$(dirname $$file); cp $$file $(CHECKS)/xprop/$*/$$file; done
+	patch -s -p1 -d $(CHECKS)/xprop/$* < tests/cases/$*.patch
+	$(call xprop_lists,$(CHECKS)/xprop/$*,$(CHECKS)/xprop/$*/)
+	@status=0; \
+	$(call simulate_rtl,$(CHECKS)/xprop/$*/reset.f,int_sink_xprop_tb,$(CHECKS)/xprop/$*/reset.log) || status=1; \
+	$(call simulate_rtl,$(CHECKS)/xprop/$*/clamped.f,int_sink_xprop_tb,$(CHECKS)/xprop/$*/clamped.log,+pipes_unknown) \
+	    || status=1; \
+	grep -h '^xprop' $(CHECKS)/xprop/$*/reset.log $(CHECKS)/xprop/$*/clamped.log; \
+	if [ $$status = 0 ]; then echo "the four-state check passed tests/cases/$*.patch"; exit 1; fi
+	@expected="$$(sed -n 's/^Expected: //p' tests/cases/$*.patch)"; \
+	test -n "$$expected" && grep -qF "$$expected" $(CHECKS)/xprop/$*/reset.log $(CHECKS)/xprop/$*/clamped.log \
+	    || { echo "the four-state check did not report: $$expected"; exit 1; }
+	@echo "the four-state check rejects tests/cases/$*.patch, as it must"
+
+# clamp coverage of the top's layout
+
+# $(call clamp_coverage,DEF,LOG)
+define clamp_coverage
+	$(call openroad_script,checks/clamp_coverage.py $(1) $(CLAMP_PIPE_LEF),$(2))
+endef
+
+check-clamps:
+	$(call require,$(CLAMP_DEF) $(CLAMP_PIPE_LEF))
+	@echo "clamp coverage of $(CLAMP_DEF)"
+	@mkdir -p $(CHECKS)/clamps
+	@$(call clamp_coverage,$(CLAMP_DEF),$(CHECKS)/clamps/coverage.log); status=$$?; \
+	grep '^clamps: FAIL' $(CHECKS)/clamps/coverage.log | head -20; \
+	grep -E '^clamps: ([0-9]+ output pins|pass|FAIL,)' $(CHECKS)/clamps/coverage.log || tail -20 $(CHECKS)/clamps/coverage.log; \
+	echo "all findings in $(CHECKS)/clamps/coverage.log"; \
+	[ $$status = 0 ] && grep -qx 'clamps: pass' $(CHECKS)/clamps/coverage.log
+
+CLAMP_BAD_CASE := tests/cases/clamp_bypassed.txt
+CLAMP_BAD_PIN = $(shell awk '$$1 == "pin" {print $$2}' $(CLAMP_BAD_CASE))
+
+# The real layout may have findings of its own, so the bypassed pin must bring a new one.
+check-clamps-bad:
+	$(call require,$(CLAMP_DEF) $(CLAMP_PIPE_LEF) $(CLAMP_BAD_CASE))
+	@mkdir -p $(CHECKS)/clamps
+	$(call openroad_script,checks/clamp_bypass.py $(CLAMP_DEF) $(CLAMP_PIPE_LEF) $(CLAMP_BAD_CASE) \
+	    $(CHECKS)/clamps/bypassed.def,$(CHECKS)/clamps/bypass.log) || { tail -20 $(CHECKS)/clamps/bypass.log; exit 1; }
+	@grep '^clamp_bypass' $(CHECKS)/clamps/bypass.log
+	@$(call clamp_coverage,$(CLAMP_DEF),$(CHECKS)/clamps/coverage.log); \
+	grep -q '^clamps: [0-9]* output pins' $(CHECKS)/clamps/coverage.log || { tail -20 $(CHECKS)/clamps/coverage.log; exit 1; }
+	@if $(call clamp_coverage,$(CHECKS)/clamps/bypassed.def,$(CHECKS)/clamps/bypassed.log); then \
+	    echo "the clamp check passed $(CLAMP_BAD_CASE)"; exit 1; fi
+	@grep '^clamps: FAIL' $(CHECKS)/clamps/bypassed.log | grep -vxF -f <(grep '^clamps: FAIL' $(CHECKS)/clamps/coverage.log) \
+	    | grep -F 'FAIL $(CLAMP_BAD_PIN) ' || { echo "the clamp check found nothing new on $(CLAMP_BAD_PIN)"; exit 1; }
+	@echo "the clamp check rejects $(CLAMP_BAD_CASE), as it must"
