@@ -13,8 +13,18 @@
     "rtl/pipe/sink_pipe.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.941, "target_ns": 0.941}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "int_sink_tb",
     "files": [
@@ -38,13 +48,39 @@
     ],
     "inc": [],
     "instance": "dut.u_pipe0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=config_power",
+      "+test=zero_hop",
+      "+test=rate",
+      "+test=power",
+      "+test=flows",
+      "+test=formats",
+      "+test=fifo_full",
+      "+test=core_reset",
+      "+test=mgmt_reset",
+      "+test=both_resets",
+      "+test=random +seed=7"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": null,
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/sink_pipe/settings.tcl", "sdc": ["flow/sink_pipe/sink_pipe.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/sink_pipe/settings.tcl",
+    "sdc": [
+      "flow/sink_pipe/sink_pipe.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
