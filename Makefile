@@ -126,7 +126,7 @@ ci-flow: place-sink_pipe check-floorplan check-floorplan-bad equiv-sink_pipe ear
 -include checks/checks.mk
 -include checks/timing.mk
 
-# checks on every landing: the function group, the partition's flow through placement with its
+# checks on every landing: the function group with coverage and mutants, the partition's flow through placement with its
 # equivalence, floorplan and early checks, and the top's early check on its synthesized netlist
 
 .PHONY: test function-checks early-int_sink-synth
@@ -134,7 +134,7 @@ ci-flow: place-sink_pipe check-floorplan check-floorplan-bad equiv-sink_pipe ear
 test: function-checks ci-flow early-int_sink-synth
 
 function-checks:
-	$(SIGNOFF) run signoff/int_sink.toml --only lock,design,bench,mutants --out build/signoff_function
+	$(SIGNOFF) run signoff/int_sink.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 # CI builds no partition views, so the top is judged with the partition as its RTL ports.
 early-int_sink-synth: build/int_sink/1_synth.v
