@@ -153,8 +153,8 @@ endef
 # Own checks across the hierarchy: flat timing and clock arrival in the router's timer, one session
 # for each mode and corner, with the design named by FLAT_* variables in ENVIRONMENT. Each is a
 # single command, so that a target can expect it to fail.
-CHECK_THREADS := 4
-LAYPNR_CHECK := laypnr -threads $(CHECK_THREADS) -no_splash -exit
+TIMING_CHECK_THREADS := 4
+LAYPNR_CHECK := laypnr -threads $(TIMING_CHECK_THREADS) -no_splash -exit
 
 # $(call flat_timing,OUT,MODE=SDC ...,CORNERS,ENVIRONMENT)
 define flat_timing
