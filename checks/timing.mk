@@ -1,0 +1,86 @@
+# None of these targets rebuilds a layout. Each reads what the last runs left, and fails where
+# that is missing or older than its layout.
+
+CHECKS_TIMING := build/checks_timing
+
+# Sign-off exports of the two levels: the netlist in layout/ and each corner's parasitics in
+# parasitics/. A run on another export names it, such as TOP_SIGNOFF=build/signoff_top_timing.
+TOP_SIGNOFF ?= build/signoff_top_full
+PIPE_SIGNOFF ?= build/signoff_pipe_full
+
+FLAT_CORNERS := slow fast
+FLAT_MODES := func=flow/int_sink/int_sink.sdc pipes_off=flow/int_sink/int_sink_pipes_off.sdc \
+    shift=flow/int_sink/int_sink_shift.sdc
+FLAT_DESIGN = FLAT_TOP=int_sink FLAT_INSTANCES="u_pipe0 u_pipe1 u_pipe2 u_pipe3" FLAT_CLOCK_PIN=clk \
+    FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v FLAT_TOP_LAYOUT=build/int_sink/6_final.def \
+    FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/%CORNER%.spef \
+    FLAT_PARTITION_NETLIST=$(PIPE_SIGNOFF)/layout/final.v FLAT_PARTITION_LAYOUT=build/sink_pipe/6_final.def \
+    FLAT_PARTITION_SPEF=$(PIPE_SIGNOFF)/parasitics/%CORNER%.spef
+
+# A boundary path is one cycle from a register at one level to a register at the other. The
+# partition's budgets split that cycle at its pins, each side counted from its own level's mean
+# clock arrival, and leave nothing for an offset between the levels' clocks but the setup
+# uncertainty of 28 ps. The skew of every such pair is held to that, either way.
+SKEW_SETTINGS = SKEW_BOUND=28 SKEW_EXCLUDED="scan_* pipe_id*" \
+    SKEW_GROUPS="header=hdr_* threshold=thr_wr_* credit=rpt_credit strip=strip_* report=rpt_valid,rpt_data* sequencer=rst_n,ready,idle"
+
+# small two-level design of the failing cases, with one of its partition's parasitics
+SMALL_CASE := tests/cases/hierarchy_small
+small_design = FLAT_TOP=small_top FLAT_INSTANCES="u_part0 u_part1" FLAT_CLOCK_PIN=clk \
+    FLAT_TOP_NETLIST=$(SMALL_CASE)/top.v FLAT_TOP_LAYOUT= FLAT_TOP_SPEF=$(SMALL_CASE)/top.spef \
+    FLAT_PARTITION_NETLIST=$(SMALL_CASE)/partition.v FLAT_PARTITION_LAYOUT= \
+    FLAT_PARTITION_SPEF=$(SMALL_CASE)/$(1).spef
+SMALL_SLOW_WIRE = $(call small_design,partition_slow_wire)
+SMALL_LATE_CLOCK = $(call small_design,partition_late_clock) SKEW_BOUND=28 SKEW_EXCLUDED= \
+    SKEW_GROUPS="forward=data_in return=data_out"
+
+MEMORIES := fakeram_256x64,fakeram7_128x64,fakeregfile_128x64
+
+.PHONY: check-flat-timing check-flat-timing-bad check-vt check-vt-bad check-skew check-skew-bad \
+    check-layout check-layout-bad checks-timing checks-timing-bad
+
+checks-timing: check-flat-timing check-vt check-skew check-layout
+checks-timing-bad: check-flat-timing-bad check-vt-bad check-skew-bad check-layout-bad
+
+check-flat-timing:
+	@$(call flat_timing,$(CHECKS_TIMING)/flat,$(FLAT_MODES),$(FLAT_CORNERS),$(FLAT_DESIGN))
+
+check-flat-timing-bad:
+	@if $(call flat_timing,$(CHECKS_TIMING)/flat_bad,func=$(SMALL_CASE)/small.sdc,$(FLAT_CORNERS),$(SMALL_SLOW_WIRE)); then \
+	    echo "the flat timing check passed a partition input too slow for the cycle"; exit 1; fi
+	@echo "the flat timing check rejects $(SMALL_CASE)/partition_slow_wire.spef, as it must"
+
+check-vt:
+	@python3 checks/timing/vt_share.py --top $(TOP_SIGNOFF)/layout/final.v --top-module int_sink \
+	    --partition $(PIPE_SIGNOFF)/layout/final.v --partition-module sink_pipe --macros $(MEMORIES) \
+	    --top-layout build/int_sink/6_final.def --partition-layout build/sink_pipe/6_final.def
+
+check-vt-bad:
+	@if python3 checks/timing/vt_share.py --top $(SMALL_CASE)/top.v --top-module small_top \
+	    --partition tests/cases/vt_share_bad.v --partition-module small_partition; then \
+	    echo "the SLVT check passed a partition of mostly SLVT cells"; exit 1; fi
+	@echo "the SLVT check rejects tests/cases/vt_share_bad.v, as it must"
+
+check-skew:
+	@$(call clock_skew,$(CHECKS_TIMING)/skew,flow/int_sink/int_sink.sdc,$(FLAT_CORNERS),$(FLAT_DESIGN) $(SKEW_SETTINGS))
+
+check-skew-bad:
+	@if $(call clock_skew,$(CHECKS_TIMING)/skew_bad,$(SMALL_CASE)/small.sdc,$(FLAT_CORNERS),$(SMALL_LATE_CLOCK)); then \
+	    echo "the clock skew check passed a partition clocked late"; exit 1; fi
+	@echo "the clock skew check rejects $(SMALL_CASE)/partition_late_clock.spef, as it must"
+
+check-layout:
+	@status=0; \
+	$(call check_floorplan,--routed build/sink_pipe/6_final.def,flow/sink_pipe,signoff/sink_pipe.limits.toml) \
+	    || status=1; \
+	$(call check_floorplan,--top build/int_sink/6_final.def,flow/int_sink,signoff/int_sink.limits.toml \
+	    --partition-lef build/sink_pipe/views/sink_pipe.lef) || status=1; \
+	exit $$status
+
+check-layout-bad:
+	@if $(call check_floorplan,--routed tests/cases/bad_routed_partition.def,flow/sink_pipe,signoff/sink_pipe.limits.toml); then \
+	    echo "the layout check passed a bad routed partition"; exit 1; fi
+	@if $(call check_floorplan,--top tests/cases/bad_top.def,flow/int_sink,signoff/int_sink.limits.toml \
+	    --partition-lef tests/cases/bad_top_partition.lef); then \
+	    echo "the layout check passed a bad top"; exit 1; fi
+	@echo "the layout check rejects tests/cases/bad_routed_partition.def and tests/cases/bad_top.def, as it must"
