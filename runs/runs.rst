@@ -128,3 +128,63 @@ overflow until global routing gives the routing figure.
      - 0
      - 9,243.1
      - ``sink_pipe_route_1.rst``, ``sink_pipe_signoff_1.rst``
+   * - sink_pipe routing 5, sign-off 5
+     - sink_pipe
+     - whole sign-off with every bench run: SIGNOFF PASS
+     - +28.2 (sign-off)
+     - 0
+     - +10.3 (fast, sign-off)
+     - 0
+     - 0
+     - 9,243.1
+     - ``sink_pipe_signoff_1.rst``, ``mutants_1.rst``
+   * - int_sink clock tree 1
+     - int_sink
+     - clock trees, repaired at the slow and fast corners on placement estimates
+     - +6.7
+     - 0
+     - +7.2 (fast)
+     -
+     - not run
+     - not recorded
+     - ``int_sink_cts_1.rst``
+   * - int_sink routing 1
+     - int_sink
+     - global routing, congested in the south channel
+     - -101.7
+     - -2,101.0
+     - +13.8
+     - GRT-0116
+     - not run
+     -
+     - ``int_sink_route_1.rst``
+   * - int_sink routing 2
+     - int_sink
+     - detailed routing, 690 violations at two FIFO memories' pins
+     - +0.5 (global routes)
+     - 0
+     - +11.3 (fast, global routes)
+     - 0.5% of the die over 100%
+     - 690
+     -
+     - ``int_sink_route_2.rst``
+   * - int_sink routing 3a to 3c
+     - int_sink
+     - routed, ECO on extracted wires; scan enable slew and setup on the header paths
+     - -20.1 to +5.5
+     - -212.3 to 0
+     - +9.5 to +11.5 (fast)
+     - 0
+     - 0
+     - not recorded
+     - ``int_sink_route_3.rst``
+   * - int_sink routing 3d
+     - int_sink
+     - routed, ECO on extracted wires, GDS
+     - +74.1 (flow)
+     - 0
+     - +10.7 (fast, flow)
+     - 1.2% of the die over 100%, no overflow
+     - 0
+     - 4,274.7 cells, 1,484.7 memories
+     - ``int_sink_route_3.rst``

@@ -88,3 +88,49 @@ Not judged by these runs: antennas (the kit states no rules, so the check is N/A
 the 38 windows drawn, the banks' own layout (they have none, and sign-off takes them as black
 boxes), timing of the banks beyond their typical-only view (paths through them are estimates
 with a 10% derate), and the scan chains' shift behaviour, which no simulation has tried yet.
+
+Run 5: whole run with every bench run
+-------------------------------------
+
+After the partition's design file was given all twelve bench runs, the whole run by
+``signoff run signoff/sink_pipe.toml -j 4 --record`` (25 minutes at four threads) passed, on
+commit c7d9a8a's RTL and the layout of run 4. It wrote the main figures to ``runs/signoff.csv``.
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 23 s
+    PASS  size         2 of 2 items passed, 30 s
+    PASS  grid         7 of 7 items passed, 34 s
+    PASS  structure    6 of 6 items passed, 35 s
+    PASS  design       14 of 14 items passed, 46 s
+    PASS  lvs          7 of 7 items passed, 104 s
+    PASS  equiv        6 of 6 items passed, 279 s
+    PASS  parasitics   3 of 3 items passed, 371 s
+    PASS  electrical   13 of 13 items passed, 371 s
+    PASS  slack        36 of 36 items passed, 372 s
+    PASS  corners      11 of 11 items passed, 372 s
+    PASS  crossings    2 of 2 items passed, 681 s
+    PASS  macros       7 of 7 items passed, 708 s
+    PASS  rtl          7 of 7 items passed, 765 s
+    PASS  coverage     3 of 3 items passed, 772 s
+    PASS  power        3 of 3 items passed, 879 s
+    PASS  routing      6 of 6 items passed, 958 s
+    PASS  ir           2 of 2 items passed, 1060 s
+    PASS  bench        15 of 15 items passed, 1102 s
+    PASS  exceptions   3 of 3 items passed, 1175 s
+    PASS  clocks       10 of 10 items passed, 1176 s
+    PASS  constrained  19 of 19 items passed, 1176 s
+    PASS  sdc          20 of 20 items passed, 1176 s
+    PASS  gatesim      24 of 24 items passed, 1448 s
+    PASS  drc          3 of 3 items passed, 1454 s
+    PASS  mutants      2 of 2 items passed, 1512 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_mpps_per_pipe=524.2 bench_workload_start_ns=334.5 bench_workload_end_ns=3155.6 bench_cycles=3739 synth_cells=28580 die_area_um2=18642 core_area_um2=18025 cell_area_um2=6434.1 wire_length_um=2.4302e+05 power_mw=32.758 period_ns=0.941 setup_slack_ns=0.028154 hold_slack_ns=0.010313 timed_endpoints=53451 exceptions=1 excepted_endpoints=0
+    SIGNOFF PASS sink_pipe: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
