@@ -139,3 +139,11 @@ function-checks:
 # CI builds no partition views, so the top is judged with the partition as its RTL ports.
 early-int_sink-synth: build/int_sink/1_synth.v
 	$(SIGNOFF) run signoff/int_sink.toml --early $< -D pipe_views=build/no_views --out build/int_sink/signoff_early_synth
+
+# every level from a clean checkout to GDS, the sign-off command on each, then the own checks;
+# the levels run one after the other, since a whole sign-off run takes most of the machine
+.PHONY: signoff
+signoff:
+	$(MAKE) signoff-sink_pipe
+	$(MAKE) signoff-int_sink
+	$(MAKE) -k own-checks own-checks-bad checks-timing checks-timing-bad
