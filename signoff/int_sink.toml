@@ -65,6 +65,33 @@ output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# Crossings. Every path between the two clocks, and every path of a reset port, enters one of
+# the synchronizers below; the constraints bound each to 941 ps.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rpt_fifo.write_gray", "u_rpt_fifo.read_gray"]
+reason = "Gray pointers of the report FIFO: one bit changes per step, each bit enters a two-stage synchronizer without reset on the other clock, and the data words are read from the memory only behind the synchronized pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pwr_seq.request_mgmt"]
+reason = "power request: pwr_off_req is registered on mgmt_clk and is a level held until the acknowledge answers, taken into core_clk by a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pwr_seq.off_acknowledge"]
+reason = "power acknowledge: a level of the sequencer held through every off and power-up state, taken into mgmt_clk by a two-stage synchronizer that drives pwr_off_ack"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "mgmt_rst_n"]
+modes = ["func", "pipes_off"]
+reason = "resets from outside pins, asserted asynchronously and released through two-stage reset synchronizers on each clock that they reach; the FIFO's two synchronizers take the AND of both resets, so that either one empties both sides"
+
+# The reset synchronizers pass the reset pins straight to the logic while test_mode is high. The
+# shift mode, the only one that holds it high, is not searched for crossings, since it only
+# shifts the chains, so it takes no entry of its own.
+
 # Feed points: one on each M9 strap of the net under each bump of the bump plan, flow/int_sink/bumps.csv.
 [power]
 sources.VDD = [["M9", 58.600, 74.000], ["M9", 49.000, 74.000], ["M9", 106.600, 224.000], ["M9", 97.000, 224.000], ["M9", 202.600, 124.000], ["M9", 202.600, 224.000], ["M9", 308.200, 224.000], ["M9", 298.600, 224.000]]

@@ -15,7 +15,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $flow_dir/int_sink.sdc
 
-repair_design
+repair_design_with_scan_enable
 repair_timing -setup -setup_margin $setup_margin
 # Hold repair may use the kit's delay cells, which the ban on fractional sizes would keep out.
 unset_dont_use $hold_cells

@@ -46,4 +46,10 @@ global_connect
 check_placement
 detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
 
+# The router can stop a few violations short on the crowded M7 over the upper partitions. A second
+# call takes the routes up as they stand and has cleared them.
+for {set pass 0} {$pass < 2 && [drc_count $build_dir/eco_drc.rpt] > 0} {incr pass} {
+    detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+}
+
 write_db $build_dir/5_3_eco.odb

@@ -205,8 +205,18 @@ set endcap TAPCELL_ASAP7_75t_R
 tapcell -distance 25 -tapcell_master $endcap -endcap_master $endcap -halo_width_x 1 -halo_width_y 1
 
 # The memories' signal pins stand close together on one M4 edge. A strip along that edge is kept
-# free of cells, so that the router can reach every pin past the cells' own pins and vias. The
-# taps that tapcell put there go, since each row keeps others within its tap distance.
+# free of cells, so that the router can reach every pin past the cells' own pins and vias. A tap
+# that tapcell put there moves to the row's new end just outside the strip, so that the short rows
+# of the pin channels keep theirs.
+proc row_at {x y} {
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            return $row
+        }
+    }
+    return NULL
+}
 set pin_strip [expr {int($memory_pin_strip * $dbu)}]
 foreach inst [concat $fifo_macros $table_macros] {
     set box [$inst getBBox]
@@ -227,10 +237,36 @@ foreach inst [concat $fifo_macros $table_macros] {
     lassign $strip x0 y0 x1 y1
     foreach tap [$block getInsts] {
         set tap_box [$tap getBBox]
-        if {[[$tap getMaster] getType] eq "CORE_WELLTAP" && [$tap_box xMax] > $x0 && [$tap_box xMin] < $x1 &&
-            [$tap_box yMax] > $y0 && [$tap_box yMin] < $y1} {
-            odb::dbInst_destroy $tap
+        set master [$tap getMaster]
+        if {[$master getType] ne "CORE_WELLTAP" || [$tap_box xMax] <= $x0 || [$tap_box xMin] >= $x1 ||
+            [$tap_box yMax] <= $y0 || [$tap_box yMin] >= $y1} {
+            continue
         }
+        set y [$tap_box yMin]
+        set orient [$tap getOrient]
+        set name [$tap getName]
+        set status [$tap getPlacementStatus]
+        odb::dbInst_destroy $tap
+        if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+            set x [expr {$x0 - [$master getWidth]}]
+        } else {
+            set x $x1
+        }
+        set row [row_at $x $y]
+        if {$row eq "NULL"} {
+            continue
+        }
+        set site_width [[$row getSite] getWidth]
+        set origin [lindex [$row getOrigin] 0]
+        if {$x < $x0} {
+            set x [expr {$origin + int(floor(double($x - $origin) / $site_width)) * $site_width}]
+        } else {
+            set x [expr {$origin + int(ceil(double($x - $origin) / $site_width)) * $site_width}]
+        }
+        set moved [odb::dbInst_create $block $master ${name}_moved]
+        $moved setOrient $orient
+        $moved setLocation $x $y
+        $moved setPlacementStatus $status
     }
 }
 

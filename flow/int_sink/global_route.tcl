@@ -17,12 +17,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# repair on the global routes, then the touched nets routed again
-repair_design
+# Repair on the global routes, then the touched nets routed again. Hold is left to the repair on
+# extracted wires: the global routes put the clock of some header registers up to 100 ps late at
+# the fast corner, and hold buffers against that cost those paths 20 ps of setup once extracted.
+repair_design_with_scan_enable
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $hold_cells
 detailed_placement
 check_placement
 global_route -start_incremental

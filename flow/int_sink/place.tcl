@@ -88,18 +88,15 @@ odb::dbRegion_destroy $hub
 estimate_parasitics -placement
 buffer_ports
 
-# Every mode holds scan_en constant, so repair passes over its tree, whose upper nets span the
-# die. The tree is released and the constant lifted for this one repair, which then buffers
-# those nets for slew.
+# The scan enable tree is released, so that repair can buffer its nets, the upper ones of which
+# span the die.
 foreach inst [$block getInsts] {
     if {[string match scan_en_buffer_* [$inst getName]]} {
         $inst setDoNotTouch 0
         [[$inst findITerm Y] getNet] setDoNotTouch 0
     }
 }
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+repair_design_with_scan_enable
 
 # setup repair at the slow corner, ideal clocks
 repair_timing -setup

@@ -26,6 +26,12 @@ global_connect
 check_placement
 
 detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
+
+# The router can stop a few violations short on the crowded M7 over the upper partitions. A second
+# call takes the routes up as they stand and has cleared them.
+for {set pass 0} {$pass < 2 && [drc_count $build_dir/route_drc.rpt] > 0} {incr pass} {
+    detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
+}
 check_antennas -report_file $build_dir/route_antenna.txt
 
 write_db $build_dir/5_route.odb
