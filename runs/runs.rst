@@ -188,3 +188,13 @@ overflow until global routing gives the routing figure.
      - 0
      - 4,274.7 cells, 1,484.7 memories
      - ``int_sink_route_3.rst``
+   * - int_sink routing 4
+     - int_sink
+     - routed, ECO on extracted wires, GDS
+     - +27.3 (flow)
+     - 0
+     - +12.7 (fast, flow)
+     - 0.9% of the die over 100%, no overflow
+     - 0
+     - 4,326.1 cells, 1,484.7 memories
+     - ``int_sink_route_4.rst``

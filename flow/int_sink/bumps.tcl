@@ -2,6 +2,7 @@ set bump_plan $flow_dir/bumps.csv
 set bump_pitch [expr {50 * $dbu}]
 set pad_size [expr {16 * $dbu}]
 set search_step [expr {$dbu / 2}]
+set feed_step [expr {2 * $dbu}]
 
 set pipe_boxes [lmap inst $pipes {
     set box [$inst getBBox]
@@ -61,14 +62,21 @@ proc pad_on_die {x y} {
     return 1
 }
 
-# feed points of one site: {x y} on each M9 strap of its net under the pad
+# Feed points of one site: {x y} on each M9 strap of its net under the pad, every feed step along
+# the length of strap that the pad covers. M9 is thin enough that a single point a strap would
+# read the drop of the pad's own width as well.
 proc feed_points {net x y} {
     set points {}
     foreach strap [dict get $::straps $net] {
         lassign $strap x0 y0 x1 y1
         set centre [expr {($x0 + $x1) / 2}]
-        if {abs($centre - $x) <= $::pad_size / 2 && $y >= $y0 && $y <= $y1} {
-            lappend points [list $centre $y]
+        if {abs($centre - $x) > $::pad_size / 2} {
+            continue
+        }
+        for {set along [expr {$y - $::pad_size / 2}]} {$along <= $y + $::pad_size / 2} {incr along $::feed_step} {
+            if {$along >= $y0 && $along <= $y1} {
+                lappend points [list $centre $along]
+            }
         }
     }
     return $points
@@ -171,6 +179,17 @@ if {[file exists $bump_plan]} {
     close $csv
     set unmet [unmet_rules $sites]
 }
+proc plan_rows {file_name} {
+    set rows {}
+    set csv [open $file_name]
+    foreach line [split [read $csv] \n] {
+        if {[string match B* $line]} {
+            lappend rows $line
+        }
+    }
+    close $csv
+    return $rows
+}
 proc clearance {sites} {
     set nearest inf
     foreach site $sites {
@@ -182,7 +201,14 @@ proc clearance {sites} {
     return $nearest
 }
 
+# A plan whose sites meet every rule but whose feed points no longer match the grid is written
+# again with the same sites.
 if {![llength $unmet]} {
+    write_bump_plan $sites $build_dir/bumps.csv
+    if {[plan_rows $build_dir/bumps.csv] ne [plan_rows $bump_plan]} {
+        error "bumps: the feed points of the committed plan differ from the grid; review $build_dir/bumps.csv\
+            and commit it as $bump_plan"
+    }
     puts [format "bumps: the committed plan of %d sites meets every rule, %.2f um from the nearest partition edge" \
         [llength $sites] [um [clearance $sites]]]
     file copy -force $bump_plan $build_dir/bumps.csv

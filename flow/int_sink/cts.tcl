@@ -16,6 +16,22 @@ set_wire_rc -clock -layer $clock_wire_layer
 # timing views give, so the pipe clock reaches them that much ahead of the top's registers.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
+
+# partition clock pins, a buffer each behind the tree
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sink_pipe"} {
+        continue
+    }
+    set name [$inst getName]
+    set pin_box [[$inst findITerm clk] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    insert_buffer -load_pins [get_pins $name/clk] -buffer_cell $pipe_clock_delay_cell -location [list $x $y] \
+        -buffer_name ${name}_clock_delay -net_name ${name}_clock
+    set delay [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    $delay setDoNotTouch 1
+}
 detailed_placement
 check_placement
 

@@ -5,6 +5,7 @@ set timing_corners $repair_corners
 source $flow_dir/platform.tcl
 
 read_db $build_dir/5_route.odb
+keep_clamps
 set_routing_layers -signal $routing_layer_bottom-$routing_layer_top -clock $clock_layer_bottom-$routing_layer_top
 
 # The last repair runs on the extracted wires of the routed top. Parasitics come before the
@@ -52,4 +53,5 @@ for {set pass 0} {$pass < 2 && [drc_count $build_dir/eco_drc.rpt] > 0} {incr pas
     detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
 }
 
+release_clamps
 write_db $build_dir/5_3_eco.odb

@@ -78,4 +78,5 @@ puts $summary [format "cells %d" $cells]
 puts $summary [format "delay_cells %d" $hold_cells_used]
 puts $summary [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
 puts $summary "antenna_violations $antenna_violations"
+puts $summary [format "clamp_distance_um %.1f" [clamp_distance]]
 close $summary

@@ -5,6 +5,7 @@ set timing_corners $repair_corners
 source $flow_dir/platform.tcl
 
 read_db $build_dir/4_cts.odb
+keep_clamps
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $routing_layer_bottom-$routing_layer_top -clock $clock_layer_bottom-$routing_layer_top
@@ -42,4 +43,5 @@ foreach corner $timing_corners {
 }
 close $summary
 
+release_clamps
 write_db $build_dir/5_1_grt.odb

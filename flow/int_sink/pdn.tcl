@@ -18,9 +18,11 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
 
 # M8 and M9 carry all three nets over the whole die, interleaved finely enough that every bump
-# pad covers a strap of its own net on M9.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 9.6 -offset 1.0 -nets {VDD VSS VDD_SW}
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 9.6 -offset 1.0 -nets {VDD VSS VDD_SW}
+# pad covers a strap of its own net on M9. The straps are as wide as the kit allows at the
+# spacing of 1 um that it asks between wide straps (M8 at most 2 um), since the drop of all three
+# rails is mostly on these two layers.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.2 -pitch 9.6 -offset 1.0 -nets {VDD VSS VDD_SW}
+add_pdn_stripe -grid top -layer M9 -width 2.2 -spacing 1.0 -pitch 9.6 -offset 1.0 -nets {VDD VSS VDD_SW}
 
 # V6 and V8 arrays get a cut pitch, since the default ones break the kit's rules at sign-off.
 add_pdn_connect -grid top -layers {M1 M2}

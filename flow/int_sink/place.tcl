@@ -13,6 +13,8 @@ set_routing_layers -signal $routing_layer_bottom-$routing_layer_top -clock $cloc
 # the plan. Left free, the placer packs the merge into the south channel between the partitions'
 # report pins, which then has no room for the hold buffers of the ports.
 set block [ord::get_db_block]
+set clamps [keep_clamps]
+
 set hub [odb::dbRegion_create $block hub]
 $hub setRegionType INCLUSIVE
 odb::dbBox_create $hub 0 0 [[[$block findInst u_pipe2] getBBox] xMin] [[[$block findInst u_pipe0] getBBox] yMin]
@@ -79,6 +81,52 @@ global_placement -density $place_density
 source $flow_dir/scan_stitch.tcl
 global_placement -timing_driven -incremental -keep_resize_below_overflow 0 -density $place_density
 
+# Each clamp gate goes beside its pin, just outside the partition's halo, before legalizing,
+# which then packs the gates of a pin group into the nearest free rows of the channel.
+set dbu [$block getDbUnitsPerMicron]
+set gap [expr {int($clamp_gap * $dbu)}]
+set clamp_groups [dict create]
+foreach clamp $clamps {
+    set pin [clamp_pin $clamp]
+    set pin_box [$pin getBBox]
+    set outline [[$pin getInst] getBBox]
+    set master [$clamp getMaster]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax] - [$master getWidth]) / 2}]
+    if {[$pin_box yMin] <= [$outline yMin]} {
+        set edge south
+        set y [expr {[$outline yMin] - $gap - [$master getHeight]}]
+    } elseif {[$pin_box yMax] >= [$outline yMax]} {
+        set edge north
+        set y [expr {[$outline yMax] + $gap}]
+    } else {
+        error "place: [[$pin getInst] getName]/[[$pin getMTerm] getName] is on neither the north nor the south edge"
+    }
+    $clamp setLocation $x $y
+    $clamp setPlacementStatus PLACED
+    dict lappend clamp_groups [[$pin getInst] getName]_$edge $clamp
+}
+
+# The clamp control now reaches every channel beside a partition. The gates of a pin group share
+# a buffer in their midst, released for that call alone, so that repair sees one trunk with a
+# load for each group and not a net of 576 pins over the die.
+dict for {group members} $clamp_groups {
+    set xs [lmap clamp $members {lindex [$clamp getLocation] 0}]
+    set ys [lmap clamp $members {lindex [$clamp getLocation] 1}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
+    set y [expr {[lindex $ys 0] / double($dbu)}]
+    set loads [lmap clamp $members {get_pins [$clamp getName]/B}]
+    foreach clamp $members {
+        $clamp setDoNotTouch 0
+    }
+    insert_buffer -load_pins $loads -load_pins_on_diff_nets -buffer_cell $clamp_control_buffer \
+        -location [list $x $y] -buffer_name clamp_control_$group -net_name clamp_control_$group
+    set buffer [[[[lindex $members 0] findITerm B] getNet] getFirstOutput]
+    [$buffer getInst] setDoNotTouch 1
+    foreach clamp $members {
+        $clamp setDoNotTouch 1
+    }
+}
+
 # The hub's fence served the placer alone. Repair gives its new buffers the group of their driver,
 # and legalizing would then pull a buffer meant for a far partition pin back into the hub.
 odb::dbGroup_destroy $hub_group
@@ -87,6 +135,19 @@ odb::dbRegion_destroy $hub
 # port buffers, then slew, load and fan-out
 estimate_parasitics -placement
 buffer_ports
+
+# buffer_ports and repair pass over the scan outputs, which the kept clamp gates drive, so each
+# of those gets its buffer here, with the gate released for that call alone.
+foreach clamp $clamps {
+    set net [[$clamp findITerm Y] getNet]
+    foreach bterm [$net getBTerms] {
+        set name [regsub -all {\W} [$bterm getName] _]
+        $clamp setDoNotTouch 0
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell $scan_out_buffer \
+            -buffer_name port_buffer_$name -net_name port_net_$name
+        $clamp setDoNotTouch 1
+    }
+}
 
 # The scan enable tree is released, so that repair can buffer its nets, the upper ones of which
 # span the die.
@@ -158,6 +219,7 @@ puts $summary [format "utilization_pct %.1f" \
     [expr {100.0 * ($cell_area + $tap_area + $memory_area + $partition_area) / $core_area}]]
 puts $summary [format "top_utilization_pct %.1f" \
     [expr {100.0 * ($cell_area + $tap_area + $memory_area) / ($core_area - $partition_area)}]]
+puts $summary [format "clamp_distance_um %.1f" [clamp_distance]]
 close $summary
 
 write_db $build_dir/3_place.odb

@@ -19,11 +19,20 @@ set scan_enable_buffers {BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t
 set place_density 0.60
 set hub_units {u_rpt_merge.* u_rpt_fifo.* u_rpt_egress.* u_thr_store.* u_fifo_*_reset_sync.* u_mgmt_reset_sync.*}
 
+# clamps
+set clamp_pattern {^g_clamp\[\d+\]\.u_pipe_clamp\.u_clamp\.g_bit\[\d+\]\.u_and$}
+set clamp_gap 1.0
+set clamp_control_buffer BUFx12f_ASAP7_75t_R
+
 # clock tree
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_max_skew 25
+# The tree, balanced on estimated wires, clocks the partitions' registers some 25 ps (slow) and
+# 10 ps (fast) ahead of the top's once the layout is extracted. A buffer behind the tree at each
+# partition clock pin takes that back: BUFx12f adds about 30 and 15 ps there, BUFx4 52 and 26 ps.
+set pipe_clock_delay_cell BUFx12f_ASAP7_75t_R
 
 # timing repair
 set repair_corners {slow fast}
@@ -48,6 +57,80 @@ proc drc_count {report} {
     set count [regexp -all -line {^violation type} [read $file]]
     close $file
     return $count
+}
+
+# The clamp gates and the wires from the partitions' outputs into them stay as synthesis left
+# them. A buffer on such a wire would stand on the always-on supply with a floating input while
+# the pipes are off, and a remapped gate would merge the clamp with other logic. Every step that
+# resizes, buffers or remaps marks them again, which also proves that each still joins one
+# partition pin to one gate. Once placed, the gates are locked as well, since repair moves even
+# untouchable cells along late paths (by up to 40 um), and release_clamps frees them again before
+# the step writes its database.
+proc keep_clamps {} {
+    set block [ord::get_db_block]
+    set pins 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "sink_pipe"} {
+            foreach mterm [[$inst getMaster] getMTerms] {
+                if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] eq "SIGNAL"} {
+                    incr pins
+                }
+            }
+        }
+    }
+    set clamps {}
+    foreach inst [$block getInsts] {
+        if {![regexp $::clamp_pattern [string map {\\ {}} [$inst getName]]]} {
+            continue
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL" || [$net getITermCount] != 2 || [$net getBTermCount] != 0} {
+            error "clamp [$inst getName]: its input must join one partition pin to the gate alone"
+        }
+        $inst setDoNotTouch 1
+        $net setDoNotTouch 1
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+        lappend clamps $inst
+    }
+    if {[llength $clamps] != $pins} {
+        error "clamps: [llength $clamps] clamp gates for $pins partition output pins"
+    }
+    return $clamps
+}
+
+proc release_clamps {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && [regexp $::clamp_pattern [string map {\\ {}} [$inst getName]]]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
+# partition pin that drives a clamp gate
+proc clamp_pin {clamp} {
+    foreach iterm [[[$clamp findITerm A] getNet] getITerms] {
+        if {[$iterm getInst] ne $clamp} {
+            return $iterm
+        }
+    }
+}
+
+# longest way from a partition pin to its clamp gate, in microns
+proc clamp_distance {} {
+    set block [ord::get_db_block]
+    set longest 0
+    foreach inst [$block getInsts] {
+        if {[regexp $::clamp_pattern [string map {\\ {}} [$inst getName]]]} {
+            set pin_box [[clamp_pin $inst] getBBox]
+            set box [$inst getBBox]
+            set way [expr {abs(([$box xMin] + [$box xMax] - [$pin_box xMin] - [$pin_box xMax]) / 2) +
+                abs(([$box yMin] + [$box yMax] - [$pin_box yMin] - [$pin_box yMax]) / 2)}]
+            set longest [expr {max($longest, $way)}]
+        }
+    }
+    return [expr {$longest / double([$block getDbUnitsPerMicron])}]
 }
 
 # Every mode holds scan_en constant, so repair passes over its buffer tree. Each repair of slew
