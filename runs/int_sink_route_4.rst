@@ -206,21 +206,58 @@ Figures
      - 0
      - 0
 
-Figures are the flow's own, on its extraction at the slow and fast corners. The copies ran from the
-placement of run 3d's floorplan and scan netlist. The rebuild ran the floorplan and scan steps
-again, so its placement is not the same as the copies'. ``make check-clamps-bad`` still rejects
+Figures are the flow's own, on its extraction at the slow and fast corners. The copies started
+from run 3d's scan database. The rebuild ran the floorplan and scan steps again, so its placement
+is not the same as the copies'. ``make check-clamps-bad`` still rejects
 its bad input on the new layout::
 
     clamps: FAIL u_pipe0/scan_out[1] reaches the port scan_out[1] without a clamp
 
-FIXME signoff
+Sign-off of the rebuilt top, ``signoff run signoff/int_sink.toml -j 4 --only
+slack,electrical,clocks,routing --out build/signoff_top_fix`` (about 27 minutes, 19 of them in
+``clocks``), against the whole run on run 3d (``build/signoff_top_full``)::
+
+    PASS  electrical   19 of 19 items passed, 209 s
+    PASS  slack        60 of 60 items passed, 209 s
+    PASS  routing      6 of 6 items passed, 216 s
+    PASS  clocks       24 of 24 items passed, 1166 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Run 3d
+     - This run
+   * - Setup, func, SS (ns)
+     - +0.0643 (``hdr3_start`` port path)
+     - +0.0180 (``u_cfg_decoder.pending[1]`` into a clock gate)
+   * - Output setup, func, SS (ns)
+     - +0.1457
+     - +0.1078 (``u_pwr_seq.clamps_open`` through a clamp to ``scan_out[2]``)
+   * - Hold, func, FF (ns)
+     - +0.0105
+     - +0.0124
+   * - Worst slew, func, SS (ns, at most 0.32)
+     - 0.2427
+     - 0.2205
+   * - Port skew, func, SS, core_clk (ns, at most 0.047)
+     - pass
+     - 0.0180
+   * - Routing (opens, shorts, rules)
+     - pass
+     - pass, 0 router violations
+
+The setup margin at the slow corner fell from 64 to 18 ps, on a path inside the decoder. The clamp
+control now runs to every partition edge, and its paths through the clamps to the scan ports keep
+108 ps.
 
 Not run
 -------
 
-- The whole sign-off of the rebuilt top did not run, because it takes about 45 minutes at four
-  threads. Its ``ir``, ``placement``, ``crossings`` and ``lvs`` misses of run 3d are therefore
-  not judged on this layout.
+- The whole sign-off of the rebuilt top is not part of this record. It takes about 45 minutes
+  at four threads, and one was started on this layout (``make signoff-int_sink``, into
+  ``build/signoff_top_full``) as this record was written. Until it ends, the ``ir``,
+  ``placement``, ``crossings`` and ``lvs`` misses of run 3d are not judged on this layout.
 - The floorplan step of the rebuild read the supply straps and bumps of the working tree as they
   stood (``pdn.tcl``, ``bumps.tcl`` and ``bumps.csv``, changed for the IR drop while this run
   went on), and the sign-off run read the same state of ``signoff/int_sink.toml``. The copies had

@@ -198,3 +198,13 @@ overflow until global routing gives the routing figure.
      - 0
      - 4,326.1 cells, 1,484.7 memories
      - ``int_sink_route_4.rst``
+   * - int_sink sign-off 1
+     - int_sink
+     - whole sign-off of routing 3d; failed placement taps, lvs wells, crossings, ir, record
+     - +64.3 (sign-off)
+     - 0
+     - +10.5 (sign-off)
+     -
+     - 0
+     - 4,274.7 cells, 1,484.7 memories
+     - ``int_sink_signoff_1.rst``
