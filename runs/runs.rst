@@ -208,3 +208,13 @@ overflow until global routing gives the routing figure.
      - 0
      - 4,274.7 cells, 1,484.7 memories
      - ``int_sink_signoff_1.rst``
+   * - int_sink sign-off 2
+     - int_sink
+     - whole sign-off; failed slack (one end), ir, record
+     - -7.2 (sign-off)
+     - -7.2
+     - +2.8 (fast, sign-off)
+     - 0.9% of the die over 100%, no overflow
+     - 0
+     - 4,378.1 cells, 1,484.7 memories
+     - ``int_sink_signoff_2.rst``

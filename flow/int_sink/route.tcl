@@ -27,9 +27,19 @@ check_placement
 
 detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
 
-# The router can stop a few violations short on the crowded M7 over the upper partitions. A second
-# call takes the routes up as they stand and has cleared them.
-for {set pass 0} {$pass < 2 && [drc_count $build_dir/route_drc.rpt] > 0} {incr pass} {
+# The router can stop a few violations short, with nets pressed onto one M7 track over the upper
+# partitions or at the scan enable's leaves. A second call takes the routes up as they stand. Where
+# violations are still left, the nets in them lose their wires and are routed again on new guides.
+for {set pass 0} {$pass < 4 && [drc_count $build_dir/route_drc.rpt] > 0} {incr pass} {
+    if {$pass >= 2} {
+        global_route -start_incremental
+        foreach net [drc_nets $build_dir/route_drc.rpt] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+    }
     detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
 }
 check_antennas -report_file $build_dir/route_antenna.txt

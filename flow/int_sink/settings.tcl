@@ -36,8 +36,10 @@ set pipe_clock_delay_cell BUFx12f_ASAP7_75t_R
 
 # timing repair
 set repair_corners {slow fast}
-# Setup repair keeps 15 ps in hand: the header control paths carry hold buffers too, and the hold
-# repair on extracted wires has taken up to 30 ps of setup from them.
+# Setup repair keeps 15 ps in hand, and the hold repair on extracted wires is held to it too. The
+# header paths carry hold buffers as well, and that repair, which times its new cells by estimate,
+# has still taken up to 54 ps of setup from the header data of stream 2, whose gated clock comes
+# some 85 ps after the mean arrival at the fast corner.
 set setup_margin 15
 set hold_margin 5
 # Every header input needs a few hold buffers: its minimum delay of 0 counts from the mean clock
@@ -48,6 +50,24 @@ set hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 # routing and fill
 set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
     DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# signal nets named in a router report
+proc drc_nets {report} {
+    set file [open $report]
+    set names [regexp -all -inline {net:(\S+)} [read $file]]
+    close $file
+    set nets {}
+    foreach {match name} $names {
+        set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+        if {$net eq "NULL"} {
+            set net [[ord::get_db_block] findNet $name]
+        }
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $nets} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
 
 proc drc_count {report} {
     if {![file exists $report]} {
