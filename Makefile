@@ -141,9 +141,12 @@ early-int_sink-synth: build/int_sink/1_synth.v
 	$(SIGNOFF) run signoff/int_sink.toml --early $< -D pipe_views=build/no_views --out build/int_sink/signoff_early_synth
 
 # every level from a clean checkout to GDS, the sign-off command on each, then the own checks;
-# the levels run one after the other, since a whole sign-off run takes most of the machine
+# the levels run one after the other, since a whole sign-off run takes most of the machine, and
+# every step runs even when an earlier one fails
 .PHONY: signoff
 signoff:
-	$(MAKE) signoff-sink_pipe
-	$(MAKE) signoff-int_sink
-	$(MAKE) -k own-checks own-checks-bad checks-timing checks-timing-bad
+	@status=0; \
+	$(MAKE) signoff-sink_pipe || status=1; \
+	$(MAKE) signoff-int_sink || status=1; \
+	$(MAKE) -k own-checks own-checks-bad checks-timing checks-timing-bad || status=1; \
+	exit $$status
