@@ -13,12 +13,10 @@ Tree
 
 The tree builder takes the partitions' clock pins as sinks with the insertion delay of their
 views (281 ps at the slow corner). The pipe clock therefore reaches the four ``clk`` pins some
-280 ps ahead of the top's registers, and the registers end late::
-
-    [INFO CTS-0901]  Latency 380.8 - 684.1 ps, skew 303.4 ps, largest slew at a register 45.5 ps
-    [INFO CTS-0901]  Latency 197.5 - 201.4 ps, skew 3.9 ps, largest slew at a register 41.0 ps
-
-The first line is ``core_clk``, whose span runs from the partitions' pins to the registers. Its
+280 ps ahead of the top's registers, and the registers end late. The tree builder gave
+``core_clk`` an insertion delay of 380.8 to 684.1 ps (skew 303.4 ps, at most 45.5 ps of slew at a
+register), a span that runs from the partitions' pins to the registers, and ``mgmt_clk`` 197.5 to
+201.4 ps (skew 3.9 ps, at most 41.0 ps of slew). The ``core_clk`` tree's
 4,583 register clock pins lie between 651.6 and 675.6 ps (mean 660.2 ps), and the header, strip and
 report registers within 13 ps of that mean. ``mgmt_clk`` has 567 sinks within 4 ps.
 

@@ -11,10 +11,8 @@ through their own clock gates, which stay on the register tree.
 Run 1, no bound on skew
 -----------------------
 
-The tree builder spent skew on timing::
-
-    [INFO CTS-0018]     Created 1189 clock buffers.
-    [INFO CTS-0901]  Latency 152.8 - 299.6 ps, skew 146.8 ps, largest slew at a register 45.9 ps
+The tree builder spent skew on timing. It placed 1,189 clock buffers, with an insertion delay
+of 152.8 to 299.6 ps (skew 146.8 ps) and at most 45.9 ps of slew at a register.
 
 The clock gates of the banks sat next to the root, so the banks were clocked at 160 to 218 ps
 against up to 300 ps at the flops. With the constraints read behind the tree, the gating checks
@@ -26,9 +24,8 @@ the mean arrival, which a spread of 147 ps breaks.
 Run 2, skew bound of 25 ps
 --------------------------
 
-``-max_skew 25`` gave a balanced tree with the banks on it::
-
-    [INFO CTS-0901]  Latency 293.4 - 306.4 ps, skew 13.0 ps, largest slew at a register 41.9 ps, wire 15335 um
+``-max_skew 25`` gave a balanced tree with the banks on it: an insertion delay of 293.4 to
+306.4 ps (skew 13.0 ps), at most 41.9 ps of slew at a register and 15,335 um of clock wire.
 
 The banks' clock pins came to 319 to 321 ps, about 30 ps after the flops, which leaves their
 50 ps hold to the repair. The builder puts a buffer behind every clock gate. Leaving the root

@@ -78,13 +78,10 @@ of its estimate, since the header queue of the plan was moved into the extractor
 Note that the kit's flops have only an inverted output, so every register that keeps its
 polarity costs an inverter as well (5,795 single inverters in all).
 
-The worst slack of synthesis's own estimate was +3 ps (FLOW-040), on the 35-bit latency sum in
-the digest unit:
-
-::
-
-    Note: [FLOW-040] 28561 cells, 9794 of them registers, area 7728.1; the clock of 941 ps is met
-    with 3 ps to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
+Synthesis reported 28,561 cells, 9,794 of them registers, and 7,728.1 um\ :sup:`2` of cell
+area. By its own estimate of the layout (wires, clock tree and port buffers) the worst path, on
+the 35-bit latency sum in the digest unit, met the 941 ps clock with 3 ps to spare. The
+synthesis log line is kept in ``tools/README.rst`` (log excerpts).
 
 SLVT cells were 3% of the netlist, against the limit of 35%.
 
