@@ -35,20 +35,21 @@ $(PIPE)/1_synth.v: $(PIPE)/synth.stamp
 
 $(PIPE)/floorplan.stamp: $(PIPE)/1_synth.v FORCE
 	$(call content_stamp,$< $(PIPE_COMMON) $(PIPE_FLOW)/floorplan.tcl $(PIPE_FLOW)/pdn.tcl \
-	    $(PIPE_FLOW)/pins.cfg $(PIPE_FLOW)/scan_cells.tcl)
+	    $(PIPE_FLOW)/pins.cfg $(PIPE_FLOW)/scan_cells.tcl flow/common/scan_cells.tcl)
 
 $(PIPE)/2_1_floorplan.odb: $(PIPE)/floorplan.stamp
 	$(call layout_step,sink_pipe,$(PIPE_FLOW)/floorplan.tcl,2_1_floorplan)
 
 $(PIPE)/scan.stamp: $(PIPE)/2_1_floorplan.odb FORCE
-	$(call content_stamp,$< $(PIPE_COMMON) $(PIPE_FLOW)/scan.tcl $(PIPE_FLOW)/scan_cells.tcl)
+	$(call content_stamp,$< $(PIPE_COMMON) $(PIPE_FLOW)/scan.tcl $(PIPE_FLOW)/scan_cells.tcl \
+	    flow/common/scan.tcl flow/common/scan_cells.tcl)
 
 $(PIPE)/2_2_scan.odb: $(PIPE)/scan.stamp
 	$(call layout_step,sink_pipe,$(PIPE_FLOW)/scan.tcl,2_2_scan)
 
 $(PIPE)/place.stamp: $(PIPE)/2_2_scan.odb FORCE
 	$(call content_stamp,$< $(PIPE_COMMON) $(PIPE_FLOW)/place.tcl $(PIPE_FLOW)/scan_stitch.tcl \
-	    $(PIPE_FLOW)/scan_cells.tcl)
+	    $(PIPE_FLOW)/scan_cells.tcl flow/common/scan_stitch.tcl flow/common/scan_cells.tcl)
 
 $(PIPE)/3_place.odb: $(PIPE)/place.stamp
 	$(call layout_step,sink_pipe,$(PIPE_FLOW)/place.tcl,3_place)
@@ -68,7 +69,7 @@ $(PIPE)/4_cts.odb: $(PIPE)/cts.stamp
 
 $(PIPE)/route.stamp: $(PIPE)/4_cts.odb FORCE
 	$(call content_stamp,$< $(PIPE_COMMON) $(PIPE_FLOW)/global_route.tcl $(PIPE_FLOW)/route.tcl \
-	    $(PIPE_FLOW)/eco.tcl $(PIPE_FLOW)/final.tcl)
+	    $(PIPE_FLOW)/eco.tcl $(PIPE_FLOW)/final.tcl flow/common/final.tcl)
 
 $(PIPE)/6_final.def: $(PIPE)/route.stamp
 	$(call layout_step,sink_pipe,$(PIPE_FLOW)/global_route.tcl,5_1_grt)

@@ -49,13 +49,15 @@ $(TOP)/2_floorplan.odb: $(TOP)/floorplan.stamp
 	$(call top_layout_step,$(TOP_FLOW)/floorplan.tcl,2_floorplan,$(TOP_VIEWS))
 
 $(TOP)/scan.stamp: $(TOP)/2_floorplan.odb FORCE
-	$(call content_stamp,$< $(TOP_COMMON) $(TOP_SCAN) $(TOP_FLOW)/scan.tcl)
+	$(call content_stamp,$< $(TOP_COMMON) $(TOP_SCAN) $(TOP_FLOW)/scan.tcl flow/common/scan.tcl \
+	    flow/common/scan_cells.tcl)
 
 $(TOP)/2_2_scan.odb: $(TOP)/scan.stamp
 	$(call top_layout_step,$(TOP_FLOW)/scan.tcl,2_2_scan,$(TOP_VIEWS))
 
 $(TOP)/place.stamp: $(TOP)/2_2_scan.odb FORCE
-	$(call content_stamp,$< $(TOP_COMMON) $(TOP_SCAN) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl)
+	$(call content_stamp,$< $(TOP_COMMON) $(TOP_SCAN) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl \
+	    flow/common/scan_stitch.tcl flow/common/scan_cells.tcl)
 
 $(TOP)/3_place.odb: $(TOP)/place.stamp
 	$(call top_layout_step,$(TOP_FLOW)/place.tcl,3_place,$(TOP_VIEWS))
@@ -69,7 +71,7 @@ $(TOP)/4_cts.odb: $(TOP)/cts.stamp
 
 $(TOP)/route.stamp: $(TOP)/4_cts.odb FORCE
 	$(call content_stamp,$< $(TOP_COMMON) $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/route.tcl \
-	    $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/final.tcl)
+	    $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/final.tcl flow/common/final.tcl)
 
 $(TOP)/6_final.def: $(TOP)/route.stamp
 	$(call top_layout_step,$(TOP_FLOW)/global_route.tcl,5_1_grt,$(TOP_VIEWS))

@@ -1,55 +1,7 @@
-set db [ord::get_db]
+source [file join [file dirname [info script]] .. common scan_stitch.tcl]
+
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-
-proc center_of {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc pin_center {object} {
-    set box [$object getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc output_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
-}
-
-proc port_net {name} {
-    set bterm [$::block findBTerm $name]
-    if {$bterm eq "NULL"} {
-        error "scan: no port $name"
-    }
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block $name]
-        $bterm connect $net
-    }
-    return $net
-}
-
-# Cuts a list of {x y item} into the fewest groups of at most size items, each group a compact
-# box, by cutting the longer side of the box where the item count divides the groups evenly.
-proc cluster {points size} {
-    set groups [expr {int(ceil([llength $points] / double($size)))}]
-    if {$groups <= 1} {
-        return [list $points]
-    }
-    set xs [lmap point $points {lindex $point 0}]
-    set ys [lmap point $points {lindex $point 1}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis [expr {$width >= $height ? 0 : 1}]
-    set sorted [lsort -integer -index $axis $points]
-    set half [expr {int(round([llength $sorted] * ($groups / 2) / double($groups)))}]
-    concat [cluster [lrange $sorted 0 $half-1] $size] [cluster [lrange $sorted $half end] $size]
-}
 
 # Orders a list of {x y item} as a path from the point nearest {x y}, always to the nearest
 # point not yet taken. Points are kept in square buckets, searched in rings around the last one.
@@ -143,7 +95,7 @@ dict for {clock chain_list} $chain_clocks {
     set part 0
     foreach chain $chain_list {
         set group [lrange $members [expr {$part * $per_chain}] [expr {($part + 1) * $per_chain - 1}]]
-        lassign [pin_center [lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0]] port_x port_y
+        lassign [center_of [lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0]] port_x port_y
         dict set chains $chain [nearest_path $group $port_x $port_y]
         incr part
     }
@@ -151,13 +103,7 @@ dict for {clock chain_list} $chain_clocks {
 
 # Stitching. SI leaves its tie for the QN net of the flop before it, or the chain's scan_in, and
 # the last QN drives scan_out through a buffer in place of the constant that the RTL ties there.
-foreach inst [$block getInsts] {
-    if {[string match scan_tie_* [$inst getName]]} {
-        $inst setDoNotTouch 0
-        [output_net $inst] setDoNotTouch 0
-    }
-}
-set buffer_master [$db findMaster $scan_out_buffer]
+release_scan_ties
 set chain_file [open $build_dir/scan_chains.txt w]
 puts $chain_file "# chain position element inversion"
 
@@ -197,26 +143,8 @@ for {set pipe 0} {$pipe < 4} {incr pipe} {
 }
 
 dict for {chain order} $chains {
-    set previous [port_net "scan_in\[$chain\]"]
-    set inversion 0
-    set position 0
     puts $chain_file "$chain scan_in scan_in\[$chain\] 0"
-    foreach inst $order {
-        set scan_input [$inst findITerm SI]
-        $scan_input disconnect
-        $scan_input connect $previous
-        puts $chain_file "$chain $position [string map {\\ {}} [$inst getName]] $inversion"
-        # SDFH has only QN, so every flop inverts the chain.
-        set output [$inst findITerm QN]
-        set previous [$output getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "scan_link_${chain}_$position"]
-            $output connect $previous
-        }
-        set inversion [expr {!$inversion}]
-        incr position
-    }
-
+    set last_net [link_chain $chain $order $chain_file]
     set out_net [port_net "scan_out\[$chain\]"]
     foreach iterm [$out_net getITerms] {
         if {![$iterm isOutputSignal]} {
@@ -228,79 +156,11 @@ dict for {chain order} $chains {
             odb::dbInst_destroy $driver
         }
     }
-    set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $out_net
-    lassign [center_of [lindex $order end]] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts $chain_file "$chain scan_out scan_out\[$chain\] $inversion"
-    puts [format "scan: chain %d has %d flops, from scan_in\[%d\] to scan_out\[%d\]" \
-        $chain [llength $order] $chain $chain]
+    buffer_scan_out $chain $order $last_net $out_net $chain_file
 }
 close $chain_file
+remove_scan_ties
 
-# the ties that held SI until now
-foreach inst [$block getInsts] {
-    if {[string match scan_tie_* [$inst getName]]} {
-        set net [output_net $inst]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-    }
-}
-
-# The scan enable reaches the test pins of every scan flop and clock gate, and the partitions'
-# scan_en pins, through a tree built by location: the pins are grouped into compact clusters,
-# each driven by a buffer at its centre, and the buffers are grouped in the same way, a few to a
-# buffer, until the port can drive what is left. Logic that reads scan_en stays on the port's net.
-# The tree is held as built, since the timing-driven placement would otherwise take most of it out
-# and buffer the net anew.
-set scan_enable [$block findNet scan_en]
-set nodes {}
-foreach iterm [$scan_enable getITerms] {
-    set master [[$iterm getInst] getMaster]
-    set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SE" && [string match {[SI][DC]*} [$master getName]]} {
-        lappend nodes [list {*}[center_of [$iterm getInst]] $iterm]
-    } elseif {$pin eq "scan_en" && [$master getName] eq "sink_pipe"} {
-        lappend nodes [list {*}[pin_center $iterm] $iterm]
-    }
-}
-set tree {}
-set level 0
-set fanout $scan_enable_fanout
-while {[llength $nodes] > $scan_enable_branching} {
-    set master [$db findMaster [lindex $scan_enable_buffers [expr {min($level, [llength $scan_enable_buffers] - 1)}]]]
-    set parents {}
-    set index 0
-    foreach group [cluster $nodes $fanout] {
-        set net [odb::dbNet_create $block scan_en_${level}_$index]
-        set buffer [odb::dbInst_create $block $master scan_en_buffer_${level}_$index]
-        set x 0
-        set y 0
-        foreach node $group {
-            lassign $node node_x node_y iterm
-            $iterm disconnect
-            $iterm connect $net
-            set x [expr {$x + $node_x}]
-            set y [expr {$y + $node_y}]
-        }
-        set x [expr {$x / [llength $group]}]
-        set y [expr {$y / [llength $group]}]
-        [$buffer findITerm Y] connect $net
-        [$buffer findITerm A] connect $scan_enable
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        lappend tree $buffer $net
-        lappend parents [list $x $y [$buffer findITerm A]]
-        incr index
-    }
-    puts "scan: scan_en tree level $level has [llength $parents] [$master getName]"
-    set nodes $parents
-    set fanout $scan_enable_branching
-    incr level
-}
-foreach object $tree {
-    $object setDoNotTouch 1
-}
+# The partitions' scan_en pins join the tree with the test pins of the top's own cells.
+build_scan_enable_tree [scan_enable_loads]
 global_connect

@@ -3,63 +3,24 @@ set build_dir $::env(BUILD_DIR)
 source $flow_dir/settings.tcl
 set timing_corners $repair_corners
 source $flow_dir/platform.tcl
+source $flow_dir/../common/final.tcl
 
 read_db $build_dir/5_3_eco.odb
 set_routing_layers -signal $routing_layer_bottom-$routing_layer_top -clock $clock_layer_bottom-$routing_layer_top
 
-# The database and DEF are written ahead of extraction, which drops the router's patches.
-write_db $build_dir/6_final.odb
-write_def $build_dir/6_final.def
-write_verilog -remove_cells [physical_cells] $build_dir/6_final.v
-
-check_placement
-detailed_route -check_only -output_drc $build_dir/final_drc.rpt
-set antenna_violations [check_antennas -report_file $build_dir/final_antenna.txt]
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-read_spef $build_dir/6_final.spef
-set ::clock_tree_built 1
-read_sdc $flow_dir/sink_pipe.sdc
-
-foreach corner $timing_corners {
-    report_checks -corner $corner -path_delay max -group_path_count 10 -digits 1 \
-        -fields {slew cap fanout} > $build_dir/final_paths_$corner.txt
-    report_checks -corner $corner -path_delay min -group_path_count 10 -digits 1 > $build_dir/final_hold_$corner.txt
-    report_checks -corner $corner -path_delay max -group_path_count 5000 -format end -digits 1 \
-        > $build_dir/final_endpoints_$corner.txt
-}
-report_clock_skew -digits 1 > $build_dir/final_skew.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/final_electrical.txt
+write_final_layout $build_dir
+set antenna_violations [check_final_layout $build_dir]
+report_final_timing $build_dir $flow_dir/sink_pipe.sdc $timing_corners
 
 # utilization as sign-off counts it: cells, taps and banks over the core, fill and decaps aside
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
-set used 0.0
-set cells 0
-set slvt 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set name [$master getName]
-    if {[string match FILLER* $name] || [string match DECAP* $name]} {
-        continue
-    }
-    set used [expr {$used + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
-    if {[string match TAPCELL* $name] || [$master isBlock]} {
-        continue
-    }
-    incr cells
-    if {[string match *_SL $name]} {
-        incr slvt
-    }
-}
+set counts [final_cell_counts]
 
-write_slack_summary $build_dir/final_summary.txt $timing_corners
-set summary [open $build_dir/final_summary.txt a]
-puts $summary [format "utilization_pct %.1f" [expr {100.0 * $used / $core_area}]]
-puts $summary [format "cells %d" $cells]
-puts $summary [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
-puts $summary "antenna_violations $antenna_violations"
-close $summary
+write_final_summary $build_dir $timing_corners [list \
+    utilization_pct [format %.1f [expr {100.0 * [dict get $counts used] / $core_area}]] \
+    cells [dict get $counts cells] \
+    slvt_pct [format %.1f [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]] \
+    antenna_violations $antenna_violations]
