@@ -24,13 +24,18 @@ FLAT_DESIGN = FLAT_TOP=int_sink FLAT_INSTANCES="u_pipe0 u_pipe1 u_pipe2 u_pipe3"
 SKEW_SETTINGS = SKEW_BOUND=28 SKEW_EXCLUDED="scan_* pipe_id*" \
     SKEW_GROUPS="header=hdr_* threshold=thr_wr_* credit=rpt_credit strip=strip_* report=rpt_valid,rpt_data* sequencer=rst_n,ready,idle"
 
-# small two-level design of the failing cases, with one of its partition's parasitics
+# small two-level design of the failing cases, with one of its partition's parasitics, and the
+# same partitions behind clamps
 SMALL_CASE := tests/cases/hierarchy_small
 small_design = FLAT_TOP=small_top FLAT_INSTANCES="u_part0 u_part1" FLAT_CLOCK_PIN=clk \
     FLAT_TOP_NETLIST=$(SMALL_CASE)/top.v FLAT_TOP_LAYOUT= FLAT_TOP_SPEF=$(SMALL_CASE)/top.spef \
     FLAT_PARTITION_NETLIST=$(SMALL_CASE)/partition.v FLAT_PARTITION_LAYOUT= \
     FLAT_PARTITION_SPEF=$(SMALL_CASE)/$(1).spef
 SMALL_SLOW_WIRE = $(call small_design,partition_slow_wire)
+SMALL_CLAMPED = FLAT_TOP=clamped_top FLAT_INSTANCES="u_part0 u_part1" FLAT_CLOCK_PIN=clk \
+    FLAT_TOP_NETLIST=$(SMALL_CASE)/clamped_top.v FLAT_TOP_LAYOUT= FLAT_TOP_SPEF=$(SMALL_CASE)/clamped_top.spef \
+    FLAT_PARTITION_NETLIST=$(SMALL_CASE)/partition.v FLAT_PARTITION_LAYOUT= \
+    FLAT_PARTITION_SPEF=$(SMALL_CASE)/partition.spef FLAT_CLAMPED_MODES=pipes_off
 SMALL_LATE_CLOCK = $(call small_design,partition_late_clock) SKEW_BOUND=28 SKEW_EXCLUDED= \
     SKEW_GROUPS="forward=data_in return=data_out"
 
@@ -42,13 +47,24 @@ MEMORIES := fakeram_256x64,fakeram7_128x64,fakeregfile_128x64
 checks-timing: check-flat-timing check-vt check-skew check-layout
 checks-timing-bad: check-flat-timing-bad check-vt-bad check-skew-bad check-layout-bad
 
+# With the pipes off, no path may leave a partition: every output must stop at a closed clamp.
 check-flat-timing:
-	@$(call flat_timing,$(CHECKS_TIMING)/flat,$(FLAT_MODES),$(FLAT_CORNERS),$(FLAT_DESIGN))
+	@$(call flat_timing,$(CHECKS_TIMING)/flat,$(FLAT_MODES),$(FLAT_CORNERS),$(FLAT_DESIGN) FLAT_CLAMPED_MODES=pipes_off)
 
+# The clamped small design must pass with both clamps closed, so that its failure with one clamp
+# left free comes from that clamp alone.
 check-flat-timing-bad:
-	@if $(call flat_timing,$(CHECKS_TIMING)/flat_bad,func=$(SMALL_CASE)/small.sdc,$(FLAT_CORNERS),$(SMALL_SLOW_WIRE)); then \
+	@if $(call flat_timing,$(CHECKS_TIMING)/flat_bad,func=$(SMALL_CASE)/small.sdc,$(FLAT_CORNERS),$(SMALL_SLOW_WIRE) FLAT_CLAMPED_MODES=); then \
 	    echo "the flat timing check passed a partition input too slow for the cycle"; exit 1; fi
 	@echo "the flat timing check rejects $(SMALL_CASE)/partition_slow_wire.spef, as it must"
+	@$(call flat_timing,$(CHECKS_TIMING)/flat_clamped,func=$(SMALL_CASE)/small.sdc pipes_off=$(SMALL_CASE)/clamped_off.sdc,$(FLAT_CORNERS),$(SMALL_CLAMPED)) \
+	    || { echo "the flat timing check failed the small design with its clamps closed"; exit 1; }
+	@if $(call flat_timing,$(CHECKS_TIMING)/flat_clamp_bad,pipes_off=$(SMALL_CASE)/clamped_one_free.sdc,$(FLAT_CORNERS),$(SMALL_CLAMPED)); then \
+	    echo "the flat timing check passed a partition output behind an open clamp"; exit 1; fi
+	@test $$(grep -l '^FLAT TIMING FAIL: .*closed clamp, such as u_part1/data_out timed on to capture1/D' \
+	    $(CHECKS_TIMING)/flat_clamp_bad/*.log | wc -l) -eq $(words $(FLAT_CORNERS)) \
+	    || { echo "the flat timing check failed $(SMALL_CASE)/clamped_one_free.sdc, but not on its open clamp"; exit 1; }
+	@echo "the flat timing check rejects $(SMALL_CASE)/clamped_one_free.sdc, as it must"
 
 check-vt:
 	@python3 checks/timing/vt_share.py --top $(TOP_SIGNOFF)/layout/final.v --top-module int_sink \
