@@ -118,9 +118,9 @@ build/int_sink/1_synth.v: GATESYN := taskset -c $(TOP_CPUS) gatesyn
 
 # $(call top_layout_step,SCRIPT,NAME[,ENVIRONMENT])
 define top_layout_step
-	$(3) BUILD_DIR=build/int_sink $(LAYPNR_TOP) -log build/int_sink/$(2).log $(1) > /dev/null 2>&1 \
-	    || { grep -E '^\[ERROR|^Error' build/int_sink/$(2).log | tail -20; exit 1; }
-	$(call check_constraints,build/int_sink/$(2).log)
+	$(3) BUILD_DIR=$(TOP) $(LAYPNR_TOP) -log $(TOP)/$(2).log $(1) > /dev/null 2>&1 \
+	    || { grep -E '^\[ERROR|^Error' $(TOP)/$(2).log | tail -20; exit 1; }
+	$(call check_constraints,$(TOP)/$(2).log)
 endef
 
 # every tool the flow calls must be on PATH
