@@ -126,6 +126,7 @@ ci-flow: place-sink_pipe check-floorplan check-floorplan-bad equiv-sink_pipe ear
 -include flow/int_sink/int_sink.mk
 -include checks/checks.mk
 -include checks/timing.mk
+-include flow/handoff.mk
 
 # checks on every landing: the function group with coverage and mutants, the partition's flow through placement with its
 # equivalence, floorplan and early checks, and the top's early check on its synthesized netlist
