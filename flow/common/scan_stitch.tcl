@@ -167,3 +167,30 @@ proc build_scan_enable_tree {nodes} {
         $object setDoNotTouch 1
     }
 }
+
+# The constant that the RTL drives on a scan output leaves with its driver, and with the tie cell
+# behind that driver when nothing else uses it.
+proc free_scan_out {out_net} {
+    foreach iterm [$out_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        $iterm disconnect
+        foreach input [$driver getITerms] {
+            set input_net [$input getNet]
+            if {![$input isInputSignal] || $input_net eq "NULL"} {
+                continue
+            }
+            $input disconnect
+            if {[llength [$input_net getITerms]] == 1 && [llength [$input_net getBTerms]] == 0} {
+                set source [[lindex [$input_net getITerms] 0] getInst]
+                if {[string match TIE* [[$source getMaster] getName]]} {
+                    odb::dbInst_destroy $source
+                    odb::dbNet_destroy $input_net
+                }
+            }
+        }
+        odb::dbInst_destroy $driver
+    }
+}

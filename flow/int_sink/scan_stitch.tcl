@@ -111,21 +111,22 @@ puts $chain_file "# chain position element inversion"
 # leaves through its clamp gate to scan_out[2k+j]. The flops inside are in the partition's own
 # list, which also gives the chain's inversion.
 set pipe_inversion [dict create]
-set pipe_chain_file build/sink_pipe/scan_chains.txt
-if {[file exists $pipe_chain_file]} {
-    set pipe_chains [open $pipe_chain_file]
-    foreach line [split [read $pipe_chains] \n] {
-        if {[regexp {^(\d+) scan_out \S+ (\d)$} $line -> pipe_chain inversion]} {
-            dict set pipe_inversion $pipe_chain $inversion
-        }
+set pipe_chain_file [file join [file dirname $::env(PIPE_VIEWS)] scan_chains.txt]
+set pipe_chains [open $pipe_chain_file]
+foreach line [split [read $pipe_chains] \n] {
+    if {[regexp {^(\d+) scan_out \S+ (\d)$} $line -> pipe_chain inversion]} {
+        dict set pipe_inversion $pipe_chain $inversion
     }
-    close $pipe_chains
 }
+close $pipe_chains
 for {set pipe 0} {$pipe < 4} {incr pipe} {
     set inst [$block findInst u_pipe$pipe]
     for {set pipe_chain 0} {$pipe_chain < 2} {incr pipe_chain} {
         set chain [expr {2 * $pipe + $pipe_chain}]
-        set inversion [expr {[dict exists $pipe_inversion $pipe_chain] ? [dict get $pipe_inversion $pipe_chain] : "?"}]
+        if {![dict exists $pipe_inversion $pipe_chain]} {
+            error "scan: $pipe_chain_file gives no inversion for chain $pipe_chain"
+        }
+        set inversion [dict get $pipe_inversion $pipe_chain]
         puts $chain_file "$chain scan_in scan_in\[$chain\] 0"
         puts $chain_file "$chain partition u_pipe$pipe/scan_in\[$pipe_chain\]..u_pipe$pipe/scan_out\[$pipe_chain\] $inversion"
         set clamp NULL
@@ -146,16 +147,7 @@ dict for {chain order} $chains {
     puts $chain_file "$chain scan_in scan_in\[$chain\] 0"
     set last_net [link_chain $chain $order $chain_file]
     set out_net [port_net "scan_out\[$chain\]"]
-    foreach iterm [$out_net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            continue
-        }
-        set driver [$iterm getInst]
-        $iterm disconnect
-        if {[string match TIE* [[$driver getMaster] getName]] && [output_net $driver] eq "NULL"} {
-            odb::dbInst_destroy $driver
-        }
-    }
+    free_scan_out $out_net
     buffer_scan_out $chain $order $last_net $out_net $chain_file
 }
 close $chain_file

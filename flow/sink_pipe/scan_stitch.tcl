@@ -88,28 +88,7 @@ set chain 0
 foreach order $chains {
     set last_net [link_chain $chain $order $chain_file]
     set out_net [port_net "scan_out\[$chain\]"]
-    foreach iterm [$out_net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            continue
-        }
-        set driver [$iterm getInst]
-        $iterm disconnect
-        foreach input [$driver getITerms] {
-            set input_net [$input getNet]
-            if {![$input isInputSignal] || $input_net eq "NULL"} {
-                continue
-            }
-            $input disconnect
-            if {[llength [$input_net getITerms]] == 1 && [llength [$input_net getBTerms]] == 0} {
-                set source [[lindex [$input_net getITerms] 0] getInst]
-                if {[string match TIE* [[$source getMaster] getName]]} {
-                    odb::dbInst_destroy $source
-                    odb::dbNet_destroy $input_net
-                }
-            }
-        }
-        odb::dbInst_destroy $driver
-    }
+    free_scan_out $out_net
     buffer_scan_out $chain $order $last_net $out_net $chain_file
     incr chain
 }
