@@ -138,6 +138,16 @@ overflow until global routing gives the routing figure.
      - 0
      - 9,243.1
      - ``sink_pipe_signoff_1.rst``, ``mutants_1.rst``
+   * - sink_pipe clock tree 2, sign-off 6
+     - sink_pipe
+     - SLVT clock buffers, GDS, views, whole sign-off; failed only the record, which was then renewed
+     - +73.8 (sign-off)
+     - 0
+     - +11.2 (fast, sign-off)
+     - 0
+     - 0
+     - 9,088.6
+     - ``sink_pipe_cts_2.rst``
    * - int_sink clock tree 1
      - int_sink
      - clock trees, repaired at the slow and fast corners on placement estimates
