@@ -1,7 +1,6 @@
 set bump_plan $flow_dir/bumps.csv
 set bump_pitch [expr {50 * $dbu}]
 set pad_size [expr {16 * $dbu}]
-set search_step [expr {$dbu / 2}]
 set feed_step [expr {2 * $dbu}]
 
 set pipe_boxes [lmap inst $pipes {
@@ -10,6 +9,14 @@ set pipe_boxes [lmap inst $pipes {
 }]
 set hub_box [list 0 0 $hub_width $upper_y]
 set north_box [list 0 $north_y $notch_x $die_height]
+
+proc bounding_box {insts} {
+    set boxes [lmap inst $insts {$inst getBBox}]
+    list [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
+        [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+}
+set fifo_box [bounding_box $fifo_macros]
+set table_box [bounding_box $table_macros]
 
 set straps {}
 foreach net_name {VDD VDD_SW VSS} {
@@ -27,14 +34,9 @@ proc box_holds {box x y} {
     expr {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1}
 }
 
-proc edge_distance {box x y} {
+proc middle {box} {
     lassign $box x0 y0 x1 y1
-    if {[box_holds $box $x $y]} {
-        return [expr {min(min($x - $x0, $x1 - $x), min($y - $y0, $y1 - $y))}]
-    }
-    set dx [expr {max(max($x0 - $x, $x - $x1), 0)}]
-    set dy [expr {max(max($y0 - $y, $y - $y1), 0)}]
-    return [expr {hypot($dx, $dy)}]
+    list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
 }
 
 proc over_partition {x y} {
@@ -82,27 +84,124 @@ proc feed_points {net x y} {
     return $points
 }
 
-# Sites of one array origin, {name net x y}. A site counts as over the region that holds its
-# centre: over a partition the sites alternate VDD_SW and VSS in a checkerboard, elsewhere VDD
-# and VSS.
-proc array_sites {origin_x origin_y} {
-    set sites {}
-    for {set column 0} {$origin_x + $column * $::bump_pitch < $::die_width} {incr column} {
-        for {set row 0} {$origin_y + $row * $::bump_pitch < $::die_height} {incr row} {
-            set x [expr {$origin_x + $column * $::bump_pitch}]
-            set y [expr {$origin_y + $row * $::bump_pitch}]
-            if {![pad_on_die $x $y]} continue
-            set even [expr {($column + $row) % 2 == 0}]
-            if {[over_partition $x $y]} {
-                set net [expr {$even ? "VDD_SW" : "VSS"}]
-            } else {
-                set net [expr {$even ? "VDD" : "VSS"}]
-            }
-            lappend sites [list [format "B%02d_%02d" $column $row] $net $x $y]
+# rows of the array, a pitch apart from the pad row along the north edge
+set rows {}
+for {set y [expr {$die_height - $pad_size / 2}]} {$y >= $pad_size / 2} {incr y -$bump_pitch} {
+    lappend rows $y
+}
+set north_row [lindex $rows 0]
+
+proc rows_over {box} {
+    set over {}
+    foreach y $::rows {
+        if {$y > [lindex $box 1] && $y < [lindex $box 3]} {
+            lappend over $y
         }
     }
-    return $sites
+    return $over
 }
+
+proc nearest {values target} {
+    set best [lindex $values 0]
+    foreach value $values {
+        if {abs($value - $target) < abs($best - $target)} {
+            set best $value
+        }
+    }
+    return $best
+}
+
+# Candidate sites {net x y} by region, in the order in which they are kept. A candidate within a
+# pitch of a site kept before it is dropped.
+set candidates {}
+
+# FIFO memories: VDD over the first memory and VSS in the channel east of the hub, in the row
+# through them. Threshold memory: VSS by the west edge and VDD a pitch east, in the row below it.
+# Its VSS site then stands as near to the first two FIFO memories as to the table, and takes a
+# share of their VSS from the channel site.
+set fifo_row [nearest $rows [lindex [middle $fifo_box] 1]]
+set hub_channel [expr {($hub_width + [lindex $lower_x 0]) / 2}]
+lappend candidates [list VDD [expr {$hub_channel - $bump_pitch}] $fifo_row] [list VSS $hub_channel $fifo_row]
+set table_y [lindex [middle $table_box] 1]
+foreach y $rows {
+    if {$y < $table_y} {
+        set table_row $y
+        break
+    }
+}
+lappend candidates [list VSS [expr {$pad_size / 2}] $table_row] [list VDD [expr {$pad_size / 2 + $bump_pitch}] $table_row]
+
+# Partitions. Sign-off takes a partition's current in at the middle of each of its M6 pins, that
+# is along its middle column, so each partition has a site of each net on that column: VDD_SW in
+# the row nearer the partition's middle, VSS in the other. The columns a pitch to either side take
+# the other net of each row.
+set side_columns {}
+foreach box $pipe_boxes {
+    lassign [middle $box] column
+    set middle_row [nearest [rows_over $box] [lindex [middle $box] 1]]
+    foreach y [rows_over $box] {
+        set net [expr {$y == $middle_row ? "VDD_SW" : "VSS"}]
+        lappend candidates [list $net $column $y]
+        foreach side [list [expr {$column - $bump_pitch}] [expr {$column + $bump_pitch}]] {
+            if {[box_holds $box $side $y]} {
+                lappend side_columns [list [expr {$net eq "VSS" ? "VDD_SW" : "VSS"}] $side $y]
+            }
+        }
+    }
+}
+
+# channels between the partitions of a row: VDD, for their cells and the middle channel's
+set channel_columns {}
+foreach box $pipe_boxes {
+    foreach other $pipe_boxes {
+        lassign $box x0 y0 x1 y1
+        lassign $other u0 v0 u1 v1
+        if {$u0 > $x1 && $v0 == $y0} {
+            set gap [list $x1 $y0 $u0 $y1]
+            lappend channel_columns [lindex [middle $gap] 0] $y0
+            foreach y [rows_over $gap] {
+                lappend candidates [list VDD [lindex [middle $gap] 0] $y]
+            }
+        }
+    }
+}
+set candidates [concat $candidates $side_columns]
+
+# North channel: over the upper partitions' columns and the channel between them, VSS above each
+# middle column and above the channel, VDD above the side columns.
+foreach box $pipe_boxes {
+    if {[lindex $box 1] != $upper_y} continue
+    lassign [middle $box] column
+    foreach x [list [expr {$column - $bump_pitch}] $column [expr {$column + $bump_pitch}]] {
+        lappend candidates [list [expr {$x == $column ? "VSS" : "VDD"}] $x $north_row]
+    }
+}
+foreach {x y0} $channel_columns {
+    if {$y0 == $upper_y} {
+        lappend candidates [list VSS $x $north_row]
+    }
+}
+
+proc site_name {x y} {
+    format "B%03d_%03d" [expr {int(round($x / double($::dbu)))}] [expr {int(round($y / double($::dbu)))}]
+}
+
+set sites {}
+foreach candidate $candidates {
+    lassign $candidate net x y
+    if {![pad_on_die $x $y]} continue
+    set clear 1
+    foreach site $sites {
+        lassign $site name other_net u v
+        if {hypot($x - $u, $y - $v) < $bump_pitch} {
+            set clear 0
+        }
+    }
+    if {$clear} {
+        lappend sites [list [site_name $x $y] $net $x $y]
+    }
+}
+set sites [lsort -index 0 $sites]
 
 proc count_sites {sites box net} {
     set count 0
@@ -131,8 +230,29 @@ proc unmet_rules {sites} {
             }
         }
     }
+    foreach box [list $::fifo_box $::table_box] memories {"FIFO memories" "threshold memory"} {
+        lassign [middle $box] mx my
+        foreach net {VDD VSS} {
+            set near 0
+            foreach site $sites {
+                lassign $site name site_net x y
+                if {$site_net eq $net && hypot($x - $mx, $y - $my) <= $::bump_pitch} {
+                    set near 1
+                }
+            }
+            if {!$near} {
+                lappend unmet "no $net site within a pitch of the $memories"
+            }
+        }
+    }
     foreach site $sites {
         lassign $site name net x y
+        foreach other $sites {
+            lassign $other other_name other_net u v
+            if {$other_name ne $name && hypot($x - $u, $y - $v) < $::bump_pitch} {
+                lappend unmet "$name stands closer than a pitch to $other_name"
+            }
+        }
         if {![pad_on_die $x $y]} {
             lappend unmet "$name is not on the die"
         } elseif {$net eq "VDD_SW" && ![over_partition $x $y]} {
@@ -160,81 +280,55 @@ proc write_bump_plan {sites file_name} {
     close $csv
 }
 
-# The committed plan stays while it meets every rule on this floorplan. Otherwise a new plan goes
-# to the build folder and the step stops, since the plan must be committed: it takes the array
-# origin that meets the rules and keeps the sites farthest from the partitions' edges.
-set sites {}
-set unmet [list "no committed plan"]
-if {[file exists $bump_plan]} {
-    set csv [open $bump_plan]
-    foreach line [split [read $csv] \n] {
-        set fields [split $line ,]
-        if {[llength $fields] != 6 || ![string match B* [lindex $fields 0]]} continue
-        lassign $fields name net x y
-        set site [list $name $net [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
-        if {$site ni $sites} {
-            lappend sites $site
-        }
-    }
-    close $csv
-    set unmet [unmet_rules $sites]
-}
-proc plan_rows {file_name} {
-    set rows {}
-    set csv [open $file_name]
-    foreach line [split [read $csv] \n] {
-        if {[string match B* $line]} {
-            lappend rows $line
-        }
-    }
-    close $csv
-    return $rows
-}
-proc clearance {sites} {
-    set nearest inf
-    foreach site $sites {
-        lassign $site name net x y
-        foreach box $::pipe_boxes {
-            set nearest [expr {min($nearest, [edge_distance $box $x $y])}]
-        }
-    }
-    return $nearest
-}
-
-# A plan whose sites meet every rule but whose feed points no longer match the grid is written
-# again with the same sites.
-if {![llength $unmet]} {
-    write_bump_plan $sites $build_dir/bumps.csv
-    if {[plan_rows $build_dir/bumps.csv] ne [plan_rows $bump_plan]} {
-        error "bumps: the feed points of the committed plan differ from the grid; review $build_dir/bumps.csv\
-            and commit it as $bump_plan"
-    }
-    puts [format "bumps: the committed plan of %d sites meets every rule, %.2f um from the nearest partition edge" \
-        [llength $sites] [um [clearance $sites]]]
-    file copy -force $bump_plan $build_dir/bumps.csv
-    return
-}
+# The plan follows from the floorplan and the grid on every run and must equal the committed one,
+# from which power_sources.tcl writes the sign-off configuration's feed points.
+set unmet [unmet_rules $sites]
 foreach rule $unmet {
-    puts "bumps: committed plan, $rule"
-}
-
-# a new plan
-set best {}
-for {set origin_x 0} {$origin_x < $bump_pitch} {incr origin_x $search_step} {
-    for {set origin_y 0} {$origin_y < $bump_pitch} {incr origin_y $search_step} {
-        set candidate [array_sites $origin_x $origin_y]
-        set score [list [llength [unmet_rules $candidate]] [expr {-[clearance $candidate]}]]
-        if {![llength $best] || [lindex $score 0] < [lindex $best 0 0] ||
-            ([lindex $score 0] == [lindex $best 0 0] && [lindex $score 1] < [lindex $best 0 1])} {
-            set best [list $score $candidate $origin_x $origin_y]
-        }
-    }
-}
-lassign $best score sites origin_x origin_y
-foreach rule [unmet_rules $sites] {
-    puts "bumps: new plan, $rule"
+    puts "bumps: $rule"
 }
 write_bump_plan $sites $build_dir/bumps.csv
-puts [format "bumps: new plan of %d sites, origin (%.1f, %.1f) um, %.1f um from the nearest partition edge" \
-    [llength $sites] [um $origin_x] [um $origin_y] [um [expr {-[lindex $score 1]}]]]
-error "bumps: the committed plan does not fit this floorplan; review $build_dir/bumps.csv and commit it as $bump_plan"
+set counts {}
+foreach site $sites {
+    dict incr counts [lindex $site 1]
+}
+puts "bumps: [llength $sites] sites, $counts"
+if {[llength $unmet]} {
+    error "bumps: the plan does not meet its rules; see $build_dir/bumps.csv"
+}
+proc file_text {file_name} {
+    if {![file exists $file_name]} {
+        return ""
+    }
+    set channel [open $file_name]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+if {[file_text $bump_plan] ne [file_text $build_dir/bumps.csv]} {
+    error "bumps: the plan differs from $bump_plan; review $build_dir/bumps.csv and commit it there"
+}
+
+# Each site is a pin of its net on the M9 straps under its pad, where the bump lands. VDD and VSS
+# keep the ports that the first pdngen pass made at the die edge, and VDD_SW gets its port here.
+set m9 [$tech findLayer M9]
+foreach site $sites {
+    lassign $site name net_name x y
+    set net [$block findNet $net_name]
+    set port [lindex [$net getBTerms] 0]
+    if {$port eq ""} {
+        set port [odb::dbBTerm_create $net $net_name]
+        $port setIoType INOUT
+        $port setSigType [$net getSigType]
+    }
+    set pin [odb::dbBPin_create $port]
+    foreach strap [dict get $straps $net_name] {
+        lassign $strap x0 y0 x1 y1
+        if {abs(($x0 + $x1) / 2 - $x) > $pad_size / 2} continue
+        set bottom [expr {max($y0, $y - $pad_size / 2)}]
+        set top [expr {min($y1, $y + $pad_size / 2)}]
+        if {$top > $bottom} {
+            odb::dbBox_create $pin $m9 $x0 $bottom $x1 $top
+        }
+    }
+    $pin setPlacementStatus FIRM
+}
