@@ -115,3 +115,62 @@ A second review of the plan found six further cases.
      - Latency sums above 16 bits wrapped, so a heavily congested path could compare below its threshold and make no report.
      - The sum is 35 bits wide and compared in full with the zero-extended threshold. Only the stored baseline is saturated at 65,535, and the report carries the full sum.
      - ``test=flows`` (eight hops of 9,000 against a threshold of 50,000, and sums above 2\ :sup:`32`)
+
+Review of the clock distribution
+--------------------------------
+
+The plan's clocking was changed after the top's first sign-off runs: the core clock pin moved to
+the south edge, the pipe clock runs on a placed trunk, the top's tree is balanced to the
+partitions' registers by added buffers, both levels' clock buffers are SLVT, and large clock gates
+are cloned at their registers. The changed plan and the requirements were reviewed again, before
+the changed flow built the delivered layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - medium
+     - A merge report gate, centred half a branch (22.5 ps) ahead of the top's mean, and a balance left within half a buffer (10 ps) put the enable pair from the partition past the 28 ps that the levels' clocks may differ.
+     - A gate that samples an enable from a partition drives at most eight registers, so its branch is about 25 ps, and it is centred on the arrival at that partition's registers on the extracted wires, after the last balance.
+     - ``make check-skew`` on the routed top (``int_sink_cts_2.rst``)
+   * - C2
+     - medium
+     - Hold across a partition pin has only the 8 ps hold uncertainty when each level is counted from its own mean, and an offset of the levels' clocks at the fast corner takes that up.
+     - The offset is measured at both corners on the extracted layout, and flat timing across both levels, which includes hold at every partition pin, is part of ``make checks-timing``.
+     - ``make check-skew``, ``make check-flat-timing`` (``int_sink_cts_2.rst``)
+   * - C3
+     - medium
+     - The balance was made at the slow corner on estimates only, while branches of different wire share scale differently to the fast corner.
+     - The last balance runs on the extracted wires of the routed top, and both corners are judged by the clock-offset check. The remaining offset at the fast corner is in the run record.
+     - ``make check-skew`` at both corners
+   * - C4
+     - medium
+     - The strip outputs' 443 ps looked consumed by some 305 ps of clock latency.
+     - None needed in the design. The port budgets count from the mean clock arrival of the registers, which the plan now states, so the latency is not taken from them.
+     - Sign-off's port budgets and port skew (``slack``)
+   * - C5
+     - low
+     - The rule that clones every gate of more than 24 registers contradicted the single pipe clock gate, and the list of gated registers left out the merge's report gates.
+     - The pipe clock gate drives partition pins and no register and is not cloned. The list of clock gates is completed.
+     - The plan, section Clocking
+   * - C6
+     - low
+     - ``scan_en`` forces the pipe clock gate open, so with the rail off the always-on trunk would toggle the clock pins of unpowered partitions.
+     - Stated as a limit: ``scan_en`` may be raised only while the rail is on, as for ``test_mode``. The scan modes assume the rail on.
+     - The plan, section Limits
+   * - C7
+     - low
+     - The northern partitions' clock pins and the last trunk buffers share the middle channel with the southern partitions' header pins and the northern clamps.
+     - None. The routed top has no router violation there, and the clock slews are within the limits of the sign-off.
+     - Sign-off ``routing`` and ``electrical``
+   * - C8
+     - low
+     - The span of about 100 um over a southern partition has no repeater, against the rule of a buffer every 80 um.
+     - None. The span has a buffer at each end, and sign-off's slew check covers its far end.
+     - Sign-off ``electrical``

@@ -296,11 +296,11 @@ Each macro sits behind a wrapper with its clock gated to its accesses, because t
 Clocking
 --------
 
-``core_clk`` clocks the top's core logic (fan-out, decoder, threshold store, merge, FIFO write side, sequencer and timestamp). The pipe clock is ``core_clk`` through one clock gate at the top, enabled by ``pwr_seq`` and with ``scan_en`` as its test enable, and it drives the ``clk`` pin of the four partitions. Each partition builds its own tree from that pin, and the top's tree balances the pipes' clock pins with its own registers, because the header, strip, threshold, report and credit paths cross the boundary register to register in one cycle. ``mgmt_clk`` clocks the egress, the FIFO read side and the acknowledge synchronizer.
+``core_clk`` clocks the top's core logic (fan-out, decoder, threshold store, merge, FIFO write side, sequencer and timestamp). The pipe clock is ``core_clk`` through one clock gate at the top, enabled by ``pwr_seq`` and with ``scan_en`` as its test enable, and it drives the ``clk`` pin of the four partitions. Each partition builds its own tree from that pin. The header, strip, threshold, report and credit paths cross the boundary register to register in one cycle, so a partition's registers are clocked together with the top's flops (see Clock distribution). ``mgmt_clk`` clocks the egress, the FIFO read side and the acknowledge synchronizer.
 
-The clocks meet only in the FIFO macros, which are written on one clock and read on the other, the FIFO's Gray pointer synchronizers, the reset synchronizers that carry each reset into the other domain, and the two power handshake synchronizers. Inside each domain, clock gates sit on the fan-out data registers, on every macro and on the pipe clock, all with ``scan_en`` as test enable. In the ``shift`` mode both clocks run at 10 ns (100 MHz).
+The clocks meet only in the FIFO macros, which are written on one clock and read on the other, the FIFO's Gray pointer synchronizers, the reset synchronizers that carry each reset into the other domain, and the two power handshake synchronizers. Inside each domain, clock gates sit on the fan-out data registers, on the merge's report slots, on the FIFO data and the egress registers, on groups of the decoder's and the threshold store's registers, on every macro and on the pipe clock, all with ``scan_en`` as test enable. In the ``shift`` mode both clocks run at 10 ns (100 MHz).
 
-The port budgets leave this time inside the design for the path between the pin and its register, before setup, clock-to-output and clock latency:
+Each port budget counts from the mean clock arrival at the registers of its clock, so the clock latency inside the block is not taken from it, and the integrator sees that latency as the block's insertion delay. The budgets leave this time inside the design for the path between the pin and its register, before setup and clock-to-output:
 
 .. list-table::
    :header-rows: 1
@@ -326,10 +326,23 @@ The port budgets leave this time inside the design for the path between the pin 
      - 28 ps
      - 672 ps
 
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The partitions' clock pins lie in the middle of their south edges, so those of the two southern partitions face the south channel. The ``core_clk`` pin is therefore on the south edge, midway between the clock pins of the two northern partitions. From there each partition pin is within about 220 um of wire, against about 420 um from the north edge. The pipe clock gate stands at the pin, and a trunk of ``BUFx12f`` buffers runs from it to each partition pin: along the south channel to the southern partitions, and across the southern partition beside the pin in one span on M7, then along the middle channel, to the northern ones. Each branch has a buffer at its start, at each corner and at least every 80 um along a channel. The tree builder builds the top's own tree from the same pin, without the trunk.
+
+A partition's registers are clocked at the arrival at its clock pin plus the insertion delay that its timing view gives for the slew at that pin. The top's flops are clocked at the mean arrival of their tree. The flow balances the two at the slow corner: it adds trunk buffers ahead of the top's tree where the partitions come later, and at the start of a partition's branch where that partition comes earlier, until each partition lies within half a buffer of the top's mean. It does so on placement estimates when the tree is built, and again on the global routes, which price the trunk and the tree differently.
+
+Every clock buffer of both levels is an SLVT cell, so that both levels' trees consist of the same kinds of cells and scale alike from the slow to the fast corner. In the partition the SLVT tree takes 185 to 204 ps at the slow corner on placement estimates, against 315 to 332 ps for the same tree of RVT buffers, for about 1,000 SLVT cells.
+
+A clock gate of the top's registers drives at most 24 registers, and one that samples an enable from a partition at most 8. The flow clones each larger gate once for every group of nearby registers and places each copy at the centre of its group, so that a gate's own branch is one level of buffers or none, about 45 ps at the slow corner, or about 25 ps for the gates of eight registers. The pipe clock gate, which drives the partitions' clock pins and no register, is not cloned. A single gate for each unit drove a tree across the unit, which put the data registers of one stream 34 ps after the rest at the slow corner and 85 ps after at the fast corner.
+
+The partition's port budgets split a boundary cycle at its pins, and each side is counted from its own level's mean clock arrival. Nothing is left for an offset between the two levels' clocks except the setup uncertainty of 28 ps, so every pair of a launching and a capturing element across a partition pin is held to 28 ps of clock offset either way. A clock gate's clock pin is the capturing element for an enable, because the gate's latch samples the enable at that pin, and an enable that misses it gates the wrong cycle. The merge's report gates take their enable from the partitions and clock their registers a branch later than their own clock pin. Buffers ahead of such a gate therefore delay its clock pin and its registers alike, until the pin lies half a branch before the top's mean arrival and the registers half a branch after it.
+
 Floorplan
 ---------
 
-The top is an L: its bounding box less a notch at the northeast corner, which is kept free for the rewrite stage. Headers, strip lengths and ``core_clk`` are on the north edge, and reports, power controls, ``mgmt_clk`` and test on the west edge. The partitions are placed as drawn, with 12 um channels between them::
+The top is an L: its bounding box less a notch at the northeast corner, which is kept free for the rewrite stage. Headers and strip lengths are on the north edge, ``core_clk`` on the south edge, and reports, power controls, ``mgmt_clk`` and test on the west edge. The partitions are placed as drawn, with 12 um channels between them::
 
     north edge: header inputs, strip outputs
     +------------------------------------------+
@@ -371,9 +384,69 @@ where the 15% allows for the clock tree and repair, and the aspect stays at 2:1 
 Power grid and IR drop
 ----------------------
 
-The supplies are VDD for the top, VDD_SW for the partitions and VSS, shared and joined in metal. The UPF has the domain PD_TOP on VDD and one domain per pipe on VDD_SW, with the clamps as isolation at the parent. A bump array at 50 um covers the die. VDD_SW bumps lie only over partitions, with at least three VDD_SW and three VSS sites over each partition in a checkerboard. A 165 x 85 um partition spans three columns of the array and, with its rows aligned to the array, two rows, which gives six sites. VDD and VSS sites over the hub and along the north channel feed the always-on cells. M8 and M9 carry all three nets across the die. VDD_SW drops to M7 and to the partitions' M6 pins only over partitions, and VDD drops only outside them.
+The supplies are VDD for the top, VDD_SW for the partitions and VSS, shared and joined in metal. The UPF has the domain PD_TOP on VDD and one domain per pipe on VDD_SW, with the clamps as isolation at the parent.
 
-Static IR drop must stay within 3% per rail at 1.25 times the peak load. Peak load is back-to-back eight-hop headers on all pipes, each updating flow state, which is the workload at which sign-off measures. A static drop scales with the load, so the limit is 3% / 1.25 = 2.4% at the workload's power. The drops of the two levels add, and the budget is split 2.0% for the top and 0.4% for a partition. A partition is fed from its M6 pins along every strap and needs only a small share, while the top's grid is limited by the three VDD_SW sites over each partition. Sign-off adds 1.5 mW for each ``fakeram_256x64`` and 1.0 mW for each 128x64 macro to the macro's own Liberty power, which the clock gating keeps small.
+The bumps stand at a 50 um pitch and are planned by region: over the partitions only VDD_SW and VSS sites, over the hub and the channels only VDD and VSS. The rows of sites lie 50 um apart from the pad row along the north edge, and in each row the sites sit over the loads of their region, at least 50 um from any other site. Sign-off takes a partition's current in at the middle of each of its M6 pins, which is along the partition's middle column, so each partition has one site of each net on that column. The plan has 39 sites:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Sites
+     - Placement
+   * - Each partition
+     - 3 VDD_SW, 3 VSS
+     - VDD_SW on the middle column in the row nearer the partition's middle, VSS on it in the other row, and the other net of each row 50 um to either side, a checkerboard
+   * - North channel
+     - 4 VDD, 3 VSS
+     - above the columns of the upper partitions and the channel between them, VSS above the middle columns and the channel
+   * - Channels between the partitions of a row
+     - 2 VDD each
+     - in the channel's middle, for its cells and those of the middle channel
+   * - FIFO memories
+     - 1 VDD, 1 VSS
+     - in the row through them, VDD over the first memory and VSS in the channel east of the hub
+   * - Threshold memory
+     - 1 VSS, 1 VDD
+     - in the row below it, VSS at the west edge and VDD 50 um east of it, so that the VSS site also takes a share of the first two FIFO memories' current
+
+M8 and M9 fill each region with straps of at most 2 um (1.92 to 1.99 um) at the 1 um spacing that the kit asks between wide straps. Every second strap is VSS and runs on across the region edges, so the ground is one piece of metal. The others carry the region's power net, VDD_SW over the partitions and VDD elsewhere, and change net at a partition edge with 1 um between the ends. In each band of straps that crosses a channel between two partitions, one power strap stays on VDD_SW across the channel, which joins the four switched rails in metal. In a channel between two partitions, the middle channel among them, three straps in four are VDD, since these channels carry the VDD of the channel sites to the middle channel's cells. M7 carries VDD_SW only over the partitions and VDD only outside them, so VDD_SW drops to M7 and to the partitions' M6 pins only over partitions, and VDD only outside them.
+
+The straps and via arrays are sized from the current of each site. The largest, a VDD_SW site on a partition's middle column, carries 37 mA, which enters three M9 straps under its pad. It leaves M9 through a V8 array of 17 x 17 cuts (22 mOhm) at each crossing with an M8 strap of its net, and M8 through a V7 array of 26 x 7 cuts (45 mOhm) at each crossing with an M7 strap. No array carries more than 1.1 mA, so the arrays drop under 0.05 mV, and the drop lies in the straps, which are as wide and as dense as the kit allows. The V8 arrays have a cut pitch of 0.114 um and the V6 arrays one of 0.078 um, since the default arrays break the kit's rules. Sign-off reads the kit's resistance of M8 and M9, 0.401 ohm a square.
+
+Below M8 the grid is that of the top grid and the partition grids, with one addition. The outermost rails are VSS and lie on the die's north and south edges, where pins on M5 keep the VSS straps from them, so that the straps end on the next VSS rail. Under the header pins the top row's cells reached the grid only along their rail, which dropped 12 mV over gaps of up to 65 um, so an M3 jumper on one track ties the edge rail to the next VSS rail wherever a strap stops short.
+
+Static IR drop must stay within 3% per rail at 1.25 times the peak load. Peak load is back-to-back eight-hop headers on all pipes, each updating flow state, which is the workload at which sign-off measures. A static drop scales with the load, so the drop at 1.25 times the peak load is the sign-off figure scaled by 1.25, and the limit is 3% / 1.25 = 2.4% at the workload's power. The drops of the two levels add, and the budget is split 2.0% for the top and 0.4% for a partition. A partition is fed from its M6 pins along every strap and needs only a small share, while the top's grid is limited by the three VDD_SW sites over each partition. Sign-off adds 1.5 mW for each ``fakeram_256x64`` and 1.0 mW for each 128x64 macro to the macro's own Liberty power, which the clock gating keeps small.
+
+With both levels' drops added, the grid gives these figures. The top's are from sign-off's ir check on the routed top with this grid (*int_sink IR 1*, try 3), not yet from a rebuilt top. The partition's is the drop of its worst net, VSS, in its run 5 (*sink_pipe sign-off 1 to 4*, section "Run 5: whole run with every bench run"), taken for both of its nets. VDD does not enter the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Top
+     - Partition
+     - Sum
+     - At 1.25 times peak load
+     - Limit
+   * - VDD
+     - 1.40%
+     - none
+     - 1.40%
+     - 1.74%
+     - 3%
+   * - VDD_SW
+     - 1.15%
+     - 0.18%
+     - 1.33%
+     - 1.67%
+     - 3%
+   * - VSS
+     - 1.61%
+     - 0.18%
+     - 1.78%
+     - 2.23%
+     - 3%
 
 Power sequence
 --------------
@@ -435,4 +508,74 @@ Limits
 - A header with more than eight records, which includes every stack longer than the longest digested one of 432 bytes, is malformed. It is counted and gets its strip length, but it is not digested.
 - The pipes pass about 600 M reports/s to the FIFO together (estimate), below the drain's 800 M/s. Reports beyond that rate wait in the pipes' queues of four and are then dropped and counted.
 - ``test_mode`` may be raised only while the pipes' rail is on, since it opens the clamps.
+- ``scan_en`` may be raised only while the pipes' rail is on. It is the test enable of the pipe clock gate, so it runs the pipe clock into the partitions' clock pins whatever the sequencer's state.
 - Configuration writes take the threshold table's port ahead of the restore sweep, so that none is lost during a power-up. Each write applied during the sweep delays the power-up by one cycle, and configuration traffic that fills every cycle would hold the power-up back for as long as it lasts.
+
+Verification
+------------
+
+The testbench drives the pins of ``int_sink`` and checks them against the reference model, which follows *Interface of the INT sink digest engine*. Its runs carry the names below in the design description, and the partition's description lists the same runs with ``u_pipe0`` as the design under test, which the runs exercise through the top. Every reset pulse in a run is held for exactly 20.0 ns, 16 periods of ``mgmt_clk`` and 21 or 22 edges of ``core_clk``, which is the minimum length of both resets (see Resets). The power-on reset of every run holds both resets from the start and releases them together just after the 16th rising edge of ``mgmt_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requirement
+     - Run
+     - What the run does and checks
+   * - ``core_rst_n`` alone, in traffic, at its minimum length, with an access in the first cycle after it
+     - ``+test=core_reset``
+     - Eight core resets in mixed traffic on all four streams, each placed three cycles further along the way of a report than the one before, three of them with ``rpt_tready`` low. A digested header starts on another stream in the first core cycle after each release and must get neither a strip length nor a report. ``pwr_off_ack`` must be high from the fourth management edge of the reset and may fall only after a full power-up. A flow table filled in every set, and overrun and malformed counts left in the pipes, must read as empty after one more core reset. The reset sweeps follow (see Reset sweeps).
+   * - ``mgmt_rst_n`` alone, in traffic, at its minimum length, with an access in the first cycle after it
+     - ``+test=mgmt_reset``
+     - 28 management resets in mixed traffic, each one cycle further along the way of a report, every fourth with ``rpt_tready`` low. A header starts on another stream in the first core cycle after each release and must be admitted, and ``rpt_tready`` is high from the first management edge after it. ``rpt_tvalid`` must be low from the second management edge of the reset, and no report that entered the FIFO more than four core cycles before the reset may leave after it. The reset sweeps follow, with the release sweep.
+   * - Both resets together, from a random start state
+     - ``+test=both_resets``
+     - The power-on reset from the start state, then six resets of both in traffic at random points, three of them with ``rpt_tready`` random, each with a header in the first core cycle after it. The reset sweeps follow. The start state is random only where the simulator draws it (see Random start).
+   * - Each reset in every cycle of a report FIFO pointer crossing
+     - ``+test=core_reset``, ``+test=mgmt_reset``, ``+test=both_resets``
+     - 26 trials in each run, one for every core edge and every management edge of the crossing of both Gray pointers (see Reset sweeps). After each trial the FIFO must hold exactly its 128 entries and the egress's two, and every report beyond them must be counted.
+   * - Each reset in every cycle of both power handshake synchronizers
+     - ``+test=core_reset``, ``+test=mgmt_reset``, ``+test=both_resets``
+     - 62 to 66 trials in each run, one for every edge of both clocks around the request crossing and the acknowledge crossing, in power-offs and in power-ups, and two with the request changing in the first management cycle after the reset (see Reset sweeps).
+   * - The strip length at its fixed cycle after every admitted header, around every power cycle and every reset
+     - every run
+     - For every start beat on the pins in cycle *c*, ``stripK_valid`` must be high in cycle *c* + 4 with the header's length and in no other cycle for that header. It must be high while the fan-out is open, low during a core reset and while the pipes are off or powering up, and once a header is refused while the fan-out closes no later one may be admitted, nor a later one refused once one is admitted while it opens. A core reset asserted before the strip length is due allows either. In the reset sweeps one-beat zero-hop headers start in every cycle on the other streams, from at least 12 cycles before each reset to at least 12 after its release.
+
+Reset sweeps
+~~~~~~~~~~~~
+
+A sweep trial places one reset, or both, against one crossing in an otherwise idle design. The reset is asserted 3 ps after a target edge, so the next edge of each clock is the first that sees it. Over the trials of one sweep the target takes every edge of both clocks around the crossing. The first edge in reset therefore falls on each step of the crossing in turn, whatever the phase of the two clocks in that trial.
+
+In the FIFO sweep the trial first measures, from the timestamp of a calibration report, the core cycle in which a report enters the FIFO after its start beat. The timestamp counts from the first edge after the two-stage release of the core reset, two edges after the first edge that sees ``core_rst_n`` high. It then sends one reporting header, so that the FIFO write falls in a known core cycle *W*. The targets are the core edges from *W* − 2 to *W* + 12 and the management edges from three before the first stage of the write pointer's synchronizer to seven after it. The first edges in reset thus cover the write, the write pointer's Gray publication and both synchronizer stages, the read, the read pointer's Gray publication and both stages of its synchronizer, with an edge to spare at each end. The run fails if any of those edges is not the first edge in reset of some trial. With one reset alone ``rpt_tready`` is low from before the report arrives until the reset ends, and with both resets it is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - The report itself
+     - Its loss, in the drop count of the next report of its pipe
+   * - ``core_rst_n``
+     - Never delivered if the reset came before the FIFO write. Delivered exactly once if it was offered before the reset. Otherwise it may be delivered once.
+     - 0, since the pipe's and the merge's counts restart
+   * - ``mgmt_rst_n``
+     - Never delivered after the reset, which clears the egress and empties the FIFO
+     - 1 if the FIFO's write side was in reset from an edge before the write, either 0 or 1 if its reset began at the edge of the write, and 0 if the report was already in the FIFO
+   * - Both
+     - Never delivered unless taken before the reset
+     - 0
+
+After every trial the FIFO is filled with ``rpt_tready`` low from 36 reporting headers on each stream. Exactly 130 reports must then leave, the FIFO's 128 entries and the egress's two registers, and the next report of each pipe must count every other one.
+
+The release sweep of ``+test=mgmt_reset`` places a report's FIFO write at every core edge from three before to five after the first core edge that sees ``mgmt_rst_n`` high. Up to the second such edge, when the two-stage release ends, the report must be dropped and counted. From the fourth it must be written and delivered. At the third either is correct, but never both and never neither.
+
+The handshake sweep first makes four power-offs and four power-ups without a reset, at the clock phases that the run draws, and records in which core cycle and management edge after the request's first sampling edge ``pwr_off_ack`` is seen to change. The request window runs from three core and two management edges before that sampling edge to four and three after it. The acknowledge window runs from seven core and five management edges before the earliest change seen to two and one after the latest. It holds the sequencer's last step and both stages of the acknowledge synchronizer at any phase. Every edge of both windows is a target in a power-off and in a power-up. After a management reset ``pwr_off_ack`` must change within one management edge of the references. After a core reset the pipes must stay off while ``pwr_off_req`` is high, and power up in full once it is low. A fall of ``pwr_off_ack`` that was already in the synchronizer may still reach the pin in the first three management edges of a core reset, and from the fourth the pin must be high. Two more trials change the request in the first management cycle after a reset ends, and ``pwr_off_ack`` must then settle at the requested level.
+
+Random start
+~~~~~~~~~~~~
+
+The sign-off runs of the testbench start the RTL from zeros, so CI does not test a random start state. Sign-off's gate-level simulation, which runs outside CI, runs every run on both netlists from three random starts and from all ones. On the RTL, ``+test=both_resets`` was run in the two-state mode of the team's simulator with 20 random starts, and every run with three, as recorded in *Reset sweeps of the testbench*.
+
+Left out
+~~~~~~~~
+
+The sweeps cover the clock phases that a run draws, one ratio of the two periods (941 ps and 1,250 ps) and a single report in flight. Crossings with many reports in flight meet a reset only at the sampled points of the resets in traffic. The acknowledge window is placed from measured latencies, and its cover of the synchronizer's own edges was checked once with a probe of the internal signals, not by the testbench.

@@ -33,7 +33,8 @@ ROUTED_PIN_SIDES = [(NORTH_WEST_HALF, "north west"), (["strip_*"], "north"), (["
 ROUTED_UTILIZATION_TOLERANCE = 0.02
 
 # top: its pin sides, and the partition's channels, master and one orientation
-TOP_PIN_SIDES = [(["hdr*", "strip*", "core_clk", "core_rst_n"], "north"),
+TOP_PIN_SIDES = [(["hdr*", "strip*", "core_rst_n"], "north"),
+                 (["core_clk"], "south"),
                  (["rpt_*", "pwr_*", "scan_*", "test_mode", "mgmt_clk", "mgmt_rst_n"], "west")]
 MAX_CHANNEL = 12.0
 PARTITION_MASTER = "sink_pipe"

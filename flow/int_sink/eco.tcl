@@ -30,6 +30,20 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Last balance of the pipe clock on the extracted wires, on which the trunk's branches differ by
+# up to 20 ps and the partitions come up to 38 ps ahead of the top's flops after the balance on
+# the global routes.
+source $flow_dir/clock_procs.tcl
+balance_pipe_clock none
+set centred [centre_boundary_clock_gates none $clock_gate_delay_buffer]
+# the gates' registers count in the top's mean, which the centring raises
+balance_pipe_clock none
+set report [open $build_dir/eco_clock.txt w]
+report_pipe_clock $report
+puts $report "delay buffers added ahead of clock gates with an enable from a partition $centred"
+close $report
+
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent

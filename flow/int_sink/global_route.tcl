@@ -18,6 +18,16 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# The tree was balanced on placement estimates, which price the trunk and the tree's wires
+# differently from their global routes, so the partitions are balanced with the top's flops again.
+source $flow_dir/clock_procs.tcl
+balance_pipe_clock global_routing
+set centred [centre_boundary_clock_gates global_routing $clock_gate_delay_buffer]
+set report [open $build_dir/grt_clock.txt w]
+report_pipe_clock $report
+puts $report "delay buffers ahead of clock gates with an enable from a partition $centred"
+close $report
+
 # Repair on the global routes, then the touched nets routed again. Hold is left to the repair on
 # extracted wires: the global routes put the clock of some header registers up to 100 ps late at
 # the fast corner, and hold buffers against that cost those paths 20 ps of setup once extracted.

@@ -21,6 +21,9 @@ TOP_SCAN := $(TOP_FLOW)/scan_cells.tcl $(TOP_FLOW)/scan_excluded.txt
 PIPE_ABSTRACT := $(PIPE)/views/sink_pipe.lef
 $(PIPE_ABSTRACT): $(PIPE_VIEWS) ;
 TOP_VIEWS := PIPE_VIEWS=$(PIPE)/views
+# the partition's mean register insertion delay, which its view step writes beside the slow view
+PIPE_INSERTION := $(PIPE)/views/sink_pipe_slow.insertion
+$(PIPE_INSERTION): $(PIPE)/views/sink_pipe_slow.lib ;
 
 .PHONY: synth-int_sink floorplan-int_sink scan-int_sink place-int_sink cts-int_sink route-int_sink \
     gds-int_sink picture-int_sink timing-int_sink signoff-int_sink early-int_sink
@@ -57,13 +60,14 @@ $(TOP)/2_2_scan.odb: $(TOP)/scan.stamp
 
 $(TOP)/place.stamp: $(TOP)/2_2_scan.odb FORCE
 	$(call content_stamp,$< $(TOP_COMMON) $(TOP_SCAN) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl \
-	    flow/common/scan_stitch.tcl flow/common/scan_cells.tcl)
+	    flow/common/scan_stitch.tcl flow/common/scan_cells.tcl $(PIPE)/scan_chains.txt)
 
 $(TOP)/3_place.odb: $(TOP)/place.stamp
 	$(call top_layout_step,$(TOP_FLOW)/place.tcl,3_place,$(TOP_VIEWS))
 
 $(TOP)/cts.stamp: $(TOP)/3_place.odb FORCE
-	$(call content_stamp,$< $(TOP_COMMON) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/cts_repair.tcl)
+	$(call content_stamp,$< $(TOP_COMMON) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/clock_procs.tcl \
+	    $(PIPE_INSERTION))
 
 $(TOP)/4_cts.odb: $(TOP)/cts.stamp
 	$(call top_layout_step,$(TOP_FLOW)/cts.tcl,4_1_cts,$(TOP_VIEWS))
@@ -71,7 +75,7 @@ $(TOP)/4_cts.odb: $(TOP)/cts.stamp
 
 $(TOP)/route.stamp: $(TOP)/4_cts.odb FORCE
 	$(call content_stamp,$< $(TOP_COMMON) $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/route.tcl \
-	    $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/final.tcl flow/common/final.tcl)
+	    $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/final.tcl flow/common/final.tcl $(TOP_FLOW)/clock_procs.tcl $(PIPE_INSERTION))
 
 $(TOP)/6_final.def: $(TOP)/route.stamp
 	$(call top_layout_step,$(TOP_FLOW)/global_route.tcl,5_1_grt,$(TOP_VIEWS))

@@ -1,26 +1,32 @@
 proc pin_anchor {anchor side} {
-    set axis [expr {$side eq "north" ? 0 : 1}]
-    lassign [split $anchor :] kind name pattern
+    set axis [expr {$side in {north south} ? 0 : 1}]
+    lassign [split $anchor :] kind names pattern
     set low {}
     set high {}
     set order {}
     if {$kind eq "pins"} {
-        set inst [$::block findInst $name]
-        if {$inst eq "NULL"} {
-            error "pins.cfg: no instance $name"
+        foreach name [split $names ,] {
+            set inst [$::block findInst $name]
+            if {$inst eq "NULL"} {
+                error "pins.cfg: no instance $name"
+            }
+            foreach iterm [$inst getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                if {![string match $pattern $pin]} continue
+                set box [$iterm getBBox]
+                set from [expr {$axis ? [$box yMin] : [$box xMin]}]
+                set to [expr {$axis ? [$box yMax] : [$box xMax]}]
+                lappend low $from
+                lappend high $to
+                dict set order $pin [expr {($from + $to) / 2}]
+            }
         }
-        foreach iterm [$inst getITerms] {
-            set pin [[$iterm getMTerm] getName]
-            if {![string match $pattern $pin]} continue
-            set box [$iterm getBBox]
-            set from [expr {$axis ? [$box yMin] : [$box xMin]}]
-            set to [expr {$axis ? [$box yMax] : [$box xMax]}]
-            lappend low $from
-            lappend high $to
-            dict set order $pin [expr {($from + $to) / 2}]
+        # a group between the pins of several instances follows no pin order
+        if {[llength [split $names ,]] > 1} {
+            set order {}
         }
     } elseif {$kind eq "macros"} {
-        foreach inst [instances_of $name] {
+        foreach inst [instances_of $names] {
             set box [$inst getBBox]
             lappend low [expr {$axis ? [$box yMin] : [$box xMin]}]
             lappend high [expr {$axis ? [$box yMax] : [$box xMax]}]
@@ -37,8 +43,9 @@ proc pin_anchor {anchor side} {
 
 set side_limits [dict create \
     north [list 0 $notch_x $die_height] \
+    south [list 0 $die_width 0] \
     west [list 0 $die_height 0]]
-set previous_end [dict create north -1 west -1]
+set previous_end [dict create north -1 south -1 west -1]
 
 # A group is centred on its anchor and pushed along the side only as far as the group before it
 # needs. Its pins take every second track of the layer.
@@ -62,7 +69,7 @@ while {[gets $config line] >= 0} {
     # tracks of the pin layer across the side
     set layer [$tech findLayer $layer_name]
     set grid [$block findTrackGrid $layer]
-    set tracks [expr {$side eq "north" ? [$grid getGridX] : [$grid getGridY]}]
+    set tracks [expr {$side in {north south} ? [$grid getGridX] : [$grid getGridY]}]
     set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
     set span [expr {2 * $pitch * [llength $ports]}]
 
@@ -95,7 +102,7 @@ while {[gets $config line] >= 0} {
     foreach port $ports {
         set along [lindex $tracks $index]
         incr index 2
-        if {$side eq "north"} {
+        if {$side in {north south}} {
             set location [list [um $along] [um $edge]]
         } else {
             set location [list [um $edge] [um $along]]

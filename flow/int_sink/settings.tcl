@@ -26,13 +26,23 @@ set clamp_control_buffer BUFx12f_ASAP7_75t_R
 
 # clock tree
 set clock_wire_layer M5
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_max_skew 25
-# The tree, balanced on estimated wires, clocks the partitions' registers some 25 ps (slow) and
-# 10 ps (fast) ahead of the top's once the layout is extracted. A buffer behind the tree at each
-# partition clock pin takes that back: BUFx12f adds about 30 and 15 ps there, BUFx4 52 and 26 ps.
-set pipe_clock_delay_cell BUFx12f_ASAP7_75t_R
+# A clock gate drives at most this many registers, so that its branch is one level of buffers
+# or none (about 50 ps at the slow corner).
+set clock_gate_fanout 24
+# A gate that samples an enable from a partition drives no more registers than an ICGx1 can
+# without a buffer, so that half its branch fits in the 28 ps that the levels' clocks may differ.
+set clock_gate_boundary_fanout 8
+# The pipe clock's trunk: repeaters of one kind, about 80 um apart in the channels, which is
+# some 40 ps a stage at the slow corner on M5 to M7.
+set clock_trunk_buffer BUFx12f_ASAP7_75t_SL
+set clock_trunk_step 80
+# partitions' registers after the top's flops at the slow corner, in ps
+set clock_pipe_offset 0.0
+# delay ahead of a clock gate that samples an enable from a partition
+set clock_gate_delay_buffer BUFx2_ASAP7_75t_SL
 
 # timing repair
 set repair_corners {slow fast}

@@ -1,0 +1,428 @@
+# centre of an instance or a pin box, in database units
+proc box_centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc place_at {inst x y} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+}
+
+# registers and gates that a clock gate's output reaches, through buffers and inverters
+proc gated_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+            lappend sinks {*}[gated_sinks [[[$iterm getInst] findITerm Y] getNet]]
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# Splits pins into groups of at most limit by location (k-means, seeded along the longer side),
+# and returns the groups. A third more groups than the limit needs leave room, so that a register
+# seldom has to join a far group because the near ones are full, as a unit split between two
+# channels would otherwise make it.
+proc cluster_pins {iterms limit} {
+    set count [llength $iterms]
+    set groups [expr {int(ceil(4.0 * $count / (3.0 * $limit)))}]
+    set points {}
+    foreach iterm $iterms {
+        lappend points [box_centre [$iterm getBBox]]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set order [lsort -integer -indices [lmap point $points {lindex $point $axis}]]
+    set centres {}
+    for {set group 0} {$group < $groups} {incr group} {
+        lappend centres [lindex $points [lindex $order [expr {($group * 2 + 1) * $count / (2 * $groups)}]]]
+    }
+    for {set round 0} {$round < 12} {incr round} {
+        # nearest centre with room, farthest points first so that full groups spill evenly
+        set members [lrepeat $groups {}]
+        set distances {}
+        for {set index 0} {$index < $count} {incr index} {
+            lassign [lindex $points $index] x y
+            set best {}
+            for {set group 0} {$group < $groups} {incr group} {
+                lassign [lindex $centres $group] cx cy
+                lappend best [list [expr {abs($x - $cx) + abs($y - $cy)}] $group]
+            }
+            lappend distances [list $index [lsort -real -index 0 $best]]
+        }
+        foreach entry [lsort -real -decreasing -command {apply {{a b} {
+                expr {[lindex $a 1 0 0] < [lindex $b 1 0 0] ? -1 : [lindex $a 1 0 0] > [lindex $b 1 0 0]}}}} $distances] {
+            lassign $entry index choices
+            foreach choice $choices {
+                set group [lindex $choice 1]
+                if {[llength [lindex $members $group]] < $limit} {
+                    lset members $group [concat [lindex $members $group] $index]
+                    break
+                }
+            }
+        }
+        set centres {}
+        foreach group_members $members {
+            set sx 0
+            set sy 0
+            foreach index $group_members {
+                lassign [lindex $points $index] x y
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+            }
+            set size [expr {max(1, [llength $group_members])}]
+            lappend centres [list [expr {$sx / $size}] [expr {$sy / $size}]]
+        }
+    }
+    set result {}
+    foreach group_members $members {
+        if {[llength $group_members]} {
+            lappend result [lmap index $group_members {lindex $iterms $index}]
+        }
+    }
+    return $result
+}
+
+# Every clock gate of the top that drives more than limit registers (boundary_limit for a gate
+# with an enable from a partition) is cloned, one copy per group of nearby registers, and each
+# copy stands at the centre of its group. A single gate would drive
+# a tree that spans its unit (up to 52 um from the gate and four levels deep for the fan-out data
+# gates), whose own delay the tree builder can balance only by clocking the gate early.
+proc clone_clock_gates {pattern limit boundary_limit} {
+    set block [ord::get_db_block]
+    set clones 0
+    set boundary [boundary_clock_gates]
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [[$inst getMaster] getName]]} {
+            continue
+        }
+        set gate_limit [expr {[dict exists $boundary $inst] ? $boundary_limit : $limit}]
+        set output [$inst findITerm GCLK]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set sinks [gated_sinks $net]
+        if {[lsearch -exact [lmap iterm $sinks {[[$iterm getInst] getMaster] isBlock}] 1] >= 0} {
+            continue
+        }
+        if {[llength $sinks] <= $gate_limit} {
+            lassign [box_centre_of $sinks] x y
+            place_at $inst $x $y
+            continue
+        }
+        set groups [cluster_pins $sinks $gate_limit]
+        set index 0
+        foreach group $groups {
+            if {$index == 0} {
+                set gate $inst
+            } else {
+                set name [$inst getName]_clone$index
+                set gate [odb::dbInst_create $block [$inst getMaster] $name]
+                foreach pin {CLK ENA SE} {
+                    [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+                }
+                set gated_net [odb::dbNet_create $block [$net getName]_clone$index]
+                $gated_net setSigType CLOCK
+                [$gate findITerm GCLK] connect $gated_net
+                foreach iterm $group {
+                    $iterm disconnect
+                    $iterm connect $gated_net
+                }
+                if {[$inst getGroup] ne "NULL"} {
+                    [$inst getGroup] addInst $gate
+                }
+                incr clones
+            }
+            lassign [box_centre_of $group] x y
+            place_at $gate $x $y
+            incr index
+        }
+    }
+    return $clones
+}
+
+proc box_centre_of {iterms} {
+    set sx 0
+    set sy 0
+    foreach iterm $iterms {
+        lassign [box_centre [$iterm getBBox]] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set count [llength $iterms]
+    list [expr {$sx / $count}] [expr {$sy / $count}]
+}
+
+# a buffer of the pipe clock's trunk, placed and kept from repair
+proc trunk_buffer {name master x y input_net} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    [$buffer findITerm A] connect $input_net
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    place_at $buffer $x $y
+    $buffer setDoNotTouch 1
+    return $buffer
+}
+
+proc inside_partition {x y} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Repeaters along a route of corner points (database units): one at the start, one at each
+# corner and at the end, and evenly spaced ones between, at most step microns apart, on every
+# segment in the channels. A segment over a partition, where no cell can stand, is one span.
+# Returns the net at the end of the route.
+proc trunk_route {prefix master points step input_net} {
+    set step [expr {$step * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    lassign [lindex $points 0] px py
+    set net [[[trunk_buffer ${prefix}_0 $master $px $py $input_net] findITerm Y] getNet]
+    set index 1
+    foreach point [lrange $points 1 end] {
+        lassign $point x y
+        set length [expr {abs($x - $px) + abs($y - $py)}]
+        if {$length == 0} {
+            continue
+        }
+        set parts 1
+        if {![inside_partition [expr {($x + $px) / 2}] [expr {($y + $py) / 2}]]} {
+            set parts [expr {int(ceil(double($length) / $step))}]
+        }
+        for {set part 1} {$part <= $parts} {incr part} {
+            set bx [expr {$px + ($x - $px) * $part / $parts}]
+            set by [expr {$py + ($y - $py) * $part / $parts}]
+            set net [[[trunk_buffer ${prefix}_$index $master $bx $by $net] findITerm Y] getNet]
+            incr index
+        }
+        set px $x
+        set py $y
+    }
+    return $net
+}
+
+# names of the partitions, and the top's flops on the core clock
+proc pipe_names {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "sink_pipe"} {
+            lappend names [$inst getName]
+        }
+    }
+    return $names
+}
+
+proc top_flops {} {
+    set flops {}
+    foreach pin [all_registers -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property [get_lib_cells -of_objects $cell] name]
+        if {[string match u_pipe* [get_full_name $cell]] || !([string match *DFF* $master] || [string match SDF* $master])} {
+            continue
+        }
+        if {[get_name [lindex [get_property $pin clocks] 0]] eq "core_clk"} {
+            lappend flops $pin
+        }
+    }
+    return $flops
+}
+
+# Clock arrival at a partition's registers: its clock pin's late arrival, which is the slow
+# corner's where both corners are loaded, and the mean insertion delay of its registers that the
+# partition's flow writes with its slow timing view, derated late like the pin.
+proc partition_arrival {name} {
+    set file [open [file join $::env(PIPE_VIEWS) sink_pipe_slow.insertion]]
+    set line [gets $file]
+    close $file
+    if {![regexp {^mean_insertion_ps ([0-9.]+)} $line -> insertion]} {
+        error "sink_pipe_slow.insertion: no mean insertion delay"
+    }
+    expr {[late_arrival [get_pins $name/clk]] + 1.05 * $insertion}
+}
+
+# late rising arrival, which is the slow corner's where both corners are loaded
+proc late_arrival {pins} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set late [get_property $pin arrival_max_rise]
+        if {[string is double -strict $late] && abs($late) < 1e6} {
+            set sum [expr {$sum + $late}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "no clock arrival at [llength $pins] pins"
+    }
+    expr {$sum / $count}
+}
+
+proc set_dont_touch_pipe_clock {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^(u_pipe\d+_clock_|pipe_clock_|top_clock_delay|u_pipe\d+_clock_delay)} [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+}
+
+proc add_delay {load_pins prefix parasitics} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set load [$block findInst [get_full_name [get_cells -of_objects [lindex $load_pins 0]]]]
+    set box [$load getBBox]
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    set buffer [insert_buffer -load_pins $load_pins -buffer_cell $::clock_trunk_buffer \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name $prefix -net_name ${prefix}_net]
+    [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+    $load setDoNotTouch $kept
+    update_parasitics $parasitics
+}
+
+# Parasitics after an edit: estimates again, or none where the extracted ones stand and the
+# timer estimates only the new nets.
+proc update_parasitics {parasitics} {
+    if {$parasitics ne "none"} {
+        estimate_parasitics -$parasitics
+    }
+}
+
+# Buffers of the trunk's kind go ahead of the top's tree where the partitions' registers come
+# later than the top's flops, and at the start of a partition's branch where they come earlier,
+# until each partition lies within half a buffer of the top's mean plus clock_pipe_offset. The
+# top's tree starts at the loads of the core clock port other than the pipe clock gate.
+proc balance_pipe_clock {parasitics} {
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm core_clk] getNet]
+    set top_pins {}
+    foreach iterm [$port_net getITerms] {
+        if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            lappend top_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    set flops [top_flops]
+    update_parasitics $parasitics
+    set step 15.0
+    for {set round 0} {$round < 24} {incr round} {
+        set lead [expr {[tcl::mathfunc::max {*}[lmap name [pipe_names] {partition_arrival $name}]] -
+            [late_arrival $flops] - $::clock_pipe_offset}]
+        if {$lead < $step / 2} {
+            break
+        }
+        puts [format "clock balance: partitions lead the top by %.1f ps, a buffer ahead of the top's tree" $lead]
+        set before [late_arrival $flops]
+        add_delay $top_pins top_clock_delay $parasitics
+        set top_pins [get_pins -of_objects [get_nets -of_objects [lindex $top_pins 0]] -filter "direction == input"]
+        set step [expr {max(5.0, [late_arrival $flops] - $before)}]
+    }
+    foreach name [pipe_names] {
+        set step 15.0
+        for {set round 0} {$round < 24} {incr round} {
+            set lag [expr {[late_arrival $flops] + $::clock_pipe_offset - [partition_arrival $name]}]
+            if {$lag < $step / 2} {
+                break
+            }
+            puts [format "clock balance: %s lags the top by %.1f ps, a buffer ahead of its branch" $name $lag]
+            set before [partition_arrival $name]
+            add_delay [get_pins ${name}_clock_0/A] ${name}_clock_delay $parasitics
+            set step [expr {max(5.0, [partition_arrival $name] - $before)}]
+        }
+    }
+}
+
+proc report_pipe_clock {channel} {
+    set flops [top_flops]
+    puts $channel [format "top flops %d arrival %.1f ps, delay buffers %d" [llength $flops] [late_arrival $flops] \
+        [llength [get_cells -quiet top_clock_delay*]]]
+    foreach name [pipe_names] {
+        puts $channel [format "%s pin %.1f ps, registers %.1f ps, delay buffers %d" $name [late_arrival [get_pins $name/clk]] \
+            [partition_arrival $name] [llength [get_cells -quiet ${name}_clock_delay*]]]
+    }
+}
+
+# clock gates whose enable comes from a partition's output through its clamp and buffers, each
+# with the name of that partition
+proc boundary_clock_gates {} {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set enable [[$inst findITerm ENA] getNet]
+        if {$enable eq "NULL" || [$enable getFirstOutput] eq "NULL"} {
+            continue
+        }
+        set driver [[$enable getFirstOutput] getInst]
+        while {[regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            set input [[$driver findITerm A] getNet]
+            if {$input eq "NULL" || [$input getFirstOutput] eq "NULL"} {
+                break
+            }
+            set driver [[$input getFirstOutput] getInst]
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                foreach other [[$iterm getNet] getITerms] {
+                    if {[[[$other getInst] getMaster] getName] eq "sink_pipe"} {
+                        dict set gates $inst [[$other getInst] getName]
+                    }
+                }
+            }
+        }
+    }
+    return $gates
+}
+
+# A clock gate that takes its enable from a partition samples it at its clock pin, which the tree
+# builder clocks a branch's delay ahead of the gate's registers. Buffers ahead of such a gate move
+# its clock pin and its registers later by the same amount, until the pin lies within half a
+# buffer of half a branch before the arrival at that partition's registers, and the gate's
+# registers as far after it.
+proc centre_boundary_clock_gates {parasitics master} {
+    set centred 0
+    dict for {gate pipe} [boundary_clock_gates] {
+        set name [$gate getName]
+        regsub -all {[][\\.]+} $name _ plain
+        set clock [get_pins $name/CLK]
+        set registers [lmap iterm [gated_sinks [[$gate findITerm GCLK] getNet]] {
+            get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+        set launch [partition_arrival $pipe]
+        set step 15.0
+        for {set round 0} {$round < 4} {incr round} {
+            set arrival [late_arrival $clock]
+            set branch [expr {[late_arrival $registers] - $arrival}]
+            if {$launch - $branch / 2 - $arrival < $step / 2} {
+                break
+            }
+            set kept [$gate isDoNotTouch]
+            $gate setDoNotTouch 0
+            set buffer [insert_buffer -load_pins $clock -buffer_cell $master -buffer_name ${plain}_delay \
+                -net_name ${plain}_delay_net]
+            [[ord::get_db_block] findInst [get_full_name $buffer]] setDoNotTouch 1
+            $gate setDoNotTouch $kept
+            update_parasitics $parasitics
+            set step [expr {max(5.0, [late_arrival $clock] - $arrival)}]
+            incr centred
+        }
+    }
+    return $centred
+}
