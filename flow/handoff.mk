@@ -9,6 +9,8 @@ HANDOFF_TOP := $(HANDOFF)/int_sink
 # outputs of flow steps that write more than their target
 PIPE_VIEW_SPEFS := $(foreach corner,$(PIPE_VIEW_CORNERS),$(PIPE)/views/sink_pipe_$(corner).spef)
 $(PIPE_VIEW_SPEFS): $(PIPE)/views/sink_pipe_%.spef: $(PIPE)/views/sink_pipe_%.lib ;
+PIPE_VIEW_INSERTIONS := $(foreach corner,$(PIPE_VIEW_CORNERS),$(PIPE)/views/sink_pipe_$(corner).insertion)
+$(filter-out $(PIPE_INSERTION),$(PIPE_VIEW_INSERTIONS)): $(PIPE)/views/sink_pipe_%.insertion: $(PIPE)/views/sink_pipe_%.lib ;
 $(PIPE)/views/sink_pipe.sdc: $(PIPE)/views/sink_pipe_slow.lib ;
 $(PIPE)/6_final.v: $(PIPE)/6_final.def ;
 $(PIPE)/scan_chains.txt: $(PIPE)/3_place.odb ;
@@ -34,7 +36,8 @@ $(TOP_VIEW_CLOCKS): $(HANDOFF_TOP)/int_sink_%_clocks.txt: $(HANDOFF_TOP)/int_sin
 $(TOP_VIEW_SLOW): $(HANDOFF_TOP)/int_sink_slow.lib ;
 
 # partition views, linked
-PIPE_VIEW_LINKS := $(patsubst $(PIPE)/views/%,$(HANDOFF_PIPE)/%,$(PIPE_ABSTRACT) $(PIPE_VIEWS) $(PIPE_VIEW_SPEFS))
+PIPE_VIEW_LINKS := $(patsubst $(PIPE)/views/%,$(HANDOFF_PIPE)/%,$(PIPE_ABSTRACT) $(PIPE_VIEWS) $(PIPE_VIEW_SPEFS) \
+    $(PIPE_VIEW_INSERTIONS))
 
 $(PIPE_VIEW_LINKS): $(HANDOFF_PIPE)/%: $(PIPE)/views/%
 	@mkdir -p $(@D)
