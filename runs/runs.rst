@@ -228,3 +228,33 @@ overflow until global routing gives the routing figure.
      - 0
      - 4,378.1 cells, 1,484.7 memories
      - ``int_sink_signoff_2.rst``
+   * - make signoff 1
+     - both
+     - clean checkout of b5294d9 to GDS and both sign-offs: partition PASS, top OPEN on slack, ir, record
+     - -7.2 (top, sign-off)
+     - -7.2
+     - +2.8 (fast, top)
+     - 0.9% of the die over 100%, no overflow
+     - 0
+     - as sign-off 2
+     - ``make_signoff_1.rst``
+   * - int_sink IR 1
+     - int_sink
+     - new bump plan, M8 and M9 on a copy of the routed top; ir check only
+     - not run
+     - not run
+     - not run
+     -
+     - not run
+     - as sign-off 2
+     - ``int_sink_ir_1.rst``
+   * - int_sink clock tree 2, trials c4 to c10
+     - int_sink
+     - designed clock distribution on a copy of the top, to GDS, slack and electrical checks
+     - +9.2 to +92.6 (sign-off)
+     - 0
+     - +6.5 to +11.6 (fast, sign-off)
+     - none to 0.9% over 100%; c10 overflowed (12,834) and stopped
+     - 0 (c4 to c9)
+     - not read (29,800 to 30,500 cells)
+     - ``int_sink_cts_2.rst``

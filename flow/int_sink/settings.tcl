@@ -39,21 +39,21 @@ set clock_gate_boundary_fanout 8
 # some 40 ps a stage at the slow corner on M5 to M7.
 set clock_trunk_buffer BUFx12f_ASAP7_75t_SL
 set clock_trunk_step 80
-# partitions' registers after the top's flops at the slow corner, in ps
-set clock_pipe_offset 0.0
+# The partitions' trees speed up more from the slow to the fast corner than the top's tree with
+# its longer wires: balanced at the slow corner on extracted wires, the partitions came about
+# 15 ps ahead at the fast one. They are therefore clocked 7 ps after the top's flops at the slow
+# corner, which splits that difference between the corners.
+set clock_pipe_offset 7.0
 # delay ahead of a clock gate that samples an enable from a partition
 set clock_gate_delay_buffer BUFx2_ASAP7_75t_SL
 
 # timing repair
 set repair_corners {slow fast}
-# Setup repair keeps 15 ps in hand, and the hold repair on extracted wires is held to it too. The
-# header paths carry hold buffers as well, and that repair, which times its new cells by estimate,
-# has still taken up to 54 ps of setup from the header data of stream 2, whose gated clock comes
-# some 85 ps after the mean arrival at the fast corner.
+# Setup repair keeps 15 ps in hand, and the hold repair on extracted wires is held to it too.
 set setup_margin 15
 set hold_margin 5
-# Every header input needs a few hold buffers: its minimum delay of 0 counts from the mean clock
-# arrival, and the derates of 5% on a tree of some 650 ps cost about 65 ps of hold.
+# Many header inputs need a hold buffer: their minimum delay of 0 counts from the mean clock
+# arrival, and the derates of 5% on a tree of some 380 ps cost about 20 ps of hold.
 set hold_buffer_percent 60
 set hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 
