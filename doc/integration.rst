@@ -1,14 +1,14 @@
 Integration notes for the INT sink digest engine
 ================================================
 
-The INT sink digest engine (``int_sink``) is an L-shaped block of 463.968 x 232.740 um in ASAP7, less a notch of 62.208 x 110.430 um at its northeast corner that is left to the rewrite stage. It holds four placements of the hardened partition ``sink_pipe`` (189.162 x 98.550 um each) on the switchable rail VDD_SW, and the always-on top logic on VDD. The partition is signed off. The top is routed to GDS but not signed off, and its open items are listed at the end of these notes. The functions at the pins are specified in *Interface of the INT sink digest engine* and the design in *Plan of the INT sink digest engine*. These notes give what the chip needs beyond them.
+The INT sink digest engine (``int_sink``) is an L-shaped block of 463.968 x 232.740 um in ASAP7, less a notch of 62.208 x 110.430 um at its northeast corner that is left to the rewrite stage. It holds four placements of the hardened partition ``sink_pipe`` (189.162 x 98.550 um each) on the switchable rail VDD_SW, and the always-on top logic on VDD. The partition is signed off. The top is routed to GDS, its whole sign-off result is given in the README and in the run records, and its open item is listed at the end of these notes. The functions at the pins are specified in *Interface of the INT sink digest engine* and the design in *Plan of the INT sink digest engine*. These notes give what the chip needs beyond them.
 
-Every figure names the run that produced it. Unless a line says otherwise, the top's figures are those of the layout of ``runs/int_sink_signoff_2.rst`` (int_sink sign-off 2), and the partition's those of the layout of ``runs/sink_pipe_signoff_1.rst`` (sink_pipe sign-off 5).
+Every figure names the run that produced it, and the run records are in ``runs/``. Unless a line says otherwise, the top's figures are those of the delivered layout of *int_sink clock tree 2*, and the partition's those of the layout of sink_pipe sign-off 6 in *sink_pipe clock tree 2*.
 
 Hand-off files
 --------------
 
-``make THREADS=2 handoff`` builds the hand-off in ``build/handoff`` from a clean checkout, running the flows of both levels as far as they are needed. The partition's abstract, timing views, parasitics and view constraints are symbolic links into ``build/sink_pipe/views``, which is the folder that the top's flow and the top's views read, so the top was built and characterized on exactly these files. All other files are copies or are written in ``build/handoff``. Copy the folder with ``cp -rL`` to resolve the links. ``SHA256SUMS`` lists the content hash of every hand-off file, and the logs and constraint copies of the view sessions beside them are not part of the hand-off.
+``make THREADS=2 handoff`` builds the hand-off in ``build/handoff`` from a clean checkout, running the flows of both levels as far as they are needed. The partition's abstract, timing views, mean insertion delays, parasitics and view constraints are symbolic links into ``build/sink_pipe/views``, which is the folder that the top's flow and the top's views read, so the top was built and characterized on exactly these files. All other files are copies or are written in ``build/handoff``. Copy the folder with ``cp -rL`` to resolve the links. ``SHA256SUMS`` lists the content hash of every hand-off file, and the logs and constraint copies of the view sessions beside them are not part of the hand-off.
 
 Before it writes the hashes, the rule checks that the levels belong together: the partition's GDS and views come from one routed database, the top was laid out on the partition views that are handed off, the top's views come from the top's current database, and the top's GDS is newer than the partition's GDS that it contains. A partition rebuilt on its own, or a make run with ``-o``, stops the hand-off there.
 
@@ -30,6 +30,10 @@ Before it writes the hashes, the rule checks that the levels belong together: th
      - all
    * - ``sink_pipe/sink_pipe_slow.lib``, ``_typical.lib``, ``_fast.lib`` (links)
      - timing views of the ``func`` mode
+     - partition views, one session a corner
+     - SS, TT, FF
+   * - ``sink_pipe/sink_pipe_slow.insertion``, ``_typical.insertion``, ``_fast.insertion`` (links)
+     - mean insertion delay from ``clk`` to the partition's registers, without the input driver
      - partition views, one session a corner
      - SS, TT, FF
    * - ``sink_pipe/sink_pipe_slow.spef``, ``_typical.spef``, ``_fast.spef`` (links)
@@ -57,7 +61,7 @@ Before it writes the hashes, the rule checks that the levels belong together: th
      - GDS stream of the routed top
      - all
    * - ``int_sink/int_sink.lef``
-     - abstract with signal pins on M4 and M5, supply pins on the M9 straps, and blockages on the device layers and M1 to M9 over the L only
+     - abstract with signal pins on M4 and M5, supply pins on the M9 straps (each bump site also as a pin of its own), VDD and VSS pins at the die edge on M1, M2 and M6, and blockages on the device layers and M1 to M9 over the L only
      - top views, slow session
      - all
    * - ``int_sink/int_sink_slow.lib``, ``_typical.lib``, ``_fast.lib``
@@ -101,7 +105,7 @@ Before it writes the hashes, the rule checks that the levels belong together: th
      - the placement step, which stitches the chains, and the scan step
      - all
 
-The timing views and the view constraints are written without the input driver (``set_driving_cell``), since the views would otherwise count it into every arc and the chip would count it again. The partition's constraints leave it out when ``::partition_view`` is set. The top's common constraints set it in every mode, so the top's view sessions read copies of the constraints with that one line removed. The mode files in ``sdc/`` are the flow's own, driver included, as sign-off reads them. They source the sign-off command's helper for the mean clock arrival from where that command is installed (``/opt/signoff/sdc.tcl``), and the ``*_view.sdc`` files are the self-contained alternative.
+The timing views, the mean insertion delays and the view constraints are written without the input driver (``set_driving_cell``), since the views would otherwise count it into every arc and the chip would count it again. The partition's constraints leave it out when ``::partition_view`` is set. The top's common constraints set it in every mode, so the top's view sessions read copies of the constraints with that one line removed. The mode files in ``sdc/`` are the flow's own, driver included, as sign-off reads them. They source the sign-off command's helper for the mean clock arrival from where that command is installed (``/opt/signoff/sdc.tcl``), and the ``*_view.sdc`` files are the self-contained alternative.
 
 The kit has one set of extraction rules, so the three parasitic files of a level carry the same resistances and capacitances. They differ only in their headers, and the corners differ in the cell delays of the timing views.
 
@@ -110,7 +114,9 @@ The GDS files hold the three memories (``fakeram_256x64``, ``fakeram7_128x64`` a
 Clocks
 ------
 
-``core_clk`` has a period of 941 ps and ``mgmt_clk`` of 1,250 ps, asynchronous to it. The partitions are clocked by ``core_clk`` through one clock gate in the top. Each partition has its own tree from its ``clk`` pin, and the top's tree balances the partitions' registers with its own, because data crosses the boundary register to register in one cycle. The table gives the insertion delay from each clock pin to the registers. The range is that of the timing view (its minimum and maximum clock tree path, at zero input slew). The mean is the mean arrival at the registers, which is what the port budgets count from.
+``core_clk`` has a period of 941 ps and ``mgmt_clk`` of 1,250 ps, asynchronous to it. ``core_clk`` enters on the south edge, midway between the clock pins of the two northern partitions. The pipe clock gate stands at the pin, and a placed trunk of SLVT ``BUFx12f`` buffers carries the gated pipe clock to the ``clk`` pins of the four partitions. Each partition has its own tree of SLVT buffers from its ``clk`` pin. The top's own tree starts at the same pin without the trunk and is balanced to the partitions' registers, because data crosses the boundary register to register in one cycle. The flow balances the levels at the slow corner, with the mean of each partition's registers 7 ps after the top's, within half a trunk buffer (about 6 ps). The 7 ps split the drift between the corners that is described below (*Plan of the INT sink digest engine*, section "Clock distribution").
+
+The table gives the insertion delay from each clock pin to the registers. The range is that of the timing view (its minimum and maximum clock tree path, at zero input slew). The mean is the mean arrival at the registers, which is what the port budgets count from. The partition's mean is written by its view step beside the timing views, and the top's flow balances its own tree against it.
 
 .. list-table::
    :header-rows: 1
@@ -123,53 +129,55 @@ Clocks
      - Runs
    * - ``sink_pipe/clk``
      - SS
-     - 242.2 to 283.1
-     - 295.1
-     - views of sink_pipe routing 5 (``runs/sink_pipe_route_1.rst``), mean from sink_pipe sign-off 5
+     - 138.0 to 178.1
+     - 161.2
+     - views and mean insertion of sink_pipe sign-off 6 (*sink_pipe clock tree 2*)
    * - ``sink_pipe/clk``
      - TT
-     - 171.8 to 199.7
-     - 205.3
+     - 105.7 to 138.2
+     - 123.7
      - as above
    * - ``sink_pipe/clk``
      - FF
-     - 131.6 to 153.0
-     - 155.0
+     - 88.2 to 117.8
+     - 103.6
      - as above
    * - ``int_sink/core_clk``
      - SS
-     - 586.4 to 674.1
-     - 664.4 (619.3 without the driver)
-     - views written by ``make handoff`` from the layout of int_sink sign-off 2, mean from int_sink sign-off 2
+     - 315.6 to 377.9
+     - 353.8 (335.5 without the driver)
+     - views written by ``make handoff`` from the delivered layout of *int_sink clock tree 2*, mean with the driver from the table "Delivered layout" of that record
    * - ``int_sink/core_clk``
      - TT
-     - 425.2 to 496.0
-     - 480.6 (452.8 without the driver)
+     - 239.3 to 297.9
+     - not measured (264.8 without the driver)
      - as above
    * - ``int_sink/core_clk``
      - FF
-     - 332.4 to 398.6
-     - 375.6 (356.3 without the driver)
+     - 198.5 to 256.5
+     - 238.4 (228.1 without the driver)
      - as above
    * - ``int_sink/mgmt_clk``
      - SS
-     - 151.4 to 168.5
-     - 189.3 (160.8 without the driver)
-     - as above
+     - 100.3 to 115.0
+     - 126.3 (106.9 without the driver)
+     - views as above, mean with the driver from ``make check-skew`` on the same layout
    * - ``int_sink/mgmt_clk``
      - TT
-     - 108.3 to 120.8
-     - 131.9 (115.0 without the driver)
+     - 77.5 to 88.5
+     - not measured (82.4 without the driver)
      - as above
    * - ``int_sink/mgmt_clk``
      - FF
-     - 83.8 to 94.1
-     - 100.0 (89.3 without the driver)
+     - 65.1 to 74.4
+     - 77.4 (69.2 without the driver)
      - as above
 
-The top's view range counts the registers inside the partitions as well, and its mean counts the top's registers only. Sign-off measures the mean with a ``BUFx4_ASAP7_75t_R`` driving each clock pin, which is why the partition's mean lies above its view's range. The views have no driver, and the figures in parentheses are the means of the top's view sessions. The driver's delay into the clock nets makes the difference of 11 to 45 ps, and the chip's own clock driver adds to the figures in parentheses in the same way.
+The top's ``core_clk`` range counts the registers inside the partitions as well, and its mean counts the top's registers only. The partition's figures and those in parentheses come from the view sessions, which time each level on the flow's own extraction and without a driver on the clock pin. The other means of the top were read on sign-off's extraction with a ``BUFx4_ASAP7_75t_R`` driving each clock pin, as sign-off times the block, and only at the slow and fast corners. They lie 8 to 19 ps above the view sessions' means, from the driver's delay into the clock nets and the difference between the two extractions. The chip's own clock driver adds to the figures in parentheses in the same way.
 
-Every input and output delay in the constraints counts from the mean arrival, through a reference register chosen near the mean at every corner. The budgets therefore assume that the registers outside are clocked as late as the block's own registers on average. A chip tree that delivers ``core_clk`` to the block's pin earlier than to the neighbouring registers by the block's mean arrival (619.3 ps at SS plus the chip's driver) keeps the budgets as signed off, and any other offset adds to or takes from them. Within the top, the partitions' registers reach a mean of 553.1 to 559.7 ps at the slow corner against the top's 562.0 ps, and 298.3 to 306.7 ps at the fast corner against 320.7 ps (``runs/int_sink_route_4.rst``, on that run's extraction).
+Every input and output delay in the constraints counts from the mean arrival, through a reference register chosen near the mean at every corner. The budgets therefore assume that the registers outside are clocked as late as the block's own registers on average. A chip tree that delivers ``core_clk`` to the block's pin earlier than to the neighbouring registers by the block's mean arrival (335.5 ps at SS plus the chip's driver) keeps the budgets as the constraints give them, and any other offset adds to or takes from them.
+
+Within the block, the two levels drift apart from the slow to the fast corner. On sign-off's extraction of the delivered layout the partitions' registers reach a mean of 358.6 to 363.5 ps at the slow corner against the top's 353.8 ps, so 5 to 10 ps after it. At the fast corner they reach 222.6 to 229.1 ps against 238.4 ps, 9 to 16 ps ahead of it. The trunk, whose delay is mostly in buffers, speeds up more from the slow to the fast corner than the top's tree with its longer wires, while the partitions' own trees scale like the top's (*int_sink clock tree 2*). This offset is the one open item of the top (see the last section).
 
 Port budgets
 ------------
@@ -242,7 +250,7 @@ Power-off, after ``pwr_off_req`` rises:
 #. It closes the clamps and asserts the pipes' reset, and runs the pipe clock for 4 more cycles, so that the reset registered in the pipes takes effect.
 #. It stops the pipe clock and raises its acknowledge, and ``pwr_off_ack`` rises two ``mgmt_clk`` edges later. The rail may then go down.
 
-In the testbench run ``test=power`` of int_sink sign-off 2, ``pwr_off_ack`` rose 15 ``core_clk`` cycles after the start beat that ended the last open header.
+In the testbench run ``test=power`` of *int_sink sign-off 2*, ``pwr_off_ack`` rose 15 ``core_clk`` cycles after the start beat that ended the last open header.
 
 Power-up, after the rail is on again and ``pwr_off_req`` falls:
 
@@ -251,7 +259,7 @@ Power-up, after the rail is on again and ``pwr_off_req`` falls:
 #. The clamps open onto outputs that are at their reset values, and the restore sweep of the thresholds starts (128 cycles, plus one for each configuration write that meets it).
 #. When every pipe is ready and the sweep is done, the fan-out opens at the next start beat and the acknowledge falls, and ``pwr_off_ack`` falls two ``mgmt_clk`` edges later.
 
-A power-up takes about 280 ``core_clk`` cycles. The four-state simulation of ``runs/own_checks_1.rst`` measured 280 cycles from the end of the reset hold to the fall of ``pwr_off_ack``. ``test_mode`` may be raised only while VDD_SW is on, because it opens the clamps.
+A power-up takes about 280 ``core_clk`` cycles. The four-state simulation of *Own checks 1* measured 280 cycles from the end of the reset hold to the fall of ``pwr_off_ack``. ``test_mode`` and ``scan_en`` may be raised only while VDD_SW is on. ``test_mode`` opens the clamps, and ``scan_en``, the test enable of the pipe clock gate, runs the pipe clock into the partitions' clock pins whatever the sequencer's state.
 
 Floorplan, pins and layers
 --------------------------
@@ -276,7 +284,7 @@ The die outline runs through (0, 0), (463.968, 0), (463.968, 122.310), (401.760,
 
 Over the L the rewrite stage can use no layer up to M9, and over the notch it can use every layer.
 
-Pins follow ``pins.cfg`` of each level, and the abstract of each hand-off gives the positions of its own layout. The spans below are pin centres in the abstracts that ``make handoff`` wrote from the layouts of int_sink sign-off 2 and sink_pipe sign-off 5, at a pitch of 0.096 um.
+Pins follow ``pins.cfg`` of each level, and the abstract of each hand-off gives the positions of its own layout. The spans below are pin centres in the abstracts that ``make handoff`` wrote from the delivered layout of *int_sink clock tree 2* and the layout of sink_pipe sign-off 6, at a pitch of 0.096 um. ``core_clk`` is the only pin on the top's south edge. It stands midway between the ``clk`` pins of ``u_pipe0`` and ``u_pipe1`` (x 105.372 and 306.252 um), where the pipe clock reaches all four partition pins within about 220 um of wire.
 
 .. list-table::
    :header-rows: 1
@@ -300,8 +308,8 @@ Pins follow ``pins.cfg`` of each level, and the abstract of each hand-off gives 
    * - ``int_sink``
      - north
      - M5
-     - ``strip0_*``, ``strip2_*``, ``core_clk``, ``core_rst_n``
-     - x 164.748 to 166.956
+     - ``strip0_*``, ``strip2_*``, ``core_rst_n``
+     - x 164.748 to 166.860
    * - ``int_sink``
      - north
      - M5
@@ -317,6 +325,11 @@ Pins follow ``pins.cfg`` of each level, and the abstract of each hand-off gives 
      - M5
      - ``strip1_*``, ``strip3_*``
      - x 365.628 to 367.644
+   * - ``int_sink``
+     - south
+     - M5
+     - ``core_clk``
+     - x 205.788
    * - ``int_sink``
      - west
      - M4
@@ -343,54 +356,58 @@ The partitions' supply pins ``VDD`` and ``VSS`` are their M6 straps, and the top
 Bumps
 -----
 
-The bumps stand on a 50 um array with 16 um pads, and each rail's feed points lie on its M9 straps under the pad. VDD_SW bumps stand only over partitions, VDD bumps over the hub and the channels, and VSS bumps over both. The bump plan is ``bumps.csv``, written by the floorplan's bump script with one row for each feed point. The table is refreshed with ``make integration-bumps`` from the plan as committed, whenever the plan changes.
+The bump sites stand at a 50 um pitch with 16 um pads and are planned by region. Over the partitions they carry only VDD_SW and VSS, and over the hub and the channels only VDD and VSS. Each partition has a VDD_SW and a VSS site on its middle column, where sign-off takes the partition's current in, and the FIFO memories have a VDD site of their own. M8 and M9 are drawn by region to match, with straps alternately VSS and the region's power net, so that every site stands on straps of its own net. The plan has 39 sites (*Plan of the INT sink digest engine*, section "Power grid and IR drop"). Each site is a supply pin of its net on the M9 straps under its pad, and its feed points lie on those straps.
+
+Sign-off's ir check on the earlier routed top, with this grid in place of the old one, gave a static drop of 1.40% on VDD, 1.15% on VDD_SW and 1.61% on VSS, against 2.0% for the top (*int_sink IR 1*, try 3). These are estimates, since the memories' power comes from their typical views with the load that sign-off adds. The same check had given 3.15%, 2.01% and 2.90% with the earlier array, which the three rails shared. In that run the sites carried 50.3 mA of VDD, 187.3 mA of VDD_SW and 237.9 mA of VSS in total, and the largest single site current was 37.1 mA, at the VDD_SW site ``B106_175``. The delivered layout passed the ir check (*int_sink clock tree 2*), and its figures are not yet in a run record.
+
+The bump plan is ``bumps.csv``, written by the floorplan's bump script with one row for each feed point. The table is refreshed with ``make integration-bumps`` from the plan as committed, whenever the plan changes.
 
 .. bump table begins
 
-The table below is generated by ``make integration-bumps`` from ``flow/int_sink/bumps.csv`` of commit f054d19. It holds 5 VDD, 14 VDD_SW and 20 VSS bumps. Coordinates are bump centres in um from the die's southwest corner.
+The table below is generated by ``make integration-bumps`` from ``flow/int_sink/bumps.csv`` of commit 973ddc2. It holds 10 VDD, 12 VDD_SW and 17 VSS bumps. Coordinates are bump centres in um from the die's southwest corner.
 
 .. csv-table::
    :header: Rail, Bump, x (um), y (um)
 
-   VDD, B01_01, 52.000, 74.000
-   VDD, B02_04, 102.000, 224.000
-   VDD, B04_02, 202.000, 124.000
-   VDD, B04_04, 202.000, 224.000
-   VDD, B06_04, 302.000, 224.000
-   VDD_SW, B01_03, 52.000, 174.000
-   VDD_SW, B02_00, 102.000, 24.000
-   VDD_SW, B02_02, 102.000, 124.000
-   VDD_SW, B03_01, 152.000, 74.000
-   VDD_SW, B03_03, 152.000, 174.000
-   VDD_SW, B04_00, 202.000, 24.000
-   VDD_SW, B05_01, 252.000, 74.000
-   VDD_SW, B05_03, 252.000, 174.000
-   VDD_SW, B06_00, 302.000, 24.000
-   VDD_SW, B06_02, 302.000, 124.000
-   VDD_SW, B07_01, 352.000, 74.000
-   VDD_SW, B07_03, 352.000, 174.000
-   VDD_SW, B08_00, 402.000, 24.000
-   VDD_SW, B09_01, 452.000, 74.000
-   VSS, B01_00, 52.000, 24.000
-   VSS, B01_02, 52.000, 124.000
-   VSS, B01_04, 52.000, 224.000
-   VSS, B02_01, 102.000, 74.000
-   VSS, B02_03, 102.000, 174.000
-   VSS, B03_00, 152.000, 24.000
-   VSS, B03_02, 152.000, 124.000
-   VSS, B03_04, 152.000, 224.000
-   VSS, B04_01, 202.000, 74.000
-   VSS, B04_03, 202.000, 174.000
-   VSS, B05_00, 252.000, 24.000
-   VSS, B05_02, 252.000, 124.000
-   VSS, B05_04, 252.000, 224.000
-   VSS, B06_01, 302.000, 74.000
-   VSS, B06_03, 302.000, 174.000
-   VSS, B07_00, 352.000, 24.000
-   VSS, B07_02, 352.000, 124.000
-   VSS, B07_04, 352.000, 224.000
-   VSS, B08_01, 402.000, 74.000
-   VSS, B09_00, 452.000, 24.000
+   VDD, B018_025, 18.040, 24.740
+   VDD, B056_225, 56.245, 224.740
+   VDD, B058_075, 58.000, 74.740
+   VDD, B156_225, 156.245, 224.740
+   VDD, B207_125, 206.685, 124.740
+   VDD, B207_175, 206.685, 174.740
+   VDD, B257_225, 257.125, 224.740
+   VDD, B269_025, 268.893, 24.740
+   VDD, B269_075, 268.893, 74.740
+   VDD, B357_225, 357.125, 224.740
+   VDD_SW, B056_125, 56.245, 124.740
+   VDD_SW, B106_175, 106.245, 174.740
+   VDD_SW, B118_025, 118.453, 24.740
+   VDD_SW, B156_125, 156.245, 124.740
+   VDD_SW, B168_075, 168.453, 74.740
+   VDD_SW, B218_025, 218.453, 24.740
+   VDD_SW, B257_125, 257.125, 124.740
+   VDD_SW, B307_175, 307.125, 174.740
+   VDD_SW, B319_025, 319.333, 24.740
+   VDD_SW, B357_125, 357.125, 124.740
+   VDD_SW, B369_075, 369.333, 74.740
+   VDD_SW, B419_025, 419.333, 24.740
+   VSS, B008_075, 8.000, 74.740
+   VSS, B056_175, 56.245, 174.740
+   VSS, B068_025, 68.040, 24.740
+   VSS, B106_125, 106.245, 124.740
+   VSS, B106_225, 106.245, 224.740
+   VSS, B118_075, 118.453, 74.740
+   VSS, B156_175, 156.245, 174.740
+   VSS, B168_025, 168.453, 24.740
+   VSS, B207_225, 206.685, 224.740
+   VSS, B218_075, 218.453, 74.740
+   VSS, B257_175, 257.125, 174.740
+   VSS, B307_125, 307.125, 124.740
+   VSS, B307_225, 307.125, 224.740
+   VSS, B319_075, 319.333, 74.740
+   VSS, B357_175, 357.125, 174.740
+   VSS, B369_025, 369.333, 24.740
+   VSS, B419_075, 419.333, 74.740
 
 .. bump table ends
 
@@ -458,19 +475,17 @@ The design has full scan with eleven chains, numbered as in *Interface of the IN
      - 541
      - yes
 
-The lengths and inversions are those of ``scan_chains.txt``, and the scan shift simulation passed all eleven chains on the routed netlists (``runs/own_checks_1.rst``, and again on the top of ``runs/int_sink_route_4.rst``). The 44 synchronizer flops kept off the chains are listed in ``scan_excluded.txt``: the four reset synchronizers (8 flops), the two power handshake synchronizers (4) and the two Gray pointer synchronizers of the report FIFO (32).
+The lengths and inversions are those of ``scan_chains.txt`` in the hand-off. The scan shift simulation passed all eleven chains on the routed netlists of *Own checks 1*, and again on the top of *int_sink routing 4*. It has not been run on the delivered top of *int_sink clock tree 2*, whose chains were stitched again when it was rebuilt from its floorplan. The 44 synchronizer flops kept off the chains are listed in ``scan_excluded.txt``: the four reset synchronizers (8 flops), the two power handshake synchronizers (4) and the two Gray pointer synchronizers of the report FIFO (32).
 
 Open items and what is not checked
 ----------------------------------
 
-The partition passes its whole sign-off (sink_pipe sign-off 5). The top does not, and its misses are these (int_sink sign-off 2 unless another run is named):
+The partition is signed off. Its sign-off 6 passed every check but the record, whose figures had moved with the SLVT clock tree and were renewed (*sink_pipe clock tree 2*), and a later whole run on the same layout gave SIGNOFF PASS. The top's whole sign-off result is given in the README and in the run records. ``signoff/pending`` lists one open item, on the top:
 
-- Setup misses by 7.2 ps in ``func`` and 6.6 ps in ``pipes_off`` at the slow corner, on one header input, ``hdr2_data[17]``, into the fan-out register of stream 2. That port does not meet its 420 ps budget by that much.
-- Static IR drop is 3.15% on VDD, 2.01% on VDD_SW and 2.90% on VSS, against 2.0% for the top (estimates, since the memories' power comes from their typical views with the required load added).
-- The clock offset between the top's and the partitions' registers exceeds 28 ps in 4 pairs at the slow corner (worst -78.6 ps, into the report merge's clock gates) and in 146 pairs at the fast corner (worst +37.0 ps) (``runs/int_sink_route_4.rst``).
-- Flat timing across both levels fails on two header port paths of stream 2, by 24.2 ps of setup in ``func`` and 24.6 ps in ``pipes_off`` at the slow corner, and by 0.5 ps of hold in ``func`` and ``shift`` at the fast corner (``runs/own_checks_timing_2.rst``). The flat mean arrival covers the partitions' registers as well, and it counts the header inputs 17.0 ps later than sign-off does. The paths across the partition boundary keep at least 36.4 ps of setup and of hold, and in ``pipes_off`` all 576 partition outputs stop at closed clamps.
-- The sign-off record of the top has no row yet.
+- The project's clock-offset check (``make check-skew``) holds every pair of a launching and a capturing element across a partition pin to 28 ps (*Plan of the INT sink digest engine*, section "Clock distribution"). On the delivered layout it fails on 147 pairs at the fast corner (worst +40.1 ps) and on 1 pair at the slow corner (+28.1 ps), all of them report data of the partitions into the merge's beat registers. At the fast corner the partitions' registers come 9 to 16 ps ahead of the top's (see Clocks), and the beat registers sit half a gate branch after the partition's mean. Flat timing and sign-off's slack check time the same paths with their real clocks, and both pass on that layout (*int_sink clock tree 2*). Flat timing keeps at least +50.6 ps of setup (SS) and +3.1 ps of hold (FF) in every mode, and sign-off's slack check gives +60.9 ps of setup (SS) and +11.1 ps of hold (FF) in ``func``.
 
-Sign-off does not judge the UPF, which supply each cell is on, missing clamps, or behaviour and leakage with a domain off. The project's own checks cover part of that: every one of the 576 partition outputs passes its own clamp gate in the always-on area (``runs/int_sink_route_4.rst``), and a four-state simulation with the partitions' outputs unknown and clamped shows no top output unknown (``runs/own_checks_1.rst``). The kit states no antenna rules, so antennas are not checked at either level. DRC runs on windows drawn from the die, not on the whole layout (38 of the partition's 190 windows in run 3 of ``runs/sink_pipe_signoff_1.rst``). The memories are black boxes in DRC and LVS.
+Sign-off does not judge the UPF, which supply each cell is on, missing clamps, or behaviour and leakage with a domain off. The project's own checks cover part of that. Every one of the 576 partition outputs passes its own clamp gate in the always-on area in the layout of *int_sink routing 4*, and that check has not been run on the delivered top. On the delivered top, flat timing in ``pipes_off`` finds all 576 outputs stopped at closed clamps (*int_sink clock tree 2*). A four-state simulation with the partitions' outputs unknown and clamped shows no top output unknown (*Own checks 1*). The kit states no antenna rules, so antennas are not checked at either level. DRC runs on windows drawn from the die, not on the whole layout (38 of the partition's 190 windows in *sink_pipe sign-off 1 to 4*, section "Run 3"). The memories are black boxes in DRC and LVS.
+
+One weakness of the RTL, found by the reset sweeps of the testbench, is not fixed (*Reset sweeps of the testbench*, section "Findings and what was not run"). In a management reset, a report that the merge writes into the report FIFO at the very first core edge of the FIFO's write-side reset is emptied with the FIFO and is not counted. One edge earlier the same report is dropped and counted. *Interface of the INT sink digest engine*, section "Reports", counts every lost report exactly once, in the drop count of a later report of its pipe, so that count comes out one short. The testbench accepts either outcome at that edge (*Plan of the INT sink digest engine*, section "Reset sweeps").
 
 The hand-off itself is not checked beyond the agreement of the levels described above. No check compares the pins of each abstract, timing view and netlist, reads the GDS against the abstracts, or times the views against the flat layout. The timing views cover the ``func`` mode only.

@@ -331,11 +331,11 @@ Clock distribution
 
 The partitions' clock pins lie in the middle of their south edges, so those of the two southern partitions face the south channel. The ``core_clk`` pin is therefore on the south edge, midway between the clock pins of the two northern partitions. From there each partition pin is within about 220 um of wire, against about 420 um from the north edge. The pipe clock gate stands at the pin, and a trunk of ``BUFx12f`` buffers runs from it to each partition pin: along the south channel to the southern partitions, and across the southern partition beside the pin in one span on M7, then along the middle channel, to the northern ones. Each branch has a buffer at its start, at each corner and at least every 80 um along a channel. The tree builder builds the top's own tree from the same pin, without the trunk.
 
-A partition's registers are clocked at the arrival at its clock pin plus the insertion delay that its timing view gives for the slew at that pin. The top's flops are clocked at the mean arrival of their tree. The flow balances the two at the slow corner: it adds trunk buffers ahead of the top's tree where the partitions come later, and at the start of a partition's branch where that partition comes earlier, until each partition lies within half a buffer of the top's mean. It does so on placement estimates when the tree is built, and again on the global routes, which price the trunk and the tree differently.
+A partition's registers are clocked at the arrival at its clock pin plus the mean insertion delay of its registers, which the partition's flow writes with its timing views (161.2 ps at the slow corner). The top's flops are clocked at the mean arrival of their tree. The flow balances the two at the slow corner: it adds trunk buffers ahead of the top's tree where the partitions come later, and at the start of a partition's branch where that partition comes earlier, until each partition lies within half a buffer (about 6 ps) of 7 ps after the top's mean. It does so on placement estimates when the tree is built, again on the global routes, and last on the extracted wires of the routed top, which spread the trunk's branches over some 20 ps more than the estimates. The 7 ps split a difference between the corners: the trunk, whose delay is mostly in buffers, speeds up more from the slow to the fast corner than the top's tree with its longer wires, so partitions balanced at the slow corner come about 15 ps ahead at the fast one.
 
 Every clock buffer of both levels is an SLVT cell, so that both levels' trees consist of the same kinds of cells and scale alike from the slow to the fast corner. In the partition the SLVT tree takes 185 to 204 ps at the slow corner on placement estimates, against 315 to 332 ps for the same tree of RVT buffers, for about 1,000 SLVT cells.
 
-A clock gate of the top's registers drives at most 24 registers, and one that samples an enable from a partition at most 8. The flow clones each larger gate once for every group of nearby registers and places each copy at the centre of its group, so that a gate's own branch is one level of buffers or none, about 45 ps at the slow corner, or about 25 ps for the gates of eight registers. The pipe clock gate, which drives the partitions' clock pins and no register, is not cloned. A single gate for each unit drove a tree across the unit, which put the data registers of one stream 34 ps after the rest at the slow corner and 85 ps after at the fast corner.
+A clock gate of the top's registers drives at most 24 registers, and one that samples an enable from a partition at most 8. The flow clones each larger gate once for every group of nearby registers and places each copy at the centre of its group, so that a gate's own branch is one level of buffers or none, about 45 ps at the slow corner, or about 25 ps for the gates of eight registers. The pipe clock gate, which drives the partitions' clock pins and no register, is not cloned. Before the cloning, a single gate for each unit drove a tree across the unit, which put the data registers of one stream 34 ps after the rest at the slow corner and 85 ps after at the fast corner. The groups are a third more than the limit needs, so that no register joins a far group because the near ones are full.
 
 The partition's port budgets split a boundary cycle at its pins, and each side is counted from its own level's mean clock arrival. Nothing is left for an offset between the two levels' clocks except the setup uncertainty of 28 ps, so every pair of a launching and a capturing element across a partition pin is held to 28 ps of clock offset either way. A clock gate's clock pin is the capturing element for an enable, because the gate's latch samples the enable at that pin, and an enable that misses it gates the wrong cycle. The merge's report gates take their enable from the partitions and clock their registers a branch later than their own clock pin. Buffers ahead of such a gate therefore delay its clock pin and its registers alike, until the pin lies half a branch before the top's mean arrival and the registers half a branch after it.
 
