@@ -1,7 +1,7 @@
 Integration notes for the INT sink digest engine
 ================================================
 
-The INT sink digest engine (``int_sink``) is an L-shaped block of 463.968 x 232.740 um in ASAP7, less a notch of 62.208 x 110.430 um at its northeast corner that is left to the rewrite stage. It holds four placements of the hardened partition ``sink_pipe`` (189.162 x 98.550 um each) on the switchable rail VDD_SW, and the always-on top logic on VDD. The partition is signed off. The top is routed to GDS, its whole sign-off result is given in the README and in the run records, and its open item is listed at the end of these notes. The functions at the pins are specified in *Interface of the INT sink digest engine* and the design in *Plan of the INT sink digest engine*. These notes give what the chip needs beyond them.
+The INT sink digest engine (``int_sink``) is an L-shaped block of 463.968 x 232.740 um in ASAP7, less a notch of 62.208 x 110.430 um at its northeast corner that is left to the rewrite stage. It holds four placements of the hardened partition ``sink_pipe`` (189.162 x 98.550 um each) on the switchable rail VDD_SW, and the always-on top logic on VDD. Both levels pass their whole sign-off runs (*int_sink sign-off 3*). One project check, the clock offset between the levels, is open and listed at the end of these notes. The functions at the pins are specified in *Interface of the INT sink digest engine* and the design in *Plan of the INT sink digest engine*. These notes give what the chip needs beyond them.
 
 Every figure names the run that produced it, and the run records are in ``runs/``. Unless a line says otherwise, the top's figures are those of the delivered layout of *int_sink clock tree 2*, and the partition's those of the layout of sink_pipe sign-off 6 in *sink_pipe clock tree 2*.
 
@@ -358,7 +358,7 @@ Bumps
 
 The bump sites stand at a 50 um pitch with 16 um pads and are planned by region. Over the partitions they carry only VDD_SW and VSS, and over the hub and the channels only VDD and VSS. Each partition has a VDD_SW and a VSS site on its middle column, where sign-off takes the partition's current in, and the FIFO memories have a VDD site of their own. M8 and M9 are drawn by region to match, with straps alternately VSS and the region's power net, so that every site stands on straps of its own net. The plan has 39 sites (*Plan of the INT sink digest engine*, section "Power grid and IR drop"). Each site is a supply pin of its net on the M9 straps under its pad, and its feed points lie on those straps.
 
-Sign-off's ir check on the earlier routed top, with this grid in place of the old one, gave a static drop of 1.40% on VDD, 1.15% on VDD_SW and 1.61% on VSS, against 2.0% for the top (*int_sink IR 1*, try 3). These are estimates, since the memories' power comes from their typical views with the load that sign-off adds. The same check had given 3.15%, 2.01% and 2.90% with the earlier array, which the three rails shared. In that run the sites carried 50.3 mA of VDD, 187.3 mA of VDD_SW and 237.9 mA of VSS in total, and the largest single site current was 37.1 mA, at the VDD_SW site ``B106_175``. The delivered layout passed the ir check (*int_sink clock tree 2*), and its figures are not yet in a run record.
+Sign-off's ir check on the earlier routed top, with this grid in place of the old one, gave a static drop of 1.40% on VDD, 1.15% on VDD_SW and 1.61% on VSS, against 2.0% for the top (*int_sink IR 1*, try 3). These are estimates, since the memories' power comes from their typical views with the load that sign-off adds. The same check had given 3.15%, 2.01% and 2.90% with the earlier array, which the three rails shared. In that run the sites carried 50.3 mA of VDD, 187.3 mA of VDD_SW and 237.9 mA of VSS in total, and the largest single site current was 37.1 mA, at the VDD_SW site ``B106_175``. On the delivered layout the whole sign-off gave 1.42% on VDD, 1.15% on VDD_SW and 1.62% on VSS (*int_sink sign-off 3*).
 
 The bump plan is ``bumps.csv``, written by the floorplan's bump script with one row for each feed point. The table is refreshed with ``make integration-bumps`` from the plan as committed, whenever the plan changes.
 
@@ -480,7 +480,7 @@ The lengths and inversions are those of ``scan_chains.txt`` in the hand-off. The
 Open items and what is not checked
 ----------------------------------
 
-The partition is signed off. Its sign-off 6 passed every check but the record, whose figures had moved with the SLVT clock tree and were renewed (*sink_pipe clock tree 2*), and a later whole run on the same layout gave SIGNOFF PASS. The top's whole sign-off result is given in the README and in the run records. ``signoff/pending`` lists one open item, on the top:
+The partition is signed off. Its sign-off 6 passed every check but the record, whose figures had moved with the SLVT clock tree and were renewed (*sink_pipe clock tree 2*), and a later whole run on the same layout gave SIGNOFF PASS. The top's whole sign-off gave SIGNOFF PASS (*int_sink sign-off 3*). ``signoff/pending`` lists one open item, a project check on the top:
 
 - The project's clock-offset check (``make check-skew``) holds every pair of a launching and a capturing element across a partition pin to 28 ps (*Plan of the INT sink digest engine*, section "Clock distribution"). On the delivered layout it fails on 147 pairs at the fast corner (worst +40.1 ps) and on 1 pair at the slow corner (+28.1 ps), all of them report data of the partitions into the merge's beat registers. At the fast corner the partitions' registers come 9 to 16 ps ahead of the top's (see Clocks), and the beat registers sit half a gate branch after the partition's mean. Flat timing and sign-off's slack check time the same paths with their real clocks, and both pass on that layout (*int_sink clock tree 2*). Flat timing keeps at least +50.6 ps of setup (SS) and +3.1 ps of hold (FF) in every mode, and sign-off's slack check gives +60.9 ps of setup (SS) and +11.1 ps of hold (FF) in ``func``.
 
