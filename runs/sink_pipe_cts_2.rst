@@ -71,3 +71,12 @@ renewed them in ``runs/signoff.csv`` (setup and hold slack, cell area). The wire
 
 The IR drop rose from 0.18% to 0.23%, within the partition's 0.4%, most likely from the leakage
 and the faster edges of the SLVT tree; its map was not read.
+
+Sign-off 7
+----------
+
+After the flow scripts were shared between the levels (the partition's stages wrote the same
+databases) and the record was renewed, ``make signoff-sink_pipe`` ran the whole sign-off again on
+the same layout (24 minutes at six threads)::
+
+    SIGNOFF PASS sink_pipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
