@@ -258,3 +258,23 @@ overflow until global routing gives the routing figure.
      - 0 (c4 to c9)
      - not read (29,800 to 30,500 cells)
      - ``int_sink_cts_2.rst``
+   * - sink_pipe sign-off 7
+     - sink_pipe
+     - whole sign-off of the rebuilt partition (same layout as sign-off 6): SIGNOFF PASS
+     - +73.8 (sign-off)
+     - 0
+     - +11.2 (fast, sign-off)
+     - 0
+     - 0
+     - 9,088.6
+     - ``sink_pipe_cts_2.rst``
+   * - int_sink sign-off 3
+     - int_sink
+     - delivered top, whole sign-off with --record: SIGNOFF PASS
+     - +60.9 (sign-off)
+     - 0
+     - +11.1 (fast, sign-off)
+     - the global route after repair reported an overflow of 17,211 (7% of the die over, up to 152% at the middle channel by ``u_pipe3``); detailed routing closed with 0 violations
+     - 0
+     - 4,227.3 cells, 1,484.7 memories
+     - ``int_sink_signoff_3.rst``, ``int_sink_cts_2.rst``
