@@ -392,11 +392,69 @@ proc boundary_clock_gates {} {
     return $gates
 }
 
-# A clock gate that takes its enable from a partition samples it at its clock pin, which the tree
-# builder clocks a branch's delay ahead of the gate's registers. Buffers ahead of such a gate move
-# its clock pin and its registers later by the same amount, until the pin lies within half a
-# buffer of half a branch before the arrival at that partition's registers, and the gate's
-# registers as far after it.
+# Mean clock arrival at a partition's registers at the fast corner, early-derated like the pin,
+# where both corners are loaded.
+proc partition_arrival_fast {name} {
+    set file [open [file join $::env(PIPE_VIEWS) sink_pipe_fast.insertion]]
+    set line [gets $file]
+    close $file
+    if {![regexp {^mean_insertion_ps ([0-9.]+)} $line -> insertion]} {
+        error "sink_pipe_fast.insertion: no mean insertion delay"
+    }
+    expr {[early_arrival [get_pins $name/clk]] + 0.95 * $insertion}
+}
+
+# early rising arrival, which is the fast corner's where both corners are loaded
+proc early_arrival {pins} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set early [get_property $pin arrival_min_rise]
+        if {[string is double -strict $early] && abs($early) < 1e6} {
+            set sum [expr {$sum + $early}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "no clock arrival at [llength $pins] pins"
+    }
+    expr {$sum / $count}
+}
+
+# A gate that samples an enable from a partition gets the stronger master, whose clock-to-output
+# delay is its whole branch: about 19 ps against 27 for an ICGx1 at the slow corner with its 1 to
+# 7 registers, so that the gate's pin and its registers lie closer to the launching partition's.
+proc size_boundary_clock_gates {master} {
+    set library_master [[ord::get_db] findMaster $master]
+    set sized 0
+    dict for {gate pipe} [boundary_clock_gates] {
+        if {[[$gate getMaster] getName] ne $master} {
+            $gate swapMaster $library_master
+            incr sized
+        }
+    }
+    return $sized
+}
+
+# A clock gate that takes its enable from a partition samples it at its clock pin, and its
+# registers capture that partition's report data a gate delay later. Both count against the
+# launching partition's registers in the clock-offset bound, at the slow and at the fast corner,
+# and the top's tree to the gate speeds up less from the slow to the fast corner than the pipe
+# clock's trunk and the partitions' trees. Buffers ahead of such a gate move its pin and its
+# registers later by the same amount, and one is added while the window from the earliest offset
+# (the pin's, at either corner) to the latest (the registers', at either corner) lies more than
+# half a buffer below zero. Offsets are taken from nominal arrivals: late ones at the slow corner
+# less their 5% derate, early ones at the fast corner with theirs added back.
+proc boundary_offsets {clock registers pipe} {
+    set launch_slow [expr {[partition_arrival $pipe] / 1.05}]
+    set launch_fast [expr {[partition_arrival_fast $pipe] / 0.95}]
+    set pin_slow [expr {[late_arrival $clock] / 1.05 - $launch_slow}]
+    set pin_fast [expr {[early_arrival $clock] / 0.95 - $launch_fast}]
+    set registers_slow [expr {[late_arrival $registers] / 1.05 - $launch_slow}]
+    set registers_fast [expr {[early_arrival $registers] / 0.95 - $launch_fast}]
+    list [expr {min($pin_slow, $pin_fast)}] [expr {max($registers_slow, $registers_fast)}]
+}
+
 proc centre_boundary_clock_gates {parasitics master} {
     set centred 0
     dict for {gate pipe} [boundary_clock_gates] {
@@ -405,14 +463,13 @@ proc centre_boundary_clock_gates {parasitics master} {
         set clock [get_pins $name/CLK]
         set registers [lmap iterm [gated_sinks [[$gate findITerm GCLK] getNet]] {
             get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-        set launch [partition_arrival $pipe]
         set step 15.0
         for {set round 0} {$round < 4} {incr round} {
-            set arrival [late_arrival $clock]
-            set branch [expr {[late_arrival $registers] - $arrival}]
-            if {$launch - $branch / 2 - $arrival < $step / 2} {
+            lassign [boundary_offsets $clock $registers $pipe] earliest latest
+            if {$earliest + $latest > -$step} {
                 break
             }
+            set arrival [late_arrival $clock]
             set kept [$gate isDoNotTouch]
             $gate setDoNotTouch 0
             set buffer [insert_buffer -load_pins $clock -buffer_cell $master -buffer_name ${plain}_delay \
@@ -425,4 +482,20 @@ proc centre_boundary_clock_gates {parasitics master} {
         }
     }
     return $centred
+}
+
+# offsets of the boundary gates' pins and registers from their partitions, slow and fast (ps)
+proc report_boundary_clock_gates {channel} {
+    set earliest 1e9
+    set latest -1e9
+    dict for {gate pipe} [boundary_clock_gates] {
+        set name [$gate getName]
+        set registers [lmap iterm [gated_sinks [[$gate findITerm GCLK] getNet]] {
+            get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+        lassign [boundary_offsets [get_pins $name/CLK] $registers $pipe] low high
+        set earliest [expr {min($earliest, $low)}]
+        set latest [expr {max($latest, $high)}]
+    }
+    puts $channel [format "boundary clock gates: pins from %.1f ps, registers to %.1f ps of their partitions" \
+        $earliest $latest]
 }

@@ -20,6 +20,7 @@ set report [open $build_dir/cts_clock.txt w]
 # clock gates at their registers
 set clones [clone_clock_gates ICGx1_ASAP7_75t_* $clock_gate_fanout $clock_gate_boundary_fanout]
 puts $report "clock gate copies $clones"
+puts $report "clock gates sized for an enable from a partition [size_boundary_clock_gates $clock_gate_boundary_master]"
 
 # The pipe clock is built by hand below, so the partitions' clock pins and the pipe clock gate
 # leave the tree builder, which would otherwise clock the top's registers by the partitions'

@@ -41,6 +41,7 @@ set centred [centre_boundary_clock_gates none $clock_gate_delay_buffer]
 balance_pipe_clock none
 set report [open $build_dir/eco_clock.txt w]
 report_pipe_clock $report
+report_boundary_clock_gates $report
 puts $report "delay buffers added ahead of clock gates with an enable from a partition $centred"
 close $report
 

@@ -25,6 +25,7 @@ balance_pipe_clock global_routing
 set centred [centre_boundary_clock_gates global_routing $clock_gate_delay_buffer]
 set report [open $build_dir/grt_clock.txt w]
 report_pipe_clock $report
+report_boundary_clock_gates $report
 puts $report "delay buffers ahead of clock gates with an enable from a partition $centred"
 close $report
 

@@ -22,8 +22,8 @@ PIPE_ABSTRACT := $(PIPE)/views/sink_pipe.lef
 $(PIPE_ABSTRACT): $(PIPE_VIEWS) ;
 TOP_VIEWS := PIPE_VIEWS=$(PIPE)/views
 # the partition's mean register insertion delay, which its view step writes beside the slow view
-PIPE_INSERTION := $(PIPE)/views/sink_pipe_slow.insertion
-$(PIPE_INSERTION): $(PIPE)/views/sink_pipe_slow.lib ;
+PIPE_INSERTION := $(PIPE)/views/sink_pipe_slow.insertion $(PIPE)/views/sink_pipe_fast.insertion
+$(PIPE_INSERTION): $(PIPE)/views/sink_pipe_%.insertion: $(PIPE)/views/sink_pipe_%.lib ;
 
 .PHONY: synth-int_sink floorplan-int_sink scan-int_sink place-int_sink cts-int_sink route-int_sink \
     gds-int_sink picture-int_sink timing-int_sink signoff-int_sink early-int_sink

@@ -32,8 +32,9 @@ set clock_max_skew 25
 # A clock gate drives at most this many registers, so that its branch is one level of buffers
 # or none (about 50 ps at the slow corner).
 set clock_gate_fanout 24
-# A gate that samples an enable from a partition drives no more registers than an ICGx1 can
-# without a buffer, so that half its branch fits in the 28 ps that the levels' clocks may differ.
+# A gate that samples an enable from a partition drives no more registers than it can without a
+# buffer, so that its branch is the gate's own delay and fits in the 28 ps that the levels' clocks
+# may differ.
 set clock_gate_boundary_fanout 8
 # The pipe clock's trunk: repeaters of one kind, about 80 um apart in the channels, which is
 # some 40 ps a stage at the slow corner on M5 to M7.
@@ -44,6 +45,8 @@ set clock_trunk_step 80
 # 15 ps ahead at the fast one. They are therefore clocked 7 ps after the top's flops at the slow
 # corner, which splits that difference between the corners.
 set clock_pipe_offset 7.0
+# master of a clock gate that samples an enable from a partition, whose delay is its branch
+set clock_gate_boundary_master ICGx2_ASAP7_75t_SL
 # delay ahead of a clock gate that samples an enable from a partition
 set clock_gate_delay_buffer BUFx2_ASAP7_75t_SL
 
