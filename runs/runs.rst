@@ -278,3 +278,23 @@ overflow until global routing gives the routing figure.
      - 0
      - 4,227.3 cells, 1,484.7 memories
      - ``int_sink_signoff_3.rst``, ``int_sink_cts_2.rst``
+   * - make signoff 2, release runs
+     - both
+     - clean checkout of 4ac36fa to GDS, whole sign-off of each level, own checks, then ``--release`` on each level: SIGNOFF PASS at both levels, clock-offset check failing
+     - +73.8 / +60.9 (sign-off)
+     - 0
+     - +11.2 / +11.1 (fast, sign-off)
+     - as sign-off 7 and 3
+     - 0
+     - as sign-off 7 and 3
+     - ``make_signoff_2.rst``
+   * - int_sink clock tree 3, trials c11 and c12
+     - int_sink
+     - report clock gates sized and judged at both corners, on a copy of the top, to GDS, slack, electrical and clock checks
+     - +58.2 (c11); -114.1 (c12, stopped)
+     - 0 (c11)
+     - +9.9 (fast, sign-off, c11)
+     - c12: 15,235 after repair at global route
+     - 0 (c11)
+     - not read
+     - ``int_sink_cts_3.rst``
