@@ -81,6 +81,6 @@ Hand-off views
 --------------
 
 ``make handoff`` then ran in the same clone (21 s, since the layouts and the partition's views
-were built): it wrote the 62 files of ``build/handoff`` that *Integration notes*, section Hand-off
-views, lists, with their ``SHA256SUMS``, the top's timing views from one session per corner, and
-exited 0.
+were built): it wrote the 62 files of ``build/handoff`` that *Integration notes for the INT sink
+digest engine*, section Hand-off files, lists, with their ``SHA256SUMS``, the top's timing views
+from one session per corner, and exited 0.
