@@ -174,3 +174,56 @@ the changed flow built the delivered layout.
      - The span of about 100 um over a southern partition has no repeater, against the rule of a buffer every 80 um.
      - None. The span has a buffer at each end, and sign-off's slew check covers its far end.
      - Sign-off ``electrical``
+
+Review of the report clock gates
+--------------------------------
+
+The report gates were then sized to ``ICGx2`` SLVT and their delay buffers judged at both corners
+(*int_sink clock tree 3*). The changed paragraph of the plan and the flow change were reviewed
+against the requirements after the trial that chose them, while the whole sign-off of the changed
+flow ran, so this review came after the build and not before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - C9
+     - medium
+     - The buffer rule only adds buffers, stops after four rounds and never compares a gate's window with the 28 ps bound, so a gate whose window is too late or too wide passes the flow unnoticed.
+     - None in the flow. The clock-offset check judges every pair of the routed top at both corners and fails on such a gate.
+     - ``make check-skew``
+   * - C10
+     - low
+     - The rule counts from the partition's mean and the mean of the gate's registers, while the check judges register pairs. The partition's report registers sit at the early end of its spread, so the flow's estimate of the latest offset (+18.5 ps) lay 4 ps under the check's (+22.6 ps).
+     - None yet. A mean for the report registers alone, written by the partition's view step, would remove it.
+     - ``make check-skew``
+   * - C11
+     - medium
+     - The gates' registers may lie up to +22.6 ps after the partition's at the fast corner, and hold across the pin has only the 8 ps hold uncertainty.
+     - Hold rests on flat timing across both levels at both corners, which the trial did not run.
+     - ``make check-flat-timing`` in ``make signoff`` 3
+   * - C12
+     - low
+     - Centring over both corners puts the gates' pins earlier at the slow corner (-25.1 ps against -21.7 ps from the partition), which takes setup from the enable paths out of the partitions.
+     - None. The sign-off's slack check times those paths.
+     - Sign-off ``slack``
+   * - C13
+     - low
+     - The stop rule measures a buffer's step on the slow corner's derated arrival, while the window's late end is usually the fast corner, which a buffer moves about 0.6 times as far, so the stop is off by a few picoseconds.
+     - None. The result is judged by the clock-offset check.
+     - ``make check-skew``
+   * - C14
+     - low
+     - ``ICGx2`` is on the repair steps' dont-use list, and the swap has no written exception.
+     - The plan now states that the flow swaps these gates by hand and that the ban keeps repair from resizing other gates. Equivalence and the gate-level bench cover the swapped cells.
+     - Sign-off ``equiv`` and ``gatesim``
+   * - C15
+     - low
+     - In the trial the header pairs of ``u_pipe3`` at the fast corner moved from -22.3 ps to -30.1 ps, from a copy of the stream-3 data gate with a buffer level below it, which the change does not explain.
+     - Open. The record gives the figures before and after.
+     - ``make check-skew``

@@ -335,9 +335,9 @@ A partition's registers are clocked at the arrival at its clock pin plus the mea
 
 Every clock buffer of both levels is an SLVT cell, so that both levels' trees consist of the same kinds of cells and scale alike from the slow to the fast corner. In the partition the SLVT tree takes 185 to 204 ps at the slow corner on placement estimates, against 315 to 332 ps for the same tree of RVT buffers, for about 1,000 SLVT cells.
 
-A clock gate of the top's registers drives at most 24 registers, and one that samples an enable from a partition at most 8. The flow clones each larger gate once for every group of nearby registers and places each copy at the centre of its group, so that a gate's own branch is one level of buffers or none, about 45 ps at the slow corner, or about 25 ps for the gates of eight registers. The pipe clock gate, which drives the partitions' clock pins and no register, is not cloned. Before the cloning, a single gate for each unit drove a tree across the unit, which put the data registers of one stream 34 ps after the rest at the slow corner and 85 ps after at the fast corner. The groups are a third more than the limit needs, so that no register joins a far group because the near ones are full.
+A clock gate of the top's registers drives at most 24 registers, and one that samples an enable from a partition at most 8. The flow clones each larger gate once for every group of nearby registers and places each copy at the centre of its group, so that a gate's own branch is one level of buffers or none, about 45 ps at the slow corner, or the gate's own delay for the gates of eight registers. The pipe clock gate, which drives the partitions' clock pins and no register, is not cloned. Before the cloning, a single gate for each unit drove a tree across the unit, which put the data registers of one stream 34 ps after the rest at the slow corner and 85 ps after at the fast corner. The groups are a third more than the limit needs, so that no register joins a far group because the near ones are full.
 
-The partition's port budgets split a boundary cycle at its pins, and each side is counted from its own level's mean clock arrival. Nothing is left for an offset between the two levels' clocks except the setup uncertainty of 28 ps, so every pair of a launching and a capturing element across a partition pin is held to 28 ps of clock offset either way. A clock gate's clock pin is the capturing element for an enable, because the gate's latch samples the enable at that pin, and an enable that misses it gates the wrong cycle. The merge's report gates take their enable from the partitions and clock their registers a branch later than their own clock pin; with at most 8 registers that branch is the gate's own delay. These gates are ``ICGx2`` SLVT cells, whose delay is about 19 ps at the slow corner against 27 ps for an ``ICGx1``. The top's tree to a gate speeds up less from the slow to the fast corner than the trunk and the partitions' trees, so a gate whose pin and registers are centred at the slow corner has its registers some 16 ps further after the partition's at the fast corner. The flow therefore judges each such gate at both corners: it takes the earliest offset (the gate's pin, at either corner) and the latest (its registers, at either corner) from the launching partition's mean arrival, and adds a buffer ahead of the gate only while that window lies more than half a buffer below zero.
+The partition's port budgets split a boundary cycle at its pins, and each side is counted from its own level's mean clock arrival. Nothing is left for an offset between the two levels' clocks except the setup uncertainty of 28 ps, so every pair of a launching and a capturing element across a partition pin is held to 28 ps of clock offset either way. A clock gate's clock pin is the capturing element for an enable, because the gate's latch samples the enable at that pin, and an enable that misses it gates the wrong cycle. The merge's report gates take their enable from the partitions and clock their registers a branch later than their own clock pin; with at most 8 registers that branch is the gate's own delay. These gates are ``ICGx2`` SLVT cells, whose delay is about 19 ps at the slow corner against 24 ps for an ``ICGx1`` SLVT and 27 ps for the mix of ``ICGx1`` flavours that synthesis and repair left. The flow swaps them in by hand after the cloning, and the repair steps keep their ban on larger clock gates. The pipe clock's trunk speeds up more from the slow to the fast corner than the top's tree to these gates, so a gate whose pin and registers are centred at the slow corner has its registers some 16 ps further after the partition's at the fast corner. The flow therefore judges each such gate at both corners. It takes the earliest offset (the gate's pin, at either corner) and the latest (the mean of its registers, at either corner) from the launching partition's mean arrival, on nominal arrivals, and adds a buffer ahead of the gate while the centre of that window lies more than half a buffer before the partition's mean, at most four times. It does not compare the window with the 28 ps bound, nor move a gate earlier; the clock-offset check on the routed top does that judging. The hold side of the bound has only the 8 ps hold uncertainty behind it, so hold at every partition pin rests on flat timing across both levels.
 
 Floorplan
 ---------

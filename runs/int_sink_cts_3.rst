@@ -28,6 +28,9 @@ corner loaded at a time, gave for these gates (late arrivals, ps):
    * - Gate delay, clock pin to registers (mean, range)
      - 26.7 (21.8 to 34.8)
      - 14.4 (11.1 to 17.3)
+   * - The same gates as ``ICGx1`` SLVT
+     - 23.8 (13.8 to 29.6)
+     - 13.4 (7.8 to 16.4)
    * - The same gates as ``ICGx2`` SLVT
      - 19.4 (14.1 to 22.6)
      - 11.2 (8.3 to 12.9)
@@ -90,15 +93,19 @@ timing-int_sink``) and the project's clock-offset check on that export.
      - not read
 
 With c11 the report pairs lie within -25.1 and +11.0 ps at the slow corner and -2.4 and +22.6 ps at
-the fast corner. The four pairs left are header data of ``u_pipe3`` at the fast corner (-30.1 ps):
+the fast corner. The header pairs of ``u_pipe3`` moved from -9.1 to +14.1 ps (slow) and -22.3 to
++5.9 ps (fast) on the released layout to -12.8 to +13.5 ps and -30.1 to -4.5 ps. The four pairs left are header data of ``u_pipe3`` at the fast corner (-30.1 ps):
 the fan-out registers behind one copy of the stream-3 data gate, which the tree builder gave a
 ``BUFx12f`` below the gate, are clocked at 253.9 ps against the top's mean of 236.8 ps, and the
 same registers are -12.8 ps from the partition at the slow corner. c12 aimed at those by giving
 the launching gates the boundary gates' limit, which nearly doubled the gate copies; the enables of
 the decoder's gates then missed setup by 114 ps, and it was not taken.
 
-The flow takes c11 (the plan's section Clock distribution describes it). Its whole sign-off and
-the own checks run in ``make signoff`` 3 (``make_signoff_3.rst``). The header pairs of a gate with
+The trials ran no flat timing, scan shift, clamp, floorplan, power, IR, DRC or LVS check, and the
+flow's report of the gates counts them at the clock tree stage only. The flow takes c11 (the
+plan's section Clock distribution describes it), and ``make signoff`` 3 runs the whole sign-off
+and every own check on it. The weaknesses of the rule found on review are C9 to C15 of the design
+review. The header pairs of a gate with
 a buffer level below it are the next step: a gate copy whose registers launch into a partition
 would need either no buffer level (without c12's enable cost, for instance by sizing instead of
 cloning) or a branch that the balance treats like the report gates'.

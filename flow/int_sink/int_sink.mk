@@ -21,7 +21,7 @@ TOP_SCAN := $(TOP_FLOW)/scan_cells.tcl $(TOP_FLOW)/scan_excluded.txt
 PIPE_ABSTRACT := $(PIPE)/views/sink_pipe.lef
 $(PIPE_ABSTRACT): $(PIPE_VIEWS) ;
 TOP_VIEWS := PIPE_VIEWS=$(PIPE)/views
-# the partition's mean register insertion delay, which its view step writes beside the slow view
+# the partition's mean register insertion delay, which its view step writes beside each view
 PIPE_INSERTION := $(PIPE)/views/sink_pipe_slow.insertion $(PIPE)/views/sink_pipe_fast.insertion
 $(PIPE_INSERTION): $(PIPE)/views/sink_pipe_%.insertion: $(PIPE)/views/sink_pipe_%.lib ;
 
