@@ -3,7 +3,7 @@ Integration notes for the INT sink digest engine
 
 The INT sink digest engine (``int_sink``) is an L-shaped block of 463.968 x 232.740 um in ASAP7, less a notch of 62.208 x 110.430 um at its northeast corner that is left to the rewrite stage. It holds four placements of the hardened partition ``sink_pipe`` (189.162 x 98.550 um each) on the switchable rail VDD_SW, and the always-on top logic on VDD. Both levels pass their whole sign-off runs (*int_sink sign-off 3*). One project check, the clock offset between the levels, is open and listed at the end of these notes. The functions at the pins are specified in *Interface of the INT sink digest engine* and the design in *Plan of the INT sink digest engine*. These notes give what the chip needs beyond them.
 
-Every figure names the run that produced it, and the run records are in ``runs/``. Unless a line says otherwise, the top's figures are those of the delivered layout of *int_sink clock tree 2*, and the partition's those of the layout of sink_pipe sign-off 6 in *sink_pipe clock tree 2*.
+Every figure names the run that produced it, and the run records are in ``runs/``. Unless a line says otherwise, the figures of both levels are those of the layouts of release 1.0, which ``make signoff`` built from a clean checkout of commit fd757bc (*make signoff 3*). The partition's layout there is the same as that of sink_pipe sign-off 6 in *sink_pipe clock tree 2*.
 
 Hand-off files
 --------------
@@ -144,40 +144,40 @@ The table gives the insertion delay from each clock pin to the registers. The ra
      - as above
    * - ``int_sink/core_clk``
      - SS
-     - 315.6 to 377.9
-     - 353.8 (335.5 without the driver)
-     - views written by ``make handoff`` from the delivered layout of *int_sink clock tree 2*, mean with the driver from the table "Delivered layout" of that record
+     - 315.3 to 369.2
+     - 351.7 (335.5 without the driver)
+     - views written by ``make handoff`` from the layout of *make signoff 3*, mean with the driver from ``make check-skew`` in that run
    * - ``int_sink/core_clk``
      - TT
-     - 239.3 to 297.9
-     - not measured (264.8 without the driver)
+     - 239.3 to 286.9
+     - not measured (264.9 without the driver)
      - as above
    * - ``int_sink/core_clk``
      - FF
-     - 198.5 to 256.5
-     - 238.4 (228.1 without the driver)
+     - 198.8 to 245.1
+     - 236.8 (228.3 without the driver)
      - as above
    * - ``int_sink/mgmt_clk``
      - SS
-     - 100.3 to 115.0
-     - 126.3 (106.9 without the driver)
-     - views as above, mean with the driver from ``make check-skew`` on the same layout
+     - 99.8 to 114.8
+     - 126.2 (106.8 without the driver)
+     - as above
    * - ``int_sink/mgmt_clk``
      - TT
-     - 77.5 to 88.5
-     - not measured (82.4 without the driver)
+     - 77.1 to 88.4
+     - not measured (82.3 without the driver)
      - as above
    * - ``int_sink/mgmt_clk``
      - FF
-     - 65.1 to 74.4
-     - 77.4 (69.2 without the driver)
+     - 64.9 to 74.3
+     - 77.3 (69.1 without the driver)
      - as above
 
 The top's ``core_clk`` range counts the registers inside the partitions as well, and its mean counts the top's registers only. The partition's figures and those in parentheses come from the view sessions, which time each level on the flow's own extraction and without a driver on the clock pin. The other means of the top were read on sign-off's extraction with a ``BUFx4_ASAP7_75t_R`` driving each clock pin, as sign-off times the block, and only at the slow and fast corners. They lie 8 to 19 ps above the view sessions' means, from the driver's delay into the clock nets and the difference between the two extractions. The chip's own clock driver adds to the figures in parentheses in the same way.
 
 Every input and output delay in the constraints counts from the mean arrival, through a reference register chosen near the mean at every corner. The budgets therefore assume that the registers outside are clocked as late as the block's own registers on average. A chip tree that delivers ``core_clk`` to the block's pin earlier than to the neighbouring registers by the block's mean arrival (335.5 ps at SS plus the chip's driver) keeps the budgets as the constraints give them, and any other offset adds to or takes from them.
 
-Within the block, the two levels drift apart from the slow to the fast corner. On sign-off's extraction of the delivered layout the partitions' registers reach a mean of 358.6 to 363.5 ps at the slow corner against the top's 353.8 ps, so 5 to 10 ps after it. At the fast corner they reach 222.6 to 229.1 ps against 238.4 ps, 9 to 16 ps ahead of it. The trunk, whose delay is mostly in buffers, speeds up more from the slow to the fast corner than the top's tree with its longer wires, while the partitions' own trees scale like the top's (*int_sink clock tree 2*). This offset is the one open item of the top (see the last section).
+Within the block, the two levels drift apart from the slow to the fast corner. On sign-off's extraction of the release layout the partitions' registers reach a mean of 358.9 to 364.9 ps at the slow corner against the top's 351.7 ps, so 7 to 13 ps after it. At the fast corner they reach 223.2 to 230.3 ps against 236.8 ps, 7 to 14 ps ahead of it (*make signoff 3*). The trunk, whose delay is mostly in buffers, speeds up more from the slow to the fast corner than the top's tree with its longer wires, while the partitions' own trees scale like the top's (*int_sink clock tree 2*). The clock-offset check of the last section follows from this drift.
 
 Port budgets
 ------------
@@ -284,7 +284,7 @@ The die outline runs through (0, 0), (463.968, 0), (463.968, 122.310), (401.760,
 
 Over the L the rewrite stage can use no layer up to M9, and over the notch it can use every layer.
 
-Pins follow ``pins.cfg`` of each level, and the abstract of each hand-off gives the positions of its own layout. The spans below are pin centres in the abstracts that ``make handoff`` wrote from the delivered layout of *int_sink clock tree 2* and the layout of sink_pipe sign-off 6, at a pitch of 0.096 um. ``core_clk`` is the only pin on the top's south edge. It stands midway between the ``clk`` pins of ``u_pipe0`` and ``u_pipe1`` (x 105.372 and 306.252 um), where the pipe clock reaches all four partition pins within about 220 um of wire.
+Pins follow ``pins.cfg`` of each level, and the abstract of each hand-off gives the positions of its own layout. The spans below are pin centres in the abstracts that ``make handoff`` wrote from the layouts of *make signoff 3*, at a pitch of 0.096 um. ``core_clk`` is the only pin on the top's south edge. It stands midway between the ``clk`` pins of ``u_pipe0`` and ``u_pipe1`` (x 105.372 and 306.252 um), where the pipe clock reaches all four partition pins within about 220 um of wire.
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +358,7 @@ Bumps
 
 The bump sites stand at a 50 um pitch with 16 um pads and are planned by region. Over the partitions they carry only VDD_SW and VSS, and over the hub and the channels only VDD and VSS. Each partition has a VDD_SW and a VSS site on its middle column, where sign-off takes the partition's current in, and the FIFO memories have a VDD site of their own. M8 and M9 are drawn by region to match, with straps alternately VSS and the region's power net, so that every site stands on straps of its own net. The plan has 39 sites (*Plan of the INT sink digest engine*, section "Power grid and IR drop"). Each site is a supply pin of its net on the M9 straps under its pad, and its feed points lie on those straps.
 
-Sign-off's ir check on the earlier routed top, with this grid in place of the old one, gave a static drop of 1.40% on VDD, 1.15% on VDD_SW and 1.61% on VSS, against 2.0% for the top (*int_sink IR 1*, try 3). These are estimates, since the memories' power comes from their typical views with the load that sign-off adds. The same check had given 3.15%, 2.01% and 2.90% with the earlier array, which the three rails shared. In that run the sites carried 50.3 mA of VDD, 187.3 mA of VDD_SW and 237.9 mA of VSS in total, and the largest single site current was 37.1 mA, at the VDD_SW site ``B106_175``. On the delivered layout the whole sign-off gave 1.42% on VDD, 1.15% on VDD_SW and 1.62% on VSS (*int_sink sign-off 3*).
+Sign-off's ir check on the earlier routed top, with this grid in place of the old one, gave a static drop of 1.40% on VDD, 1.15% on VDD_SW and 1.61% on VSS, against 2.0% for the top (*int_sink IR 1*, try 3). In the release run the top's drops are 1.41%, 1.15% and 1.62% (*make signoff 3*). These are estimates, since the memories' power comes from their typical views with the load that sign-off adds. The same check had given 3.15%, 2.01% and 2.90% with the earlier array, which the three rails shared. In that run the sites carried 50.3 mA of VDD, 187.3 mA of VDD_SW and 237.9 mA of VSS in total, and the largest single site current was 37.1 mA, at the VDD_SW site ``B106_175``. On the delivered layout the whole sign-off gave 1.42% on VDD, 1.15% on VDD_SW and 1.62% on VSS (*int_sink sign-off 3*).
 
 The bump plan is ``bumps.csv``, written by the floorplan's bump script with one row for each feed point. The table is refreshed with ``make integration-bumps`` from the plan as committed, whenever the plan changes.
 
@@ -475,16 +475,16 @@ The design has full scan with eleven chains, numbered as in *Interface of the IN
      - 541
      - yes
 
-The lengths and inversions are those of ``scan_chains.txt`` in the hand-off. The scan shift simulation passed all eleven chains on the routed netlists of *Own checks 1*, and again on the top of *int_sink routing 4*. It has not been run on the delivered top of *int_sink clock tree 2*, whose chains were stitched again when it was rebuilt from its floorplan. The 44 synchronizer flops kept off the chains are listed in ``scan_excluded.txt``: the four reset synchronizers (8 flops), the two power handshake synchronizers (4) and the two Gray pointer synchronizers of the report FIFO (32).
+The lengths and inversions are those of ``scan_chains.txt`` in the hand-off. The scan shift simulation passed all eleven chains on the routed netlists of release 1.0 (*make signoff 3*). The 44 synchronizer flops kept off the chains are listed in ``scan_excluded.txt``: the four reset synchronizers (8 flops), the two power handshake synchronizers (4) and the two Gray pointer synchronizers of the report FIFO (32).
 
 Open items and what is not checked
 ----------------------------------
 
-The partition is signed off. Its sign-off 6 passed every check but the record, whose figures had moved with the SLVT clock tree and were renewed (*sink_pipe clock tree 2*), and a later whole run on the same layout gave SIGNOFF PASS. The top's whole sign-off gave SIGNOFF PASS (*int_sink sign-off 3*). ``signoff/pending`` lists one open item, a project check on the top:
+Both levels are signed off by the sign-off command. In the release run both whole sign-off runs and both ``--release`` runs gave SIGNOFF PASS (*make signoff 3*). ``signoff/pending`` lists one open item, a project check on the top:
 
-- The project's clock-offset check (``make check-skew``) holds every pair of a launching and a capturing element across a partition pin to 28 ps (*Plan of the INT sink digest engine*, section "Clock distribution"). On the delivered layout it fails on 147 pairs at the fast corner (worst +40.1 ps) and on 1 pair at the slow corner (+28.1 ps), all of them report data of the partitions into the merge's beat registers. At the fast corner the partitions' registers come 9 to 16 ps ahead of the top's (see Clocks), and the beat registers sit half a gate branch after the partition's mean. Flat timing and sign-off's slack check time the same paths with their real clocks, and both pass on that layout (*int_sink clock tree 2*). Flat timing keeps at least +50.6 ps of setup (SS) and +3.1 ps of hold (FF) in every mode, and sign-off's slack check gives +60.9 ps of setup (SS) and +11.1 ps of hold (FF) in ``func``.
+- The project's clock-offset check (``make check-skew``) holds every pair of a launching and a capturing element across a partition pin to 28 ps (*Plan of the INT sink digest engine*, section "Clock distribution"). On the release layout it fails on 4 pairs at the fast corner (worst -30.1 ps) and on none at the slow corner (worst -25.1 ps). All four are header data into ``u_pipe3`` from the fan-out registers behind one copy of the stream-3 data gate, which the tree builder gave a buffer level below it, so those registers are clocked 17 ps after the top's mean at the fast corner while the partitions run ahead of it (see Clocks). The report pairs that failed on the layout before the release are within the bound since the report gates were sized and judged at both corners (*int_sink clock tree 3*). Flat timing and sign-off's slack check time the same paths with their real clocks, and both pass. Flat timing keeps at least +47.4 ps of setup (SS) and +3.8 ps of hold (FF) in every mode, and sign-off's slack check gives +58.2 ps of setup (SS) and +9.9 ps of hold (FF) in ``func``.
 
-Sign-off does not judge the UPF, which supply each cell is on, missing clamps, or behaviour and leakage with a domain off. The project's own checks cover part of that. Every one of the 576 partition outputs passes its own clamp gate in the always-on area in the layout of *int_sink routing 4*, and that check has not been run on the delivered top. On the delivered top, flat timing in ``pipes_off`` finds all 576 outputs stopped at closed clamps (*int_sink clock tree 2*). A four-state simulation with the partitions' outputs unknown and clamped shows no top output unknown (*Own checks 1*). The kit states no antenna rules, so antennas are not checked at either level. DRC runs on windows drawn from the die, not on the whole layout (38 of the partition's 190 windows in *sink_pipe sign-off 1 to 4*, section "Run 3"). The memories are black boxes in DRC and LVS.
+Sign-off does not judge the UPF, which supply each cell is on, missing clamps, or behaviour and leakage with a domain off. The project's own checks cover part of that. Every one of the 576 partition outputs passes its own clamp gate in the always-on area, and flat timing in ``pipes_off`` finds all 576 outputs stopped at closed clamps (*make signoff 3*). A four-state simulation with the partitions' outputs unknown and clamped shows no top output unknown (*Own checks 1*). The kit states no antenna rules, so antennas are not checked at either level. DRC runs on windows drawn from the die, not on the whole layout (38 of the partition's 190 windows in *sink_pipe sign-off 1 to 4*, section "Run 3"). The memories are black boxes in DRC and LVS.
 
 One weakness of the RTL, found by the reset sweeps of the testbench, is not fixed (*Reset sweeps of the testbench*, section "Findings and what was not run"). In a management reset, a report that the merge writes into the report FIFO at the very first core edge of the FIFO's write-side reset is emptied with the FIFO and is not counted. One edge earlier the same report is dropped and counted. *Interface of the INT sink digest engine*, section "Reports", counts every lost report exactly once, in the drop count of a later report of its pipe, so that count comes out one short. The testbench accepts either outcome at that edge (*Plan of the INT sink digest engine*, section "Reset sweeps").
 

@@ -418,7 +418,7 @@ Below M8 the grid is that of the top grid and the partition grids, with one addi
 
 Static IR drop must stay within 3% per rail at 1.25 times the peak load. Peak load is back-to-back eight-hop headers on all pipes, each updating flow state, which is the workload at which sign-off measures. A static drop scales with the load, so the drop at 1.25 times the peak load is the sign-off figure scaled by 1.25, and the limit is 3% / 1.25 = 2.4% at the workload's power. The drops of the two levels add, and the budget is split 2.0% for the top and 0.4% for a partition. A partition is fed from its M6 pins along every strap and needs only a small share, while the top's grid is limited by the three VDD_SW sites over each partition. Sign-off adds 1.5 mW for each ``fakeram_256x64`` and 1.0 mW for each 128x64 macro to the macro's own Liberty power, which the clock gating keeps small.
 
-With both levels' drops added, the grid gives these figures. The top's are from the whole sign-off of the delivered top (*int_sink sign-off 3*). The partition's is the drop of its worst net in its sign-off 6 (*sink_pipe clock tree 2*), taken for both of its nets. VDD does not enter the partitions.
+With both levels' drops added, the grid gives these figures. The top's are from its whole sign-off in the release run (*make signoff 3*). The partition's is the drop of its worst net in the same run, taken for both of its nets. VDD does not enter the partitions.
 
 .. list-table::
    :header-rows: 1
@@ -430,10 +430,10 @@ With both levels' drops added, the grid gives these figures. The top's are from 
      - At 1.25 times peak load
      - Limit
    * - VDD
-     - 1.42%
+     - 1.41%
      - none
-     - 1.42%
-     - 1.78%
+     - 1.41%
+     - 1.76%
      - 3%
    * - VDD_SW
      - 1.15%
@@ -445,7 +445,7 @@ With both levels' drops added, the grid gives these figures. The top's are from 
      - 1.62%
      - 0.23%
      - 1.85%
-     - 2.32%
+     - 2.31%
      - 3%
 
 Power sequence

@@ -109,3 +109,8 @@ review. The header pairs of a gate with
 a buffer level below it are the next step: a gate copy whose registers launch into a partition
 would need either no buffer level (without c12's enable cost, for instance by sizing instead of
 cloning) or a branch that the balance treats like the report gates'.
+
+In ``make signoff`` 3 the changed flow rebuilt the same layout as c11 (its clock report is equal
+line for line), and the whole sign-off passed at both levels. Flat timing passed in every mode with
++47.4 ps of setup (SS) and +3.8 ps of hold (FF), against +50.6 and +3.1 ps before, and the
+clock-offset check kept the 4 header pairs of c11 (``make_signoff_3.rst``).

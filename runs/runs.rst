@@ -298,3 +298,13 @@ overflow until global routing gives the routing figure.
      - 0 (c11)
      - not read
      - ``int_sink_cts_3.rst``
+   * - make signoff 3, release 1.0
+     - both
+     - clean checkout of fd757bc to GDS, whole sign-off of each level, own checks, ``--release`` on each level: SIGNOFF PASS at both levels, clock-offset check failing on 4 pairs
+     - +73.8 / +58.2 (sign-off)
+     - 0
+     - +11.2 / +9.9 (fast, sign-off)
+     - not read
+     - 0
+     - 6,279.6 / 4,250.3 cells
+     - ``make_signoff_3.rst``
