@@ -112,5 +112,10 @@ On the same build, while the top's sign-off of ``make signoff`` ran:
 top's clock figures of *Integration notes for the INT sink digest engine*, section Clocks, come
 from its views and from the clock-offset check of this run.
 
+A last whole run of the top on the same build, ``signoff run signoff/int_sink.toml --record -j 6
+--out build/signoff_top_record`` (53 min, SIGNOFF PASS, 29 passed; the record check is not applicable
+in a run that writes it), wrote the top's row of ``runs/signoff.csv`` with the figures above. The
+partition's row, from its sign-off 7, equals this run's partition figures.
+
 Commit fd757bc is release 1.0. The sign-off command passes both levels at their release bars; the
 project's clock-offset check stays open in ``signoff/pending``.
