@@ -8,7 +8,7 @@ Every figure names the run that produced it, and the run records are in ``runs/`
 Hand-off files
 --------------
 
-``make THREADS=2 handoff`` builds the hand-off in ``build/handoff`` from a clean checkout, running the flows of both levels as far as they are needed. The partition's abstract, timing views, mean insertion delays, parasitics and view constraints are symbolic links into ``build/sink_pipe/views``, which is the folder that the top's flow and the top's views read, so the top was built and characterized on exactly these files. All other files are copies or are written in ``build/handoff``. Copy the folder with ``cp -rL`` to resolve the links. ``SHA256SUMS`` lists the content hash of every hand-off file, and the logs and constraint copies of the view sessions beside them are not part of the hand-off.
+``make THREADS=2 handoff`` builds the hand-off in ``build/handoff`` from a clean checkout, running the flows of both levels as far as they are needed. The partition's abstract, timing views, mean insertion delays (overall and by pin), parasitics and view constraints are symbolic links into ``build/sink_pipe/views``, which is the folder that the top's flow and the top's views read, so the top was built and characterized on exactly these files. All other files are copies or are written in ``build/handoff``. Copy the folder with ``cp -rL`` to resolve the links. ``SHA256SUMS`` lists the content hash of every hand-off file, and the logs and constraint copies of the view sessions beside them are not part of the hand-off.
 
 Before it writes the hashes, the rule checks that the levels belong together: the partition's GDS and views come from one routed database, the top was laid out on the partition views that are handed off, the top's views come from the top's current database, and the top's GDS is newer than the partition's GDS that it contains. A partition rebuilt on its own, or a make run with ``-o``, stops the hand-off there.
 
@@ -34,6 +34,10 @@ Before it writes the hashes, the rule checks that the levels belong together: th
      - SS, TT, FF
    * - ``sink_pipe/sink_pipe_slow.insertion``, ``_typical.insertion``, ``_fast.insertion`` (links)
      - mean insertion delay from ``clk`` to the partition's registers, without the input driver
+     - partition views, one session a corner
+     - SS, TT, FF
+   * - ``sink_pipe/sink_pipe_slow.pins``, ``_typical.pins``, ``_fast.pins`` (links)
+     - for each pin, the mean insertion delay from ``clk`` to the registers that an input reaches or that drive an output, and their count; the top's flow centres its launching clock gates on these
      - partition views, one session a corner
      - SS, TT, FF
    * - ``sink_pipe/sink_pipe_slow.spef``, ``_typical.spef``, ``_fast.spef`` (links)

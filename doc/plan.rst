@@ -339,6 +339,10 @@ A clock gate of the top's registers drives at most 24 registers, and one that sa
 
 The partition's port budgets split a boundary cycle at its pins, and each side is counted from its own level's mean clock arrival. Nothing is left for an offset between the two levels' clocks except the setup uncertainty of 28 ps, so every pair of a launching and a capturing element across a partition pin is held to 28 ps of clock offset either way. A clock gate's clock pin is the capturing element for an enable, because the gate's latch samples the enable at that pin, and an enable that misses it gates the wrong cycle. The merge's report gates take their enable from the partitions and clock their registers a branch later than their own clock pin; with at most 8 registers that branch is the gate's own delay. These gates are ``ICGx2`` SLVT cells, whose delay is about 19 ps at the slow corner against 24 ps for an ``ICGx1`` SLVT and 27 ps for the mix of ``ICGx1`` flavours that synthesis and repair left. The flow swaps them in by hand after the cloning, and the repair steps keep their ban on larger clock gates. The pipe clock's trunk speeds up more from the slow to the fast corner than the top's tree to these gates, so a gate whose pin and registers are centred at the slow corner has its registers some 16 ps further after the partition's at the fast corner. The flow therefore judges each such gate at both corners. It takes the earliest offset (the gate's pin, at either corner) and the latest (the mean of its registers, at either corner) from the launching partition's mean arrival, on nominal arrivals, and adds a buffer ahead of the gate while the centre of that window lies more than half a buffer before the partition's mean, at most four times. It does not compare the window with the 28 ps bound, nor move a gate earlier; the clock-offset check on the routed top does that judging. The hold side of the bound has only the 8 ps hold uncertainty behind it, so hold at every partition pin rests on flat timing across both levels.
 
+The gates whose registers launch into a partition, the fan-out data gates of each stream and the threshold store's gates, face the same bound from the launching side. Right after the tree is built, the flow gives each of them the ``ICGx2`` SLVT master and takes out the buffers that the tree builder put below it, so that its registers, up to 24, hang on the gate's output and its branch is the gate's own delay. It then judges each such gate at both corners on nominal arrivals. For every register of the gate and every partition pin that the register reaches through buffers and inverters, it takes the offset from the partition's registers behind that pin (capture less launch), counting those at the arrival at the partition's clock pin plus their mean insertion delay for that pin, which the partition's flow writes for each pin with its timing view of each corner. It adds a buffer ahead of the gate while the centre of the window of these offsets lies more than half a buffer above zero, at most four times. As for the report gates, the flow does not compare the window with the 28 ps bound; the clock-offset check on the routed top does. Both kinds of gates are centred on the global routes and on the extracted wires, each time after the balance of the pipe clock. The centring moves the top's mean, so the last balance on the extracted wires can put a partition a whole buffer later, and the gates are centred once more after it; no balance follows that. A gate that both launches into a partition and samples an enable from one would stop the flow, and none exists.
+
+The fan-out registers also capture the header inputs, whose minimum input delay of 0 counts from the mean clock arrival of the registers. Flat timing takes that mean over both levels' registers, which lies some 7 ps before the top's own mean at the fast corner (trial c16 of *int_sink clock tree 4*), so the repair on the extracted wires keeps 12 ps more hold at the registers behind the header inputs than elsewhere. That costs about 1,900 delay cells (trial c17 against c16 of the same record).
+
 Floorplan
 ---------
 

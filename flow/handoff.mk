@@ -9,8 +9,12 @@ HANDOFF_TOP := $(HANDOFF)/int_sink
 # outputs of flow steps that write more than their target
 PIPE_VIEW_SPEFS := $(foreach corner,$(PIPE_VIEW_CORNERS),$(PIPE)/views/sink_pipe_$(corner).spef)
 $(PIPE_VIEW_SPEFS): $(PIPE)/views/sink_pipe_%.spef: $(PIPE)/views/sink_pipe_%.lib ;
-PIPE_VIEW_INSERTIONS := $(foreach corner,$(PIPE_VIEW_CORNERS),$(PIPE)/views/sink_pipe_$(corner).insertion)
-$(filter-out $(PIPE_INSERTION),$(PIPE_VIEW_INSERTIONS)): $(PIPE)/views/sink_pipe_%.insertion: $(PIPE)/views/sink_pipe_%.lib ;
+PIPE_VIEW_INSERTIONS := $(foreach corner,$(PIPE_VIEW_CORNERS),$(PIPE)/views/sink_pipe_$(corner).insertion \
+    $(PIPE)/views/sink_pipe_$(corner).pins)
+$(filter-out $(PIPE_INSERTION),$(filter %.insertion,$(PIPE_VIEW_INSERTIONS))): $(PIPE)/views/sink_pipe_%.insertion: \
+    $(PIPE)/views/sink_pipe_%.lib ;
+$(filter-out $(PIPE_INSERTION),$(filter %.pins,$(PIPE_VIEW_INSERTIONS))): $(PIPE)/views/sink_pipe_%.pins: \
+    $(PIPE)/views/sink_pipe_%.lib ;
 $(PIPE)/views/sink_pipe.sdc: $(PIPE)/views/sink_pipe_slow.lib ;
 $(PIPE)/6_final.v: $(PIPE)/6_final.def ;
 $(PIPE)/scan_chains.txt: $(PIPE)/3_place.odb ;
@@ -104,6 +108,9 @@ define check_levels
 	@test $$(grep -c ' $(PIPE)/views/' $(TOP)/floorplan.stamp) -eq $(PIPE_VIEW_HASHES) \
 	    && grep ' $(PIPE)/views/' $(TOP)/floorplan.stamp | sha256sum --check --status \
 	    || { echo "hand-off: the top was laid out on other partition views than those in $(PIPE)/views"; exit 1; }
+	@test $$(grep -cE ' $(PIPE)/views/.*[.](insertion|pins)$$' $(TOP)/cts.stamp) -eq $(words $(PIPE_INSERTION)) \
+	    && grep -E ' $(PIPE)/views/.*[.](insertion|pins)$$' $(TOP)/cts.stamp | sha256sum --check --status \
+	    || { echo "hand-off: the top's clock tree was built on other partition insertion delays than those in $(PIPE)/views"; exit 1; }
 	@grep -h ' $(TOP)/6_final.def$$' $(HANDOFF_TOP)/views.stamp | sha256sum --check --status \
 	    || { echo "hand-off: the top's views come from another $(TOP)/6_final.def"; exit 1; }
 	@test $(TOP)/6_final.gds -nt $(PIPE)/6_final.gds \

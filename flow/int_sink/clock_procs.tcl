@@ -499,3 +499,229 @@ proc report_boundary_clock_gates {channel} {
     puts $channel [format "boundary clock gates: pins from %.1f ps, registers to %.1f ps of their partitions" \
         $earliest $latest]
 }
+
+# partition pins that a net reaches through buffers and inverters, as pairs of partition and pin
+proc net_partition_pins {net depth} {
+    if {$depth > 6} {
+        return {}
+    }
+    set targets {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set name [[$inst getMaster] getName]
+        if {$name eq "sink_pipe"} {
+            lappend targets [list [$inst getName] [[$iterm getMTerm] getName]]
+        } elseif {[regexp {^(BUF|INV)} $name]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend targets {*}[net_partition_pins $output [expr {$depth + 1}]]
+            }
+        }
+    }
+    return $targets
+}
+
+# partition pins that a register's outputs reach, as pairs of partition and pin
+proc launch_partition_pins {inst} {
+    set targets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend targets {*}[net_partition_pins [$iterm getNet] 0]
+        }
+    }
+    return $targets
+}
+
+# Clock gates with registers that launch into a partition, each with a list of triples: the clock
+# pin of such a register, and a partition and pin that it reaches, one for every partition pin
+# (a threshold register reaches all four partitions). A gate that also drives a macro or a
+# partition's clock pin is left out, and one that also samples an enable from a partition stops
+# the flow, since the two rules would each ignore the other's end of the window.
+proc launch_clock_gates {} {
+    set gates {}
+    set boundary [boundary_clock_gates]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set launches {}
+        foreach iterm [gated_sinks $net] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set launches {}
+                break
+            }
+            foreach target [launch_partition_pins [$iterm getInst]] {
+                lappend launches [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {*}$target]
+            }
+        }
+        if {[llength $launches]} {
+            if {[dict exists $boundary $inst]} {
+                error "clock gate [$inst getName] both launches into a partition and samples an enable from one"
+            }
+            dict set gates $inst $launches
+        }
+    }
+    return $gates
+}
+
+# buffers of the clock tree between a gate's output net and its registers; an inverter there stops
+# the flow, since taking it out would invert the branch
+proc clock_buffers_below {net} {
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set name [[$inst getMaster] getName]
+        if {[string match INV* $name]} {
+            error "inverter [$inst getName] in the branch of a clock gate"
+        }
+        if {[string match BUF* $name]} {
+            lappend buffers $inst {*}[clock_buffers_below [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $buffers
+}
+
+# Every clock gate whose registers launch into a partition gets the stronger master and has its
+# registers on its own output: the buffers that the tree builder put below it are taken out, so
+# that the branch is the gate's own delay. Returns the gates sized and the buffers taken out.
+proc flatten_launch_clock_gates {master} {
+    set library_master [[ord::get_db] findMaster $master]
+    set gates 0
+    set removed 0
+    dict for {inst launches} [launch_clock_gates] {
+        if {[[$inst getMaster] getName] ne $master} {
+            $inst swapMaster $library_master
+            incr gates
+        }
+        set net [[$inst findITerm GCLK] getNet]
+        set buffers [clock_buffers_below $net]
+        if {![llength $buffers]} {
+            continue
+        }
+        foreach iterm [gated_sinks $net] {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        set outputs [lmap buffer $buffers {[$buffer findITerm Y] getNet}]
+        foreach buffer $buffers {
+            odb::dbInst_destroy $buffer
+            incr removed
+        }
+        foreach output $outputs {
+            if {$output ne "NULL" && [llength [$output getITerms]] == 0} {
+                odb::dbNet_destroy $output
+            }
+        }
+    }
+    list $gates $removed
+}
+
+# mean clock arrival from the clock pin at the registers behind each partition pin, which the
+# partition's flow writes with its timing view of each corner
+proc partition_pin_arrivals {corner} {
+    global partition_pin_cache
+    if {![info exists partition_pin_cache($corner)]} {
+        set file [open [file join $::env(PIPE_VIEWS) sink_pipe_$corner.pins]]
+        set arrivals {}
+        foreach line [split [string trim [read $file]] \n] {
+            if {![regexp {^(\S+) ([0-9.]+) [0-9]+$} $line -> pin arrival]} {
+                error "sink_pipe_$corner.pins: unparsed line '$line'"
+            }
+            dict set arrivals $pin $arrival
+        }
+        close $file
+        set partition_pin_cache($corner) $arrivals
+    }
+    return $partition_pin_cache($corner)
+}
+
+# Offsets of a launching gate's registers from the registers that capture them, as the
+# clock-offset bound counts them (capture less launch), for every partition pin that each register
+# reaches, at the slow and the fast corner, on nominal arrivals like boundary_offsets. A
+# partition's registers behind a pin count at its clock pin's arrival plus their mean insertion
+# delay for that pin. Returns the lowest and the highest.
+proc launch_offsets {launches} {
+    set slow_pins [partition_pin_arrivals slow]
+    set fast_pins [partition_pin_arrivals fast]
+    set low 1e9
+    set high -1e9
+    foreach launch $launches {
+        lassign $launch register pipe pin
+        if {![dict exists $slow_pins $pin] || ![dict exists $fast_pins $pin]} {
+            error "no clock arrival for the registers behind partition pin $pin"
+        }
+        set clock [get_pins $pipe/clk]
+        set capture_slow [expr {[late_arrival $clock] / 1.05 + [dict get $slow_pins $pin]}]
+        set capture_fast [expr {[early_arrival $clock] / 0.95 + [dict get $fast_pins $pin]}]
+        set register_pin [get_pins $register]
+        set slow [expr {$capture_slow - [late_arrival $register_pin] / 1.05}]
+        set fast [expr {$capture_fast - [early_arrival $register_pin] / 0.95}]
+        set low [expr {min($low, $slow, $fast)}]
+        set high [expr {max($high, $slow, $fast)}]
+    }
+    list $low $high
+}
+
+# A buffer goes ahead of a launching gate while the centre of its window of offsets lies more than
+# half a buffer above zero (its registers too early), which moves them later at both corners.
+proc centre_launch_clock_gates {parasitics master} {
+    set centred 0
+    dict for {gate launches} [launch_clock_gates] {
+        set name [$gate getName]
+        regsub -all {[][\\.]+} $name _ plain
+        set clock [get_pins $name/CLK]
+        set step 15.0
+        for {set round 0} {$round < 4} {incr round} {
+            lassign [launch_offsets $launches] low high
+            if {$low + $high < $step} {
+                break
+            }
+            set arrival [late_arrival $clock]
+            set kept [$gate isDoNotTouch]
+            $gate setDoNotTouch 0
+            set buffer [insert_buffer -load_pins $clock -buffer_cell $master -buffer_name ${plain}_launch_delay \
+                -net_name ${plain}_launch_delay_net]
+            [[ord::get_db_block] findInst [get_full_name $buffer]] setDoNotTouch 1
+            $gate setDoNotTouch $kept
+            update_parasitics $parasitics
+            set step [expr {max(5.0, [late_arrival $clock] - $arrival)}]
+            incr centred
+        }
+    }
+    return $centred
+}
+
+# offsets of the launching gates' registers from their partitions, slow and fast (ps)
+proc report_launch_clock_gates {channel} {
+    set low_all 1e9
+    set high_all -1e9
+    dict for {gate launches} [launch_clock_gates] {
+        lassign [launch_offsets $launches] low high
+        set low_all [expr {min($low_all, $low)}]
+        set high_all [expr {max($high_all, $high)}]
+    }
+    puts $channel [format "launching clock gates: registers from %.1f to %.1f ps of those that capture them" \
+        $low_all $high_all]
+}
+
+# clock pins of the registers that the header inputs reach
+proc header_capture_clock_pins {} {
+    set pins {}
+    foreach end [get_fanout -from [get_ports hdr*] -endpoints_only] {
+        lappend pins {*}[get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "name == CLK"]
+    }
+    if {![llength $pins]} {
+        error "no registers behind the header inputs"
+    }
+    return [lsort -unique $pins]
+}

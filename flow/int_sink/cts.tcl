@@ -41,6 +41,8 @@ foreach iterm $pipe_pins {
 [$pipe_gate findITerm CLK] disconnect
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+lassign [flatten_launch_clock_gates $clock_gate_boundary_master] gates removed
+puts $report "clock gates launching into a partition sized $gates, buffers taken out below them $removed"
 set_propagated_clock [all_clocks]
 set tree_roots [lmap iterm [$core_net getITerms] {$iterm getInst}]
 

@@ -37,17 +37,27 @@ global_route -start_incremental
 source $flow_dir/clock_procs.tcl
 balance_pipe_clock none
 set centred [centre_boundary_clock_gates none $clock_gate_delay_buffer]
-# the gates' registers count in the top's mean, which the centring raises
+set launch_centred [centre_launch_clock_gates none $clock_gate_delay_buffer]
+# The gates' registers count in the top's mean, which the centring raises, so that a partition
+# may get another buffer ahead of its branch. That moves the partition later by a whole buffer,
+# and the gates are centred on it again, which only adds delay ahead of them.
 balance_pipe_clock none
+incr centred [centre_boundary_clock_gates none $clock_gate_delay_buffer]
+incr launch_centred [centre_launch_clock_gates none $clock_gate_delay_buffer]
 set report [open $build_dir/eco_clock.txt w]
 report_pipe_clock $report
 report_boundary_clock_gates $report
+report_launch_clock_gates $report
 puts $report "delay buffers added ahead of clock gates with an enable from a partition $centred"
+puts $report "delay buffers added ahead of clock gates that launch into a partition $launch_centred"
 close $report
 
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
+set header_registers [header_capture_clock_pins]
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $header_hold_margin}] $header_registers
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+unset_clock_uncertainty -hold $header_registers
 set_dont_use $hold_cells
 detailed_placement
 foreach inst $before {

@@ -23,10 +23,13 @@ report_worst_slack -min -digits 1
 source $flow_dir/clock_procs.tcl
 balance_pipe_clock global_routing
 set centred [centre_boundary_clock_gates global_routing $clock_gate_delay_buffer]
+set launch_centred [centre_launch_clock_gates global_routing $clock_gate_delay_buffer]
 set report [open $build_dir/grt_clock.txt w]
 report_pipe_clock $report
 report_boundary_clock_gates $report
+report_launch_clock_gates $report
 puts $report "delay buffers ahead of clock gates with an enable from a partition $centred"
+puts $report "delay buffers ahead of clock gates that launch into a partition $launch_centred"
 close $report
 
 # Repair on the global routes, then the touched nets routed again. Hold is left to the repair on

@@ -21,9 +21,12 @@ TOP_SCAN := $(TOP_FLOW)/scan_cells.tcl $(TOP_FLOW)/scan_excluded.txt
 PIPE_ABSTRACT := $(PIPE)/views/sink_pipe.lef
 $(PIPE_ABSTRACT): $(PIPE_VIEWS) ;
 TOP_VIEWS := PIPE_VIEWS=$(PIPE)/views
-# the partition's mean register insertion delay, which its view step writes beside each view
-PIPE_INSERTION := $(PIPE)/views/sink_pipe_slow.insertion $(PIPE)/views/sink_pipe_fast.insertion
-$(PIPE_INSERTION): $(PIPE)/views/sink_pipe_%.insertion: $(PIPE)/views/sink_pipe_%.lib ;
+# the partition's mean register insertion delay, and that of the registers behind each pin, which
+# its view step writes beside each view
+PIPE_INSERTION := $(PIPE)/views/sink_pipe_slow.insertion $(PIPE)/views/sink_pipe_fast.insertion \
+    $(PIPE)/views/sink_pipe_slow.pins $(PIPE)/views/sink_pipe_fast.pins
+$(filter %.insertion,$(PIPE_INSERTION)): $(PIPE)/views/sink_pipe_%.insertion: $(PIPE)/views/sink_pipe_%.lib ;
+$(filter %.pins,$(PIPE_INSERTION)): $(PIPE)/views/sink_pipe_%.pins: $(PIPE)/views/sink_pipe_%.lib ;
 
 .PHONY: synth-int_sink floorplan-int_sink scan-int_sink place-int_sink cts-int_sink route-int_sink \
     gds-int_sink picture-int_sink timing-int_sink signoff-int_sink early-int_sink

@@ -58,6 +58,14 @@ set hold_margin 5
 # Many header inputs need a hold buffer: their minimum delay of 0 counts from the mean clock
 # arrival, and the derates of 5% on a tree of some 380 ps cost about 20 ps of hold.
 set hold_buffer_percent 60
+# The registers that take the header inputs keep this much more hold in the repair on extracted
+# wires. Flat timing across both levels counts those ports' budgets from the mean clock arrival of
+# both levels' registers, which the partitions' registers put about 7 ps before the top's own mean
+# at the fast corner, and sign-off's extraction gave the worst such path 6 ps less than the flow's
+# (trial c16 of int_sink clock tree 4).
+set header_hold_margin 12
+# hold uncertainty of core_clk in the constraints, to which that margin is added
+set hold_uncertainty 8
 set hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 
 # routing and fill

@@ -29,6 +29,58 @@ set insertion [open $view_dir/sink_pipe_$corner.insertion w]
 puts $insertion [format "mean_insertion_ps %.1f registers %d" [expr {$sum / $count}] $count]
 close $insertion
 
+# mean clock arrival from the clock pin at the registers behind each pin: those that an input
+# reaches and those that drive an output; the top centres its launching clock gates on these
+set register_clocks {}
+foreach pin [all_registers -clock_pins] {
+    dict set register_clocks [get_full_name $pin] [expr {([get_property $pin arrival_min_rise] +
+        [get_property $pin arrival_max_rise]) / 2.0}]
+}
+set pin_lines {}
+foreach object [get_ports *] {
+    set port [get_full_name $object]
+    if {$port eq "clk"} {
+        continue
+    }
+    if {[get_property $object direction] eq "input"} {
+        set cells [get_cells -quiet -of_objects [get_fanout -from $object -endpoints_only]]
+    } else {
+        set cells [get_cells -quiet -of_objects [get_fanin -to $object -startpoints_only]]
+    }
+    set sum 0.0
+    set count 0
+    foreach cell $cells {
+        foreach pin [get_pins -quiet -of_objects $cell] {
+            set name [get_full_name $pin]
+            if {[dict exists $register_clocks $name]} {
+                set sum [expr {$sum + [dict get $register_clocks $name]}]
+                incr count
+            }
+        }
+    }
+    if {$count} {
+        lappend pin_lines [format "%s %.1f %d" $port [expr {$sum / $count}] $count]
+    }
+}
+set pin_file [open $view_dir/sink_pipe_$corner.pins w]
+puts $pin_file [join [lsort $pin_lines] \n]
+close $pin_file
+# every header, threshold and credit input must have registers behind it
+set listed {}
+foreach line $pin_lines {
+    dict set listed [lindex $line 0] 1
+}
+set missing {}
+foreach object [get_ports {hdr_* thr_wr_* rpt_credit}] {
+    set port [get_full_name $object]
+    if {![dict exists $listed $port]} {
+        lappend missing $port
+    }
+}
+if {[llength $missing]} {
+    error "views: no registers behind the inputs $missing"
+}
+
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/sink_pipe.lef
     write_verilog -remove_cells [physical_cells] $view_dir/sink_pipe.v
