@@ -227,3 +227,83 @@ flow ran, so this review came after the build and not before it.
      - In the trial the header pairs of ``u_pipe3`` at the fast corner moved from -22.3 ps to -30.1 ps, from a copy of the stream-3 data gate with a buffer level below it, which the change does not explain.
      - Open. The record gives the figures before and after.
      - ``make check-skew``
+
+Review of the launching clock gates
+-----------------------------------
+
+The clock gates whose registers launch into a partition were then put on their registers and
+centred on the partition's capturing registers pin by pin (*int_sink clock tree 4*). The changed
+plan, section Clock distribution, and the flow change were read against the requirements after
+trial c16 and before the flow was committed, by a reader with no part in them. Trials c17 and c18
+answer some of the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - C16
+     - high
+     - The fan-out registers also capture the header inputs, whose minimum delay of 0 counts from the mean clock arrival, and every buffer ahead of their gate costs hold there: flat timing failed hold by 2.3 ps at the fast corner in c16, while sign-off's top run, which counts from the top's own mean, passed.
+     - The ECO hold repair keeps 12 ps more hold at the registers behind the header inputs (c17). Flat timing passed in c17 and c18 (hold +9.3 ps in c18).
+     - ``make check-flat-timing`` in *make signoff 4*
+   * - C17
+     - medium
+     - The change costs cells: 33,282 cells and 7,441 delay cells in c18 against 30,314 and 4,527 in release 1.0, most of them hold cells on the header inputs, which toggle at line rate.
+     - Stated in the plan and the record. Sign-off's power and IR checks judge the cost. The delay cells were not split by path class.
+     - Sign-off ``power`` and ``ir`` in *make signoff 4*
+   * - C18
+     - medium
+     - The stop rule allows a window centred up to half a buffer off zero and never compares its ends with 28 ps; the flow's last estimate lies 5 to 7 ps inside the check's ends.
+     - None in the flow. The clock-offset check judges every pair of the routed top; c18 passed with 2.3 ps to spare at the slow corner and 3.7 ps at the fast corner.
+     - ``make check-skew``
+   * - C19
+     - medium
+     - A threshold register that reaches all four partitions was judged against the first partition found only.
+     - Fixed in c18: every partition pin that a register reaches counts in its gate's window.
+     - ``make check-skew``, threshold rows
+   * - C20
+     - low
+     - Gates without a buffer level kept ``ICGx1``, registers reaching a pin through other logic are not judged, an inverter below a gate would have been taken out and inverted the branch, and the plan's wording "as at the report gates" hid that these gates drive up to 24 registers.
+     - Every launching gate is sized (c18), an inverter below a gate stops the flow, the plan names the 24 registers and the search through buffers and inverters; gates that also drive a macro are left out, as the flow's comment says, and their number was not counted.
+     - Sign-off ``electrical`` (clock slew at SS and FF), ``make check-skew``
+   * - C21
+     - medium
+     - The centring moves the top's mean that the balance of the pipe clock aims at, and no balance follows the last centring.
+     - Stated in the plan. The strip and sequencer pairs, which no rule centres, are judged by the check (within -20.2 and +17.8 ps in c16).
+     - ``make check-skew``
+   * - C22
+     - low
+     - A gate that both launches into a partition and samples an enable from one would be judged by two rules that each ignore the other's end of the window.
+     - The flow stops on such a gate (c18). None exists.
+     - The flow's clock tree stage
+   * - C23
+     - low
+     - The report gates still count from the partition's mean, although the per-pin file now exists (C10).
+     - None yet.
+     - ``make check-skew``
+   * - C24
+     - low
+     - The hold repair of the clock tree stage runs before any centring, against the early launch of the flattened gates, and its hold cells stay.
+     - None yet. A first centring in the tree stage's repair step, which has both corners loaded, would go ahead of that hold repair.
+     - Cell counts in the record
+   * - C25
+     - low
+     - The per-pin files were not in the hand-off, their guard counted lines, and no guard had been seen to fail.
+     - The hand-off links and lists them and checks their hashes against those that the top's clock tree was built on; the view step requires every header, threshold and credit input by name; the top's flow stopped on a copy without one header pin. The view step's own guard has not been seen to fail.
+     - ``make handoff``, the record
+   * - C26
+     - low
+     - Trials c13 to c16 had no record, and sign-off's ``clocks`` check ran only on c13.
+     - *int_sink clock tree 4* records c13 to c18 and what they did not run; *make signoff 4* runs every check.
+     - *make signoff 4*
+   * - C27
+     - low
+     - The plan's paragraph told history, gave figures without their run and overstated the rule; the code comments carried run figures.
+     - The paragraph and the comments were rewritten to state the rule as the flow runs it, with each figure's run.
+     - The plan, section Clock distribution
+
