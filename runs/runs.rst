@@ -308,3 +308,13 @@ overflow until global routing gives the routing figure.
      - 0
      - 6,279.6 / 4,250.3 cells
      - ``make_signoff_3.rst``
+   * - int_sink clock tree 4, trials c13 to c18
+     - int_sink
+     - launching clock gates put on their registers and centred on the partition's capturing registers by pin, on a copy of the top, to GDS, slack and electrical checks, clock-offset check, flat timing from c16
+     - +41.1 (c18)
+     - 0
+     - +11.5 (fast, sign-off, c18)
+     - not read
+     - not read
+     - 33,282 cells (c18)
+     - ``int_sink_cts_4.rst``

@@ -3,19 +3,19 @@ int_sink,bench_cycles,3733
 int_sink,bench_mpps_per_pipe,524.2
 int_sink,bench_workload_end_ns,3149.1
 int_sink,bench_workload_start_ns,327.9
-int_sink,cell_area_um2,4250.35
+int_sink,cell_area_um2,4402.71
 int_sink,core_area_um2,107984
 int_sink,die_area_um2,107984
 int_sink,excepted_endpoints,140
 int_sink,exceptions,16
-int_sink,hold_slack_ns,0.009941
+int_sink,hold_slack_ns,0.011534
 int_sink,max_delays_ns,0.941
 int_sink,period_ns,0.941
-int_sink,power_mw,167.448
-int_sink,setup_slack_ns,0.058227
+int_sink,power_mw,167.248
+int_sink,setup_slack_ns,0.041121
 int_sink,synth_cells,12146
 int_sink,timed_endpoints,38876
-int_sink,wire_length_um,449864
+int_sink,wire_length_um,457572
 sink_pipe,bench_cycles,3739
 sink_pipe,bench_mpps_per_pipe,524.2
 sink_pipe,bench_workload_end_ns,3155.6
