@@ -225,8 +225,8 @@ flow ran, so this review came after the build and not before it.
    * - C15
      - low
      - In the trial the header pairs of ``u_pipe3`` at the fast corner moved from -22.3 ps to -30.1 ps, from a copy of the stream-3 data gate with a buffer level below it, which the change does not explain.
-     - Open. The record gives the figures before and after.
-     - ``make check-skew``
+     - Closed by the launching clock gates of *int_sink clock tree 4*: 121 of the 127 launching gates had a buffer level below them, not one copy alone. With that level taken out and the gates centred on the partition's capturing registers pin by pin, no pair is over the bound.
+     - ``make check-skew`` in *make signoff 4*
 
 Review of the launching clock gates
 -----------------------------------

@@ -3,7 +3,7 @@ Integration notes for the INT sink digest engine
 
 The INT sink digest engine (``int_sink``) is an L-shaped block of 463.968 x 232.740 um in ASAP7, less a notch of 62.208 x 110.430 um at its northeast corner that is left to the rewrite stage. It holds four placements of the hardened partition ``sink_pipe`` (189.162 x 98.550 um each) on the switchable rail VDD_SW, and the always-on top logic on VDD. Both levels pass their whole sign-off runs (*int_sink sign-off 3*). One project check, the clock offset between the levels, is open and listed at the end of these notes. The functions at the pins are specified in *Interface of the INT sink digest engine* and the design in *Plan of the INT sink digest engine*. These notes give what the chip needs beyond them.
 
-Every figure names the run that produced it, and the run records are in ``runs/``. Unless a line says otherwise, the figures of both levels are those of the layouts of release 1.0, which ``make signoff`` built from a clean checkout of commit fd757bc (*make signoff 3*). The partition's layout there is the same as that of sink_pipe sign-off 6 in *sink_pipe clock tree 2*.
+Every figure names the run that produced it, and the run records are in ``runs/``. Unless a line says otherwise, the figures of both levels are those of the layouts of release 1.1, which ``make signoff`` built from a clean checkout of commit db6c5d2 (*make signoff 4*). The partition's layout there is the same as in release 1.0 (*make signoff 3*) and in sink_pipe sign-off 6 of *sink_pipe clock tree 2*, and the top's differs from release 1.0 in its clock gates at the partition pins and in hold cells (*int_sink clock tree 4*).
 
 Hand-off files
 --------------
@@ -148,40 +148,40 @@ The table gives the insertion delay from each clock pin to the registers. The ra
      - as above
    * - ``int_sink/core_clk``
      - SS
-     - 315.3 to 369.2
-     - 351.7 (335.5 without the driver)
-     - views written by ``make handoff`` from the layout of *make signoff 3*, mean with the driver from ``make check-skew`` in that run
+     - 305.0 to 368.7
+     - 350.7 (335.1 without the driver)
+     - views written by ``make handoff`` from the layout of *make signoff 4*, mean with the driver from ``make check-skew`` in that run
    * - ``int_sink/core_clk``
      - TT
-     - 239.3 to 286.9
-     - not measured (264.9 without the driver)
+     - 240.3 to 287.9
+     - not measured (264.7 without the driver)
      - as above
    * - ``int_sink/core_clk``
      - FF
-     - 198.8 to 245.1
-     - 236.8 (228.3 without the driver)
+     - 199.4 to 246.3
+     - 236.1 (228.3 without the driver)
      - as above
    * - ``int_sink/mgmt_clk``
      - SS
-     - 99.8 to 114.8
-     - 126.2 (106.8 without the driver)
+     - 99.9 to 114.8
+     - 125.7 (106.9 without the driver)
      - as above
    * - ``int_sink/mgmt_clk``
      - TT
-     - 77.1 to 88.4
-     - not measured (82.3 without the driver)
+     - 77.2 to 88.4
+     - not measured (82.4 without the driver)
      - as above
    * - ``int_sink/mgmt_clk``
      - FF
      - 64.9 to 74.3
-     - 77.3 (69.1 without the driver)
+     - 77.1 (69.1 without the driver)
      - as above
 
 The top's ``core_clk`` range counts the registers inside the partitions as well, and its mean counts the top's registers only. The partition's figures and those in parentheses come from the view sessions, which time each level on the flow's own extraction and without a driver on the clock pin. The other means of the top were read on sign-off's extraction with a ``BUFx4_ASAP7_75t_R`` driving each clock pin, as sign-off times the block, and only at the slow and fast corners. They lie 8 to 19 ps above the view sessions' means, from the driver's delay into the clock nets and the difference between the two extractions. The chip's own clock driver adds to the figures in parentheses in the same way.
 
-Every input and output delay in the constraints counts from the mean arrival, through a reference register chosen near the mean at every corner. The budgets therefore assume that the registers outside are clocked as late as the block's own registers on average. A chip tree that delivers ``core_clk`` to the block's pin earlier than to the neighbouring registers by the block's mean arrival (335.5 ps at SS plus the chip's driver) keeps the budgets as the constraints give them, and any other offset adds to or takes from them.
+Every input and output delay in the constraints counts from the mean arrival, through a reference register chosen near the mean at every corner. The budgets therefore assume that the registers outside are clocked as late as the block's own registers on average. A chip tree that delivers ``core_clk`` to the block's pin earlier than to the neighbouring registers by the block's mean arrival (335.1 ps at SS plus the chip's driver) keeps the budgets as the constraints give them, and any other offset adds to or takes from them.
 
-Within the block, the two levels drift apart from the slow to the fast corner. On sign-off's extraction of the release layout the partitions' registers reach a mean of 358.9 to 364.9 ps at the slow corner against the top's 351.7 ps, so 7 to 13 ps after it. At the fast corner they reach 223.2 to 230.3 ps against 236.8 ps, 7 to 14 ps ahead of it (*make signoff 3*). The trunk, whose delay is mostly in buffers, speeds up more from the slow to the fast corner than the top's tree with its longer wires, while the partitions' own trees scale like the top's (*int_sink clock tree 2*). The clock-offset check of the last section follows from this drift.
+Within the block, the two levels drift apart from the slow to the fast corner. On sign-off's extraction of the layout of *make signoff 4* the partitions' registers reach a mean of 360.1 to 363.4 ps at the slow corner against the top's 350.7 ps, so 9 to 13 ps after it. At the fast corner they reach 224.0 to 228.9 ps against 236.1 ps, 7 to 12 ps ahead of it. The trunk, whose delay is mostly in buffers, speeds up more from the slow to the fast corner than the top's tree with its longer wires, while the partitions' own trees scale like the top's (*int_sink clock tree 2*). The clock gates on either side of the partition pins are therefore judged at both corners and centred on the partitions' registers gate by gate (*Plan of the INT sink digest engine*, section "Clock distribution"), and the project's clock-offset check holds every pair across a partition pin to 28 ps.
 
 Port budgets
 ------------
@@ -362,7 +362,7 @@ Bumps
 
 The bump sites stand at a 50 um pitch with 16 um pads and are planned by region. Over the partitions they carry only VDD_SW and VSS, and over the hub and the channels only VDD and VSS. Each partition has a VDD_SW and a VSS site on its middle column, where sign-off takes the partition's current in, and the FIFO memories have a VDD site of their own. M8 and M9 are drawn by region to match, with straps alternately VSS and the region's power net, so that every site stands on straps of its own net. The plan has 39 sites (*Plan of the INT sink digest engine*, section "Power grid and IR drop"). Each site is a supply pin of its net on the M9 straps under its pad, and its feed points lie on those straps.
 
-Sign-off's ir check on the earlier routed top, with this grid in place of the old one, gave a static drop of 1.40% on VDD, 1.15% on VDD_SW and 1.61% on VSS, against 2.0% for the top (*int_sink IR 1*, try 3). In the release run the top's drops are 1.41%, 1.15% and 1.62% (*make signoff 3*). These are estimates, since the memories' power comes from their typical views with the load that sign-off adds. The same check had given 3.15%, 2.01% and 2.90% with the earlier array, which the three rails shared. In that run the sites carried 50.3 mA of VDD, 187.3 mA of VDD_SW and 237.9 mA of VSS in total, and the largest single site current was 37.1 mA, at the VDD_SW site ``B106_175``. On the delivered layout the whole sign-off gave 1.42% on VDD, 1.15% on VDD_SW and 1.62% on VSS (*int_sink sign-off 3*).
+Sign-off's ir check on the earlier routed top, with this grid in place of the old one, gave a static drop of 1.40% on VDD, 1.15% on VDD_SW and 1.61% on VSS, against 2.0% for the top (*int_sink IR 1*, try 3). In the runs of releases 1.0 and 1.1 the top's drops are 1.41%, 1.15% and 1.62% (*make signoff 3* and *make signoff 4*). These are estimates, since the memories' power comes from their typical views with the load that sign-off adds. The same check had given 3.15%, 2.01% and 2.90% with the earlier array, which the three rails shared. In that run the sites carried 50.3 mA of VDD, 187.3 mA of VDD_SW and 237.9 mA of VSS in total, and the largest single site current was 37.1 mA, at the VDD_SW site ``B106_175``. On the delivered layout the whole sign-off gave 1.42% on VDD, 1.15% on VDD_SW and 1.62% on VSS (*int_sink sign-off 3*).
 
 The bump plan is ``bumps.csv``, written by the floorplan's bump script with one row for each feed point. The table is refreshed with ``make integration-bumps`` from the plan as committed, whenever the plan changes.
 
@@ -479,16 +479,16 @@ The design has full scan with eleven chains, numbered as in *Interface of the IN
      - 541
      - yes
 
-The lengths and inversions are those of ``scan_chains.txt`` in the hand-off. The scan shift simulation passed all eleven chains on the routed netlists of release 1.0 (*make signoff 3*). The 44 synchronizer flops kept off the chains are listed in ``scan_excluded.txt``: the four reset synchronizers (8 flops), the two power handshake synchronizers (4) and the two Gray pointer synchronizers of the report FIFO (32).
+The lengths and inversions are those of ``scan_chains.txt`` in the hand-off. The scan shift simulation passed all eleven chains on the routed netlists of releases 1.0 and 1.1 (*make signoff 3* and *make signoff 4*). The 44 synchronizer flops kept off the chains are listed in ``scan_excluded.txt``: the four reset synchronizers (8 flops), the two power handshake synchronizers (4) and the two Gray pointer synchronizers of the report FIFO (32).
 
 Open items and what is not checked
 ----------------------------------
 
-Both levels are signed off by the sign-off command. In the release run both whole sign-off runs and both ``--release`` runs gave SIGNOFF PASS (*make signoff 3*). ``signoff/pending`` lists one open item, a project check on the top:
+Both levels are signed off by the sign-off command. In the run of release 1.1 both whole sign-off runs and both ``--release`` runs gave SIGNOFF PASS, and every project check passed (*make signoff 4*). ``signoff/pending`` lists no open item.
 
-- The project's clock-offset check (``make check-skew``) holds every pair of a launching and a capturing element across a partition pin to 28 ps (*Plan of the INT sink digest engine*, section "Clock distribution"). On the release layout it fails on 4 pairs at the fast corner (worst -30.1 ps) and on none at the slow corner (worst -25.1 ps). All four are header data into ``u_pipe3`` from the fan-out registers behind one copy of the stream-3 data gate, which the tree builder gave a buffer level below it, so those registers are clocked 17 ps after the top's mean at the fast corner while the partitions run ahead of it (see Clocks). The report pairs that failed on the layout before the release are within the bound since the report gates were sized and judged at both corners (*int_sink clock tree 3*). Flat timing and sign-off's slack check time the same paths with their real clocks, and both pass. Flat timing keeps at least +47.4 ps of setup (SS) and +3.8 ps of hold (FF) in every mode, and sign-off's slack check gives +58.2 ps of setup (SS) and +9.9 ps of hold (FF) in ``func``.
+- The project's clock-offset check (``make check-skew``) holds every pair of a launching and a capturing element across a partition pin to 28 ps (*Plan of the INT sink digest engine*, section "Clock distribution"). On the layout of release 1.1 no pair is over, with the worst at +25.7 ps at the slow corner and -24.3 ps at the fast corner, so 2.3 ps and 3.7 ps are left. Release 1.0 failed it on 4 header pairs of ``u_pipe3`` at the fast corner (-30.1 ps). The flow centres the gates on either side of the pins by a rule that does not compare a gate's window with the bound (*Design review of the INT sink digest engine*, C9 and C18), so a changed layout must pass the check again. Flat timing keeps at least +26.6 ps of setup (SS) and +9.3 ps of hold (FF) in every mode, and sign-off's slack check gives +41.1 ps of setup (SS) and +11.5 ps of hold (FF).
 
-Sign-off does not judge the UPF, which supply each cell is on, missing clamps, or behaviour and leakage with a domain off. The project's own checks cover part of that. Every one of the 576 partition outputs passes its own clamp gate in the always-on area, and flat timing in ``pipes_off`` finds all 576 outputs stopped at closed clamps (*make signoff 3*). A four-state simulation with the partitions' outputs unknown and clamped shows no top output unknown (*Own checks 1*). The kit states no antenna rules, so antennas are not checked at either level. DRC runs on windows drawn from the die, not on the whole layout (38 of the partition's 190 windows in *sink_pipe sign-off 1 to 4*, section "Run 3"). The memories are black boxes in DRC and LVS.
+Sign-off does not judge the UPF, which supply each cell is on, missing clamps, or behaviour and leakage with a domain off. The project's own checks cover part of that. Every one of the 576 partition outputs passes its own clamp gate in the always-on area, and flat timing in ``pipes_off`` finds all 576 outputs stopped at closed clamps (*make signoff 4*). A four-state simulation with the partitions' outputs unknown and clamped shows no top output unknown (*Own checks 1*). The kit states no antenna rules, so antennas are not checked at either level. DRC runs on windows drawn from the die, not on the whole layout (38 of the partition's 190 windows in *sink_pipe sign-off 1 to 4*, section "Run 3"). The memories are black boxes in DRC and LVS.
 
 One weakness of the RTL, found by the reset sweeps of the testbench, is not fixed (*Reset sweeps of the testbench*, section "Findings and what was not run"). In a management reset, a report that the merge writes into the report FIFO at the very first core edge of the FIFO's write-side reset is emptied with the FIFO and is not counted. One edge earlier the same report is dropped and counted. *Interface of the INT sink digest engine*, section "Reports", counts every lost report exactly once, in the drop count of a later report of its pipe, so that count comes out one short. The testbench accepts either outcome at that edge (*Plan of the INT sink digest engine*, section "Reset sweeps").
 

@@ -318,3 +318,13 @@ overflow until global routing gives the routing figure.
      - not read
      - 33,282 cells (c18)
      - ``int_sink_cts_4.rst``
+   * - make signoff 4, release 1.1
+     - both
+     - clean checkout of db6c5d2 to GDS, whole sign-off of each level, own checks, ``--release`` on each level: SIGNOFF PASS at both levels, every own check passing
+     - +73.8 / +41.1 (sign-off)
+     - 0
+     - +11.2 / +11.5 (fast, sign-off)
+     - not read
+     - 0
+     - 6,279.6 / 4,402.7 (cell area)
+     - ``make_signoff_4.rst``
