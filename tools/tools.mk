@@ -41,6 +41,17 @@ define synthesize
 	$(call check_constraints,build/$(1)/synth.log)
 endef
 
+# the same into another build folder, for an ECO of the design
+# $(call synthesize_into,DESIGN,FOLDER,SDC,SOURCES,UNITS)
+define synthesize_into
+	@mkdir -p $(2)
+	@rm -f $(2)/1_synth.v
+	UNITS="$(5)" $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1 \
+	    || { tail -20 $(2)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]' $(2)/synth.log
+	$(call check_constraints,$(2)/synth.log)
+endef
+
 # $(call layout_step,DESIGN,SCRIPT,NAME[,ENVIRONMENT])
 define layout_step
 	$(4) BUILD_DIR=build/$(1) $(LAYPNR) -log build/$(1)/$(3).log $(2) > /dev/null 2>&1 \
