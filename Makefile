@@ -124,6 +124,7 @@ check-floorplan-bad:
 ci-flow: place-sink_pipe check-floorplan check-floorplan-bad equiv-sink_pipe early-sink_pipe
 
 -include flow/int_sink/int_sink.mk
+-include flow/int_sink_eco1/eco1.mk
 -include checks/checks.mk
 -include checks/timing.mk
 -include flow/handoff.mk

@@ -29,6 +29,8 @@ Both clocks must run while either reset is asserted. ``core_rst_n`` must stay lo
 
 A core reset alone clears all core logic: the fan-out closes, the pipes are reset and clamped, the threshold table is rewritten with disabled entries, the report FIFO is emptied on both sides and the timestamp restarts at zero. The power sequencer leaves reset with the pipes off and then follows the level of ``pwr_off_req`` (see Power control). A management reset alone clears the report egress, so ``rpt_tvalid`` is low during it, and empties the report FIFO on both sides. Reports that reach the FIFO while it is held empty are dropped and counted (see Reports). A management reset does not touch the power handshake synchronizers, so it never changes ``pwr_off_ack`` and never starts a power-up.
 
+Either reset reaches the FIFO's write side through a two-stage synchronizer on ``core_clk``, since the merge's counts, which a management reset does not clear, depend on whether the FIFO takes a report. Counting the ``core_clk`` edges from the first that sees the reset low as edge 1, the write side empties at edge 4 and refuses every report from edge 4 on. It holds the empty state until the reset ends, so such reports are dropped and counted. Reports written at edges 1 to 3 enter the FIFO and are emptied with it, like every report that it already holds, and are not counted. Counting from the first edge that sees the reset high again as edge 1, the write side accepts reports from edge 6 on. Release 1.1 emptied the write side at edge 1 and accepted reports from edge 4 (see *Integration notes of the INT sink digest engine*, section "Release 1.2").
+
 A core reset leaves a report that the egress already holds in place, so a transfer on ``rpt_tdata`` in progress completes. No header beat is accepted while the core logic is in reset, and no report is offered while the egress is in reset.
 
 Header streams

@@ -497,7 +497,7 @@ The effects of ``core_rst_n`` and ``mgmt_rst_n`` at the ports are specified in *
      - Held for 16 cycles of the running pipe clock at each power-up. It clears the pipe's control registers and counts, and the table clear follows its release.
      - Held low with the clock stopped.
 
-Both resets must be held for at least 16 cycles of ``core_clk`` and 16 cycles of ``mgmt_clk``. The longest chain that a reset must clear is in the report FIFO. The reset reaches the other domain asynchronously, clears the pointers at the next edge of each clock, and the two stages of each Gray pointer synchronizer, which have no reset, then need two more edges of their clock to carry the cleared pointer. That is three edges of each clock, after which both sides hold the empty state whichever leaves reset first. The other units clear at their first edge in reset, the pipes are clamped from that edge and get 16 cycles of reset from the sequencer, and the power handshake synchronizers are not reset and carry the true level within two edges. Sixteen cycles of each clock cover the three edges with a wide margin, and both clocks must run while either reset is asserted.
+Both resets must be held for at least 16 cycles of ``core_clk`` and 16 cycles of ``mgmt_clk``. The longest chain that a reset must clear is in the report FIFO. The reset reaches the other domain asynchronously. The read side clears its pointers at the next management edge. The write side takes the reset through a two-stage synchronizer into ``write_open``, which closes the FIFO to the merge at the third core edge, and clears its pointers at the fourth, so that the merge never sees ``write_ready`` high at the edge that empties the FIFO. The two stages of each Gray pointer synchronizer, which have no reset, then need two more edges of their clock to carry the cleared pointer. The cleared write pointer therefore reaches the read side after four core edges and two management edges, and the cleared read pointer reaches the write side after three management edges and two core edges, after which both sides hold the empty state whichever leaves reset first. The other units clear at their first edge in reset, the pipes are clamped from that edge and get 16 cycles of reset from the sequencer, and the power handshake synchronizers are not reset and carry the true level within two edges. Sixteen cycles of each clock cover these edges with a wide margin, and both clocks must run while either reset is asserted.
 
 Test
 ----
@@ -563,14 +563,14 @@ In the FIFO sweep the trial first measures, from the timestamp of a calibration 
      - 0, since the pipe's and the merge's counts restart
    * - ``mgmt_rst_n``
      - Never delivered after the reset, which clears the egress and empties the FIFO
-     - 1 if the FIFO's write side was in reset from an edge before the write, either 0 or 1 if its reset began at the edge of the write, and 0 if the report was already in the FIFO
+     - 1 if the FIFO's write side emptied at or before the edge of the write, which is the fourth core edge in reset, and 0 if the report was already in the FIFO
    * - Both
      - Never delivered unless taken before the reset
      - 0
 
 After every trial the FIFO is filled with ``rpt_tready`` low from 36 reporting headers on each stream. Exactly 130 reports must then leave, the FIFO's 128 entries and the egress's two registers, and the next report of each pipe must count every other one.
 
-The release sweep of ``+test=mgmt_reset`` places a report's FIFO write at every core edge from three before to five after the first core edge that sees ``mgmt_rst_n`` high. Up to the second such edge, when the two-stage release ends, the report must be dropped and counted. From the fourth it must be written and delivered. At the third either is correct, but never both and never neither.
+The release sweep of ``+test=mgmt_reset`` places a report's FIFO write at every core edge from three before to seven after the first core edge that sees ``mgmt_rst_n`` high. Up to the fourth such edge, when the write side's synchronizer has carried the release, the report must be dropped and counted. From the sixth it must be written and delivered. At the fifth either is correct, but never both and never neither.
 
 The handshake sweep first makes four power-offs and four power-ups without a reset, at the clock phases that the run draws, and records in which core cycle and management edge after the request's first sampling edge ``pwr_off_ack`` is seen to change. The request window runs from three core and two management edges before that sampling edge to four and three after it. The acknowledge window runs from seven core and five management edges before the earliest change seen to two and one after the latest. It holds the sequencer's last step and both stages of the acknowledge synchronizer at any phase. Every edge of both windows is a target in a power-off and in a power-up. After a management reset ``pwr_off_ack`` must change within one management edge of the references. After a core reset the pipes must stay off while ``pwr_off_req`` is high, and power up in full once it is low. A fall of ``pwr_off_ack`` that was already in the synchronizer may still reach the pin in the first three management edges of a core reset, and from the fourth the pin must be high. Two more trials change the request in the first management cycle after a reset ends, and ``pwr_off_ack`` must then settle at the requested level.
 
