@@ -129,27 +129,33 @@ ci-flow: place-sink_pipe check-floorplan check-floorplan-bad equiv-sink_pipe ear
 -include checks/timing.mk
 -include flow/handoff.mk
 
-# checks on every landing: the function group with coverage and mutants, the partition's flow through placement with its
-# equivalence, floorplan and early checks, and the top's early check on its synthesized netlist
+# checks on every landing: the function group with coverage and mutants, the same checks but
+# coverage and mutants of ECO 1 on its patched copy, the partition's flow through placement with
+# its equivalence, floorplan and early checks, and the top's early check on its synthesized netlist
 
-.PHONY: test function-checks early-int_sink-synth
+.PHONY: test function-checks function-checks-eco1 early-int_sink-synth
 
-test: function-checks ci-flow early-int_sink-synth
+test: function-checks function-checks-eco1 ci-flow early-int_sink-synth
 
 function-checks:
 	$(SIGNOFF) run signoff/int_sink.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
+
+function-checks-eco1: source-eco1
+	$(SIGNOFF) run signoff/int_sink_eco1.toml --only lock,design,bench --out build/signoff_function_eco1
 
 # CI builds no partition views, so the top is judged with the partition as its RTL ports.
 early-int_sink-synth: build/int_sink/1_synth.v
 	$(SIGNOFF) run signoff/int_sink.toml --early $< -D pipe_views=build/no_views --out build/int_sink/signoff_early_synth
 
-# every level from a clean checkout to GDS, the sign-off command on each, then the own checks;
-# the levels run one after the other, since a whole sign-off run takes most of the machine, and
-# every step runs even when an earlier one fails
+# every level from a clean checkout to GDS, then ECO 1 on the release's top, the sign-off command
+# on each, then the own checks on both tops; the levels run one after the other, since a whole
+# sign-off run takes most of the machine, and every step runs even when an earlier one fails
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) signoff-sink_pipe || status=1; \
 	$(MAKE) signoff-int_sink || status=1; \
+	$(MAKE) signoff-int_sink_eco1 || status=1; \
 	$(MAKE) -k own-checks own-checks-bad checks-timing checks-timing-bad || status=1; \
+	$(MAKE) -k own-checks-eco1 checks-timing-eco1 || status=1; \
 	exit $$status

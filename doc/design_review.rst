@@ -307,3 +307,48 @@ answer some of the findings.
      - The paragraph and the comments were rewritten to state the rule as the flow runs it, with each figure's run.
      - The plan, section Clock distribution
 
+
+Review of ECO 1
+---------------
+
+ECO 1 changes the reset behaviour of the report path in release 1.1: the report FIFO's write side
+takes its reset through a two-stage synchronizer into ``write_open`` and empties one edge after
+``write_open`` falls (*Interface of the INT sink digest engine*, section "Clocks and resets"). The
+RTL patch and the changed plan and interface text were read against the requirements before the
+layout ECO was built, by a reader with no part in them, who also ran the patched FIFO in a small
+harness of its own and the release 1.1 testbench on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - high
+     - The FIFO sweep targeted core edges *W* − 2 to *W* + 12, so the write never fell on the fourth edge in reset, where the write side now empties. The release 1.1 testbench on the patched RTL had no trial that counted a loss at the emptying edge.
+     - The targets run from *W* − 6, the sweep requires that edge to be hit, and at it the report must be counted exactly once (plan, section "Reset sweeps").
+     - The FIFO sweeps of ``+test=mgmt_reset``, ``+test=core_reset`` and ``+test=both_resets`` of the ECO's testbench, and its run on the release 1.1 RTL (*ECO 1 testbench*)
+   * - E2
+     - medium
+     - Reports written at the first three edges of a reset now enter the FIFO and are emptied with it, uncounted, with the counts that they carried, where release 1.1 refused and counted those at edges 2 and 3. The interface did not say so.
+     - None in the design: a report that the FIFO takes is emptied with it, as every report in it is, and the synchronizer that keeps the merge's counts off the asynchronous reset costs those three edges. The interface, section "Reports", states it.
+     - The FIFO sweep's rule for edges 1 to 3
+   * - E3
+     - medium
+     - The integration notes said that the reset synchronizers pass the pins through in test mode and counted 44 synchronizer flops off the chains; the new synchronizer has no bypass and adds two flops. The interface cited the integration notes by a wrong title and a missing section.
+     - The interface and the integration notes state the exception and the count of 46, the hand-off's list of flops off the chains names the two new ones, and the citation is corrected.
+     - ``make handoff``, the scan shift simulation on the ECO's netlist
+   * - E4
+     - low
+     - The plan's paragraph on reset lengths gave the cleared read pointer three management edges to reach the write side (it is one and two core edges) and said the write side stays empty until the reset ends (it is up to the fifth edge after release).
+     - The wording is corrected.
+     - The plan, section "Resets"; the release sweep
+   * - E5
+     - low
+     - The write side now runs for three core edges after the read side may have cleared its pointer. A multi-bit jump of that pointer can reach ``full`` through the write side's synchronizer, and in the reader's harness, with the write side's reset 0.4 ns behind the read side's, a report at edge 3 was refused and counted instead of emptied uncounted.
+     - None in the design: the only effect is that a report which would have been emptied uncounted is refused and counted, which the interface now allows at edges 1 to 3, never both and never neither.
+     - The FIFO sweep's rule for edges 1 to 3 (zero-delay simulation only, so the skewed case itself is not run)

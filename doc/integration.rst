@@ -238,7 +238,7 @@ The partition's own budget is 470 ps on every port in ``func`` and 5,000 ps in `
 Resets
 ------
 
-Both resets are asserted low, asynchronously, and released through two-stage synchronizers in each clock domain that they reach. Each must be held for at least 16 cycles of ``core_clk`` and 16 cycles of ``mgmt_clk``, and both clocks must run while either reset is asserted. What each reset clears is specified in *Interface of the INT sink digest engine*, section "Clocks and resets". The partitions' ``rst_n`` comes from the power sequencer and is not a chip port. While ``test_mode`` is high, the synchronizers pass the reset pins straight to the logic.
+Both resets are asserted low, asynchronously, and released through two-stage synchronizers in each clock domain that they reach. Each must be held for at least 16 cycles of ``core_clk`` and 16 cycles of ``mgmt_clk``, and both clocks must run while either reset is asserted. What each reset clears is specified in *Interface of the INT sink digest engine*, section "Clocks and resets". The partitions' ``rst_n`` comes from the power sequencer and is not a chip port. While ``test_mode`` is high, the reset synchronizers pass the reset pins straight to the logic. From release 1.2 the report FIFO's write side takes its reset through one more two-stage synchronizer, which has no bypass, so in test mode that side follows the reset pins three core edges late.
 
 Power sequence
 --------------
@@ -479,7 +479,7 @@ The design has full scan with eleven chains, numbered as in *Interface of the IN
      - 541
      - yes
 
-The lengths and inversions are those of ``scan_chains.txt`` in the hand-off. The scan shift simulation passed all eleven chains on the routed netlists of releases 1.0 and 1.1 (*make signoff 3* and *make signoff 4*). The 44 synchronizer flops kept off the chains are listed in ``scan_excluded.txt``: the four reset synchronizers (8 flops), the two power handshake synchronizers (4) and the two Gray pointer synchronizers of the report FIFO (32).
+The lengths and inversions are those of ``scan_chains.txt`` in the hand-off. The scan shift simulation passed all eleven chains on the routed netlists of releases 1.0 and 1.1 (*make signoff 3* and *make signoff 4*). The synchronizer flops kept off the chains are listed in ``scan_excluded.txt``: the four reset synchronizers (8 flops), the two power handshake synchronizers (4) and the two Gray pointer synchronizers of the report FIFO (32), 44 in release 1.1, and from release 1.2 the FIFO write side's reset synchronizer (2), 46 in all.
 
 Open items and what is not checked
 ----------------------------------

@@ -29,7 +29,7 @@ Both clocks must run while either reset is asserted. ``core_rst_n`` must stay lo
 
 A core reset alone clears all core logic: the fan-out closes, the pipes are reset and clamped, the threshold table is rewritten with disabled entries, the report FIFO is emptied on both sides and the timestamp restarts at zero. The power sequencer leaves reset with the pipes off and then follows the level of ``pwr_off_req`` (see Power control). A management reset alone clears the report egress, so ``rpt_tvalid`` is low during it, and empties the report FIFO on both sides. Reports that reach the FIFO while it is held empty are dropped and counted (see Reports). A management reset does not touch the power handshake synchronizers, so it never changes ``pwr_off_ack`` and never starts a power-up.
 
-Either reset reaches the FIFO's write side through a two-stage synchronizer on ``core_clk``, since the merge's counts, which a management reset does not clear, depend on whether the FIFO takes a report. Counting the ``core_clk`` edges from the first that sees the reset low as edge 1, the write side empties at edge 4 and refuses every report from edge 4 on. It holds the empty state until the reset ends, so such reports are dropped and counted. Reports written at edges 1 to 3 enter the FIFO and are emptied with it, like every report that it already holds, and are not counted. Counting from the first edge that sees the reset high again as edge 1, the write side accepts reports from edge 6 on. Release 1.1 emptied the write side at edge 1 and accepted reports from edge 4 (see *Integration notes of the INT sink digest engine*, section "Release 1.2").
+Either reset reaches the FIFO's write side through a two-stage synchronizer on ``core_clk``, since the merge's counts, which a management reset does not clear, depend on whether the FIFO takes a report. Counting the ``core_clk`` edges from the first that sees the reset low as edge 1, the write side empties at edge 4 and refuses every report from edge 4 on, so such reports are dropped and counted. Reports written at edges 1 to 3 enter the FIFO and are emptied with it, like every report that it already holds, and are not counted (see Reports). Counting from the first edge that sees the reset high again as edge 1, the write side stays empty up to edge 5 and accepts reports from edge 6 on. This synchronizer has no bypass: while ``test_mode`` is high the write side still follows the reset pins three core edges late. Release 1.1 emptied the write side at edge 1 and accepted reports from edge 4 (see *Integration notes for the INT sink digest engine*, section "Release 1.2").
 
 A core reset leaves a report that the egress already holds in place, so a transfer on ``rpt_tdata`` in progress completes. No header beat is accepted while the core logic is in reset, and no report is offered while the egress is in reset.
 
@@ -240,7 +240,7 @@ The report fields, from bit 0 up:
    * - 255 to 248
      - Zero.
 
-Reports of one pipe leave in the order of their headers. A pipe queues four reports. A report that finds its pipe's queue full is lost and counted, and the overrun and malformed counts then stay with the pipe for its next report. The merge takes at most one report a cycle into the 128-entry FIFO, round robin over the pipes whose reports are complete in that cycle, starting after the pipe taken last. A report that finds the FIFO full, or the FIFO held empty by a reset, is lost and counted. Every lost report is counted exactly once, in the drop count of a later report of its pipe that reaches the FIFO: a report lost in the pipe's queue is counted in the next report that the pipe queues, and a report lost at the merge in the next report of that pipe that the merge writes. The overrun and malformed counts that a report lost at the merge carried are added to that next report too. The pipe's own counts restart at zero when it is reset. The merge's drop count of a pipe is kept through a power cycle of the pipes and cleared only by a core reset.
+Reports of one pipe leave in the order of their headers. A pipe queues four reports. A report that finds its pipe's queue full is lost and counted, and the overrun and malformed counts then stay with the pipe for its next report. The merge takes at most one report a cycle into the 128-entry FIFO, round robin over the pipes whose reports are complete in that cycle, starting after the pipe taken last. A report that finds the FIFO full, or the FIFO held empty by a reset, is lost and counted. A report that the FIFO has taken is emptied with it by either reset and is not counted, with the overrun and malformed counts that it carried; this includes reports written at the first three core edges of a reset, before the write side empties (see Clocks and resets). The read side's reset clears the read pointer at its first management edge, so in those three edges the write side may see that pointer jump to zero and take the FIFO for full. A report written then may be refused and counted instead, never both and never neither. Every lost report is counted exactly once, in the drop count of a later report of its pipe that reaches the FIFO: a report lost in the pipe's queue is counted in the next report that the pipe queues, and a report lost at the merge in the next report of that pipe that the merge writes. The overrun and malformed counts that a report lost at the merge carried are added to that next report too. The pipe's own counts restart at zero when it is reset. The merge's drop count of a pipe is kept through a power cycle of the pipes and cleared only by a core reset.
 
 Power control
 -------------

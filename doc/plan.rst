@@ -497,7 +497,7 @@ The effects of ``core_rst_n`` and ``mgmt_rst_n`` at the ports are specified in *
      - Held for 16 cycles of the running pipe clock at each power-up. It clears the pipe's control registers and counts, and the table clear follows its release.
      - Held low with the clock stopped.
 
-Both resets must be held for at least 16 cycles of ``core_clk`` and 16 cycles of ``mgmt_clk``. The longest chain that a reset must clear is in the report FIFO. The reset reaches the other domain asynchronously. The read side clears its pointers at the next management edge. The write side takes the reset through a two-stage synchronizer into ``write_open``, which closes the FIFO to the merge at the third core edge, and clears its pointers at the fourth, so that the merge never sees ``write_ready`` high at the edge that empties the FIFO. The two stages of each Gray pointer synchronizer, which have no reset, then need two more edges of their clock to carry the cleared pointer. The cleared write pointer therefore reaches the read side after four core edges and two management edges, and the cleared read pointer reaches the write side after three management edges and two core edges, after which both sides hold the empty state whichever leaves reset first. The other units clear at their first edge in reset, the pipes are clamped from that edge and get 16 cycles of reset from the sequencer, and the power handshake synchronizers are not reset and carry the true level within two edges. Sixteen cycles of each clock cover these edges with a wide margin, and both clocks must run while either reset is asserted.
+Both resets must be held for at least 16 cycles of ``core_clk`` and 16 cycles of ``mgmt_clk``. The longest chain that a reset must clear is in the report FIFO. The reset reaches the other domain asynchronously. The read side clears its pointers at the next management edge. The write side takes the reset through a two-stage synchronizer into ``write_open``, which closes the FIFO to the merge at the third core edge, and clears its pointers at the fourth, so that the merge never sees ``write_ready`` high at the edge that empties the FIFO. The two stages of each Gray pointer synchronizer, which have no reset, then need two more edges of their clock to carry the cleared pointer. The cleared write pointer therefore reaches the read side after four core edges and two management edges, and the cleared read pointer, published at the read side's first edge in reset, reaches the write side after one management edge and two core edges, after which both sides hold the empty state whichever leaves reset first. The write side keeps running for three core edges after the read side may have cleared its pointer, so in those edges it can see that pointer jump to zero through its synchronizer. The only effect is on ``full``, which may then refuse a report that would otherwise have entered the FIFO only to be emptied, and the refused report is counted. The other units clear at their first edge in reset, the pipes are clamped from that edge and get 16 cycles of reset from the sequencer, and the power handshake synchronizers are not reset and carry the true level within two edges. Sixteen cycles of each clock cover these edges with a wide margin, and both clocks must run while either reset is asserted.
 
 Test
 ----
@@ -550,7 +550,7 @@ Reset sweeps
 
 A sweep trial places one reset, or both, against one crossing in an otherwise idle design. The reset is asserted 3 ps after a target edge, so the next edge of each clock is the first that sees it. Over the trials of one sweep the target takes every edge of both clocks around the crossing. The first edge in reset therefore falls on each step of the crossing in turn, whatever the phase of the two clocks in that trial.
 
-In the FIFO sweep the trial first measures, from the timestamp of a calibration report, the core cycle in which a report enters the FIFO after its start beat. The timestamp counts from the first edge after the two-stage release of the core reset, two edges after the first edge that sees ``core_rst_n`` high. It then sends one reporting header, so that the FIFO write falls in a known core cycle *W*. The targets are the core edges from *W* − 2 to *W* + 12 and the management edges from three before the first stage of the write pointer's synchronizer to seven after it. The first edges in reset thus cover the write, the write pointer's Gray publication and both synchronizer stages, the read, the read pointer's Gray publication and both stages of its synchronizer, with an edge to spare at each end. The run fails if any of those edges is not the first edge in reset of some trial. With one reset alone ``rpt_tready`` is low from before the report arrives until the reset ends, and with both resets it is high.
+In the FIFO sweep the trial first measures, from the timestamp of a calibration report, the core cycle in which a report enters the FIFO after its start beat. The timestamp counts from the first edge after the two-stage release of the core reset, two edges after the first edge that sees ``core_rst_n`` high. It then sends one reporting header, so that the FIFO write falls in a known core cycle *W*. The targets are the core edges from *W* − 6 to *W* + 12 and the management edges from three before the first stage of the write pointer's synchronizer to seven after it. The first edges in reset thus cover the write at each of the write side's first four edges in reset, the write pointer's Gray publication and both synchronizer stages, the read, the read pointer's Gray publication and both stages of its synchronizer, with an edge to spare at each end. The run fails if any of those edges is not the first edge in reset of some trial. With one reset alone ``rpt_tready`` is low from before the report arrives until the reset ends, and with both resets it is high.
 
 .. list-table::
    :header-rows: 1
