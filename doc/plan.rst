@@ -537,7 +537,7 @@ The testbench drives the pins of ``int_sink`` and checks them against the refere
      - The power-on reset from the start state, then six resets of both in traffic at random points, three of them with ``rpt_tready`` random, each with a header in the first core cycle after it. The reset sweeps follow. The start state is random only where the simulator draws it (see Random start).
    * - Each reset in every cycle of a report FIFO pointer crossing
      - ``+test=core_reset``, ``+test=mgmt_reset``, ``+test=both_resets``
-     - 26 trials in each run, one for every core edge and every management edge of the crossing of both Gray pointers (see Reset sweeps). After each trial the FIFO must hold exactly its 128 entries and the egress's two, and every report beyond them must be counted.
+     - 29 trials in each run, one for every core edge and every management edge of the crossing of both Gray pointers and of the write side's reset (see Reset sweeps). After each trial the FIFO must hold exactly its 128 entries and the egress's two, and every report beyond them must be counted.
    * - Each reset in every cycle of both power handshake synchronizers
      - ``+test=core_reset``, ``+test=mgmt_reset``, ``+test=both_resets``
      - 62 to 66 trials in each run, one for every edge of both clocks around the request crossing and the acknowledge crossing, in power-offs and in power-ups, and two with the request changing in the first management cycle after the reset (see Reset sweeps).
@@ -550,7 +550,7 @@ Reset sweeps
 
 A sweep trial places one reset, or both, against one crossing in an otherwise idle design. The reset is asserted 3 ps after a target edge, so the next edge of each clock is the first that sees it. Over the trials of one sweep the target takes every edge of both clocks around the crossing. The first edge in reset therefore falls on each step of the crossing in turn, whatever the phase of the two clocks in that trial.
 
-In the FIFO sweep the trial first measures, from the timestamp of a calibration report, the core cycle in which a report enters the FIFO after its start beat. The timestamp counts from the first edge after the two-stage release of the core reset, two edges after the first edge that sees ``core_rst_n`` high. It then sends one reporting header, so that the FIFO write falls in a known core cycle *W*. The targets are the core edges from *W* − 6 to *W* + 12 and the management edges from three before the first stage of the write pointer's synchronizer to seven after it. The first edges in reset thus cover the write at each of the write side's first four edges in reset, the write pointer's Gray publication and both synchronizer stages, the read, the read pointer's Gray publication and both stages of its synchronizer, with an edge to spare at each end. The run fails if any of those edges is not the first edge in reset of some trial. With one reset alone ``rpt_tready`` is low from before the report arrives until the reset ends, and with both resets it is high.
+In the FIFO sweep the trial first measures, from the timestamp of a calibration report, the core cycle in which a report enters the FIFO after its start beat. The timestamp counts from the first edge after the two-stage release of the core reset, two edges after the first edge that sees ``core_rst_n`` high. It then sends one reporting header, so that the FIFO write falls in a known core cycle *W*. The targets are the core edges from *W* − 5 to *W* + 12 and the management edges from three before the first stage of the write pointer's synchronizer to seven after it. The first edges in reset thus cover the write at each of the write side's first four edges in reset, the write pointer's Gray publication and both synchronizer stages, the read, the read pointer's Gray publication and both stages of its synchronizer, with an edge to spare at each end. The run fails if any of those edges is not the first edge in reset of some trial. With one reset alone ``rpt_tready`` is low from before the report arrives until the reset ends, and with both resets it is high.
 
 .. list-table::
    :header-rows: 1
@@ -563,7 +563,7 @@ In the FIFO sweep the trial first measures, from the timestamp of a calibration 
      - 0, since the pipe's and the merge's counts restart
    * - ``mgmt_rst_n``
      - Never delivered after the reset, which clears the egress and empties the FIFO
-     - 1 if the FIFO's write side emptied at or before the edge of the write, which is the fourth core edge in reset, and 0 if the report was already in the FIFO
+     - 1 if the FIFO's write side emptied at or before the edge of the write, which is the fourth core edge in reset, and 0 if the report was already in the FIFO. The interface also allows 1 before that edge, where the write side has seen the cleared read pointer and takes the FIFO for full. The testbench requires 0 there, which the sweeps have always met, since the zero-delay simulation shows that case only when the write pointer stands exactly 128 entries ahead.
    * - Both
      - Never delivered unless taken before the reset
      - 0
@@ -571,6 +571,8 @@ In the FIFO sweep the trial first measures, from the timestamp of a calibration 
 After every trial the FIFO is filled with ``rpt_tready`` low from 36 reporting headers on each stream. Exactly 130 reports must then leave, the FIFO's 128 entries and the egress's two registers, and the next report of each pipe must count every other one.
 
 The release sweep of ``+test=mgmt_reset`` places a report's FIFO write at every core edge from three before to seven after the first core edge that sees ``mgmt_rst_n`` high. Up to the fourth such edge, when the write side's synchronizer has carried the release, the report must be dropped and counted. From the sixth it must be written and delivered. At the fifth either is correct, but never both and never neither.
+
+The write side's emptying edge in reset and its first accepting edge after release are settings of the testbench, ``+fifo_empty_edge`` (4) and ``+fifo_accept_edge`` (6). With 1 and 4 they describe release 1.1, whose RTL then fails the sweep at the emptying edge with a drop count of 0 (*ECO 1 testbench*).
 
 The handshake sweep first makes four power-offs and four power-ups without a reset, at the clock phases that the run draws, and records in which core cycle and management edge after the request's first sampling edge ``pwr_off_ack`` is seen to change. The request window runs from three core and two management edges before that sampling edge to four and three after it. The acknowledge window runs from seven core and five management edges before the earliest change seen to two and one after the latest. It holds the sequencer's last step and both stages of the acknowledge synchronizer at any phase. Every edge of both windows is a target in a power-off and in a power-up. After a management reset ``pwr_off_ack`` must change within one management edge of the references. After a core reset the pipes must stay off while ``pwr_off_req`` is high, and power up in full once it is low. A fall of ``pwr_off_ack`` that was already in the synchronizer may still reach the pin in the first three management edges of a core reset, and from the fourth the pin must be high. Two more trials change the request in the first management cycle after a reset ends, and ``pwr_off_ack`` must then settle at the requested level.
 
