@@ -328,3 +328,23 @@ overflow until global routing gives the routing figure.
      - 0
      - 6,279.6 / 4,402.7 (cell area)
      - ``make_signoff_4.rst``
+   * - ECO 1 testbench
+     - int_sink
+     - strict FIFO sweep on the patched RTL and on the release 1.1 RTL, design and bench checks of ``int_sink_eco1``
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     - ``eco1_bench.rst``
+   * - ECO 1 layout
+     - int_sink
+     - patched RTL synthesized, its changed cones taken into release 1.1's routed top, 80 nets routed again, final reports
+     - +41.3 (flow)
+     - 0
+     - +11.2 (fast, flow)
+     - not read
+     - 41 (as release 1.1)
+     - 33,285 cells
+     - ``eco1_layout.rst``
