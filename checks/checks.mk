@@ -12,13 +12,32 @@ SCAN_TOP_NETLIST ?= build/int_sink/6_final.v
 SCAN_TOP_CHAINS ?= build/int_sink/scan_chains.txt
 CLAMP_DEF ?= build/int_sink/6_final.def
 CLAMP_PIPE_LEF ?= build/sink_pipe/views/sink_pipe.lef
-XPROP_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2> /dev/null)
+design_rtl = $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(1) 2> /dev/null)
+XPROP_DESIGN := design.json
+XPROP_RTL := $(call design_rtl,$(XPROP_DESIGN))
+XPROP_PIPE_RTL := rtl/pipe/%
+TOP_CHECKS := $(CHECKS)
 
 .PHONY: own-checks own-checks-bad check-scan check-scan-pipe check-scan-top check-scan-bad \
-    check-xprop check-xprop-bad check-clamps check-clamps-bad
+    check-xprop check-xprop-bad check-clamps check-clamps-bad \
+    own-checks-eco1 check-scan-top-eco1 check-xprop-eco1 check-clamps-eco1
 
 own-checks: check-scan check-xprop check-clamps
 own-checks-bad: check-scan-bad check-xprop-bad check-clamps-bad
+
+# The top's checks also run on ECO 1's layout and patched RTL, with the release's partition and
+# chain files, and write to a folder of their own. These settings override the command line, so
+# that an input named there for the release's top never stands in for the ECO's.
+ECO1_TOP := build/int_sink_eco1
+
+own-checks-eco1: check-scan-top-eco1 check-xprop-eco1 check-clamps-eco1
+
+check-scan-top-eco1 check-xprop-eco1 check-clamps-eco1: override TOP_CHECKS := $(CHECKS)/int_sink_eco1
+check-scan-top-eco1: override SCAN_TOP_NETLIST := $(ECO1_TOP)/6_final.v
+check-xprop-eco1: override XPROP_DESIGN := designs/int_sink_eco1.json
+check-xprop-eco1: override XPROP_RTL := $(call design_rtl,designs/int_sink_eco1.json)
+check-xprop-eco1: override XPROP_PIPE_RTL := $(ECO1_TOP)/source/rtl/pipe/%
+check-clamps-eco1: override CLAMP_DEF := $(ECO1_TOP)/6_final.def
 
 # $(call require,FILES)
 define require
@@ -55,12 +74,12 @@ check-scan-pipe: $(CELL_MODELS)
 	$(call scan_bench,$(CHECKS)/scan/pipe,sink_pipe_scan_tb,$(SCAN_PIPE_NETLIST),--pipe $(SCAN_PIPE_CHAINS))
 	$(call scan_shift,$(CHECKS)/scan/pipe,sink_pipe_scan_tb)
 
-check-scan-top: $(CELL_MODELS)
+check-scan-top check-scan-top-eco1: $(CELL_MODELS)
 	$(call require,$(SCAN_PIPE_NETLIST) $(SCAN_PIPE_CHAINS) $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS))
 	@echo "scan shift of $(SCAN_TOP_NETLIST) with $(SCAN_PIPE_NETLIST) in its partitions"
-	$(call scan_bench,$(CHECKS)/scan/top,int_sink_scan_tb,$(SCAN_PIPE_NETLIST) $(SCAN_TOP_NETLIST),\
+	$(call scan_bench,$(TOP_CHECKS)/scan/top,int_sink_scan_tb,$(SCAN_PIPE_NETLIST) $(SCAN_TOP_NETLIST),\
 	    --pipe $(SCAN_PIPE_CHAINS) --top $(SCAN_TOP_CHAINS))
-	$(call scan_shift,$(CHECKS)/scan/top,int_sink_scan_tb)
+	$(call scan_shift,$(TOP_CHECKS)/scan/top,int_sink_scan_tb)
 
 SCAN_BAD_CASE := tests/cases/scan_skipped_flop.txt
 SCAN_BAD_CHAIN = $(shell awk '$$1 == "chain" {print $$2}' $(SCAN_BAD_CASE))
@@ -84,25 +103,25 @@ XPROP_STUB := tests/xprop/sink_pipe_unknown.sv
 
 # $(call xprop_lists,FOLDER,RTL_PREFIX)
 define xprop_lists
-	@test -n "$(XPROP_RTL)" || { echo "design.json lists no RTL"; exit 1; }
+	@test -n "$(XPROP_RTL)" || { echo "$(XPROP_DESIGN) lists no RTL"; exit 1; }
 	@mkdir -p $(1)
 	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(addprefix $(2),$(XPROP_RTL)) $(XPROP_BENCH) > $(1)/reset.f
-	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(addprefix $(2),$(filter-out rtl/pipe/%,$(XPROP_RTL))) \
+	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(addprefix $(2),$(filter-out $(XPROP_PIPE_RTL),$(XPROP_RTL))) \
 	    $(XPROP_STUB) $(XPROP_BENCH) > $(1)/clamped.f
 endef
 
-check-xprop: $(CELL_MODELS)
-	$(call xprop_lists,$(CHECKS)/xprop/design,)
-	$(call simulate_rtl,$(CHECKS)/xprop/design/reset.f,int_sink_xprop_tb,$(CHECKS)/xprop/design/reset.log) \
-	    || { tail -20 $(CHECKS)/xprop/design/reset.log; exit 1; }
-	@grep '^xprop' $(CHECKS)/xprop/design/reset.log
-	@grep -q '^xprop: design from an unknown state, .*, 0 unknown$$' $(CHECKS)/xprop/design/reset.log \
-	    || { echo "$(CHECKS)/xprop/design/reset.log: no pass"; exit 1; }
-	$(call simulate_rtl,$(CHECKS)/xprop/design/clamped.f,int_sink_xprop_tb,$(CHECKS)/xprop/design/clamped.log,\
-	    +pipes_unknown) || { tail -20 $(CHECKS)/xprop/design/clamped.log; exit 1; }
-	@grep '^xprop' $(CHECKS)/xprop/design/clamped.log
-	@grep -q '^xprop: pipes unknown and clamped, .*, 0 unknown$$' $(CHECKS)/xprop/design/clamped.log \
-	    || { echo "$(CHECKS)/xprop/design/clamped.log: no pass"; exit 1; }
+check-xprop check-xprop-eco1: $(CELL_MODELS)
+	$(call xprop_lists,$(TOP_CHECKS)/xprop/design,)
+	$(call simulate_rtl,$(TOP_CHECKS)/xprop/design/reset.f,int_sink_xprop_tb,$(TOP_CHECKS)/xprop/design/reset.log) \
+	    || { tail -20 $(TOP_CHECKS)/xprop/design/reset.log; exit 1; }
+	@grep '^xprop' $(TOP_CHECKS)/xprop/design/reset.log
+	@grep -q '^xprop: design from an unknown state, .*, 0 unknown$$' $(TOP_CHECKS)/xprop/design/reset.log \
+	    || { echo "$(TOP_CHECKS)/xprop/design/reset.log: no pass"; exit 1; }
+	$(call simulate_rtl,$(TOP_CHECKS)/xprop/design/clamped.f,int_sink_xprop_tb,$(TOP_CHECKS)/xprop/design/clamped.log,\
+	    +pipes_unknown) || { tail -20 $(TOP_CHECKS)/xprop/design/clamped.log; exit 1; }
+	@grep '^xprop' $(TOP_CHECKS)/xprop/design/clamped.log
+	@grep -q '^xprop: pipes unknown and clamped, .*, 0 unknown$$' $(TOP_CHECKS)/xprop/design/clamped.log \
+	    || { echo "$(TOP_CHECKS)/xprop/design/clamped.log: no pass"; exit 1; }
 
 # Each bad input is a patch that is applied to a copy of the RTL. Its line "Expected: TEXT"
 # gives the finding that the check must report.
@@ -136,15 +155,15 @@ define clamp_coverage
 	$(call openroad_script,checks/clamp_coverage.py $(1) $(CLAMP_PIPE_LEF),$(2))
 endef
 
-check-clamps:
+check-clamps check-clamps-eco1:
 	$(call require,$(CLAMP_DEF) $(CLAMP_PIPE_LEF))
 	@echo "clamp coverage of $(CLAMP_DEF)"
-	@mkdir -p $(CHECKS)/clamps
-	@$(call clamp_coverage,$(CLAMP_DEF),$(CHECKS)/clamps/coverage.log); status=$$?; \
-	grep '^clamps: FAIL' $(CHECKS)/clamps/coverage.log | head -20; \
-	grep -E '^clamps: ([0-9]+ output pins|pass|FAIL,)' $(CHECKS)/clamps/coverage.log || tail -20 $(CHECKS)/clamps/coverage.log; \
-	echo "all findings in $(CHECKS)/clamps/coverage.log"; \
-	[ $$status = 0 ] && grep -qx 'clamps: pass' $(CHECKS)/clamps/coverage.log
+	@mkdir -p $(TOP_CHECKS)/clamps
+	@$(call clamp_coverage,$(CLAMP_DEF),$(TOP_CHECKS)/clamps/coverage.log); status=$$?; \
+	grep '^clamps: FAIL' $(TOP_CHECKS)/clamps/coverage.log | head -20; \
+	grep -E '^clamps: ([0-9]+ output pins|pass|FAIL,)' $(TOP_CHECKS)/clamps/coverage.log || tail -20 $(TOP_CHECKS)/clamps/coverage.log; \
+	echo "all findings in $(TOP_CHECKS)/clamps/coverage.log"; \
+	[ $$status = 0 ] && grep -qx 'clamps: pass' $(TOP_CHECKS)/clamps/coverage.log
 
 CLAMP_BAD_CASE := tests/cases/clamp_bypassed.txt
 CLAMP_BAD_PIN = $(shell awk '$$1 == "pin" {print $$2}' $(CLAMP_BAD_CASE))

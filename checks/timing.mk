@@ -4,15 +4,19 @@
 CHECKS_TIMING := build/checks_timing
 
 # Sign-off exports of the two levels: the netlist in layout/ and each corner's parasitics in
-# parasitics/. A run on another export names it, such as TOP_SIGNOFF=build/signoff_top_timing.
+# parasitics/. A run on another export names it, such as TOP_SIGNOFF=build/signoff_top_timing,
+# or ECO1_SIGNOFF for ECO 1's top.
 TOP_SIGNOFF ?= build/signoff_top_full
 PIPE_SIGNOFF ?= build/signoff_pipe_full
+ECO1_SIGNOFF ?= build/signoff_eco1_full
+TOP_LAYOUT := build/int_sink/6_final.def
+TOP_CHECKS_TIMING := $(CHECKS_TIMING)
 
 FLAT_CORNERS := slow fast
 FLAT_MODES := func=flow/int_sink/int_sink.sdc pipes_off=flow/int_sink/int_sink_pipes_off.sdc \
     shift=flow/int_sink/int_sink_shift.sdc
 FLAT_DESIGN = FLAT_TOP=int_sink FLAT_INSTANCES="u_pipe0 u_pipe1 u_pipe2 u_pipe3" FLAT_CLOCK_PIN=clk \
-    FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v FLAT_TOP_LAYOUT=build/int_sink/6_final.def \
+    FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v FLAT_TOP_LAYOUT=$(TOP_LAYOUT) \
     FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/%CORNER%.spef \
     FLAT_PARTITION_NETLIST=$(PIPE_SIGNOFF)/layout/final.v FLAT_PARTITION_LAYOUT=build/sink_pipe/6_final.def \
     FLAT_PARTITION_SPEF=$(PIPE_SIGNOFF)/parasitics/%CORNER%.spef
@@ -42,14 +46,25 @@ SMALL_LATE_CLOCK = $(call small_design,partition_late_clock) SKEW_BOUND=28 SKEW_
 MEMORIES := fakeram_256x64,fakeram7_128x64,fakeregfile_128x64
 
 .PHONY: check-flat-timing check-flat-timing-bad check-vt check-vt-bad check-skew check-skew-bad \
-    check-layout check-layout-bad checks-timing checks-timing-bad
+    check-layout check-layout-bad checks-timing checks-timing-bad \
+    checks-timing-eco1 check-flat-timing-eco1 check-vt-eco1 check-skew-eco1 check-layout-eco1
 
 checks-timing: check-flat-timing check-vt check-skew check-layout
 checks-timing-bad: check-flat-timing-bad check-vt-bad check-skew-bad check-layout-bad
 
+# The same checks on ECO 1's layout and its sign-off export, with results of their own. These
+# settings override the command line, like those of the ECO's other checks.
+ECO1_TIMING_CHECKS := check-flat-timing-eco1 check-vt-eco1 check-skew-eco1 check-layout-eco1
+
+checks-timing-eco1: $(ECO1_TIMING_CHECKS)
+
+$(ECO1_TIMING_CHECKS): override TOP_SIGNOFF := $(ECO1_SIGNOFF)
+$(ECO1_TIMING_CHECKS): override TOP_LAYOUT := build/int_sink_eco1/6_final.def
+$(ECO1_TIMING_CHECKS): override TOP_CHECKS_TIMING := $(CHECKS_TIMING)/int_sink_eco1
+
 # With the pipes off, no path may leave a partition: every output must stop at a closed clamp.
-check-flat-timing:
-	@$(call flat_timing,$(CHECKS_TIMING)/flat,$(FLAT_MODES),$(FLAT_CORNERS),$(FLAT_DESIGN) FLAT_CLAMPED_MODES=pipes_off)
+check-flat-timing check-flat-timing-eco1:
+	@$(call flat_timing,$(TOP_CHECKS_TIMING)/flat,$(FLAT_MODES),$(FLAT_CORNERS),$(FLAT_DESIGN) FLAT_CLAMPED_MODES=pipes_off)
 
 # The clamped small design must pass with both clamps closed, so that its failure with one clamp
 # left free comes from that clamp alone.
@@ -66,10 +81,10 @@ check-flat-timing-bad:
 	    || { echo "the flat timing check failed $(SMALL_CASE)/clamped_one_free.sdc, but not on its open clamp"; exit 1; }
 	@echo "the flat timing check rejects $(SMALL_CASE)/clamped_one_free.sdc, as it must"
 
-check-vt:
+check-vt check-vt-eco1:
 	@python3 checks/timing/vt_share.py --top $(TOP_SIGNOFF)/layout/final.v --top-module int_sink \
 	    --partition $(PIPE_SIGNOFF)/layout/final.v --partition-module sink_pipe --macros $(MEMORIES) \
-	    --top-layout build/int_sink/6_final.def --partition-layout build/sink_pipe/6_final.def
+	    --top-layout $(TOP_LAYOUT) --partition-layout build/sink_pipe/6_final.def
 
 check-vt-bad:
 	@if python3 checks/timing/vt_share.py --top $(SMALL_CASE)/top.v --top-module small_top \
@@ -77,19 +92,19 @@ check-vt-bad:
 	    echo "the SLVT check passed a partition of mostly SLVT cells"; exit 1; fi
 	@echo "the SLVT check rejects tests/cases/vt_share_bad.v, as it must"
 
-check-skew:
-	@$(call clock_skew,$(CHECKS_TIMING)/skew,flow/int_sink/int_sink.sdc,$(FLAT_CORNERS),$(FLAT_DESIGN) $(SKEW_SETTINGS))
+check-skew check-skew-eco1:
+	@$(call clock_skew,$(TOP_CHECKS_TIMING)/skew,flow/int_sink/int_sink.sdc,$(FLAT_CORNERS),$(FLAT_DESIGN) $(SKEW_SETTINGS))
 
 check-skew-bad:
 	@if $(call clock_skew,$(CHECKS_TIMING)/skew_bad,$(SMALL_CASE)/small.sdc,$(FLAT_CORNERS),$(SMALL_LATE_CLOCK)); then \
 	    echo "the clock skew check passed a partition clocked late"; exit 1; fi
 	@echo "the clock skew check rejects $(SMALL_CASE)/partition_late_clock.spef, as it must"
 
-check-layout:
+check-layout check-layout-eco1:
 	@status=0; \
 	$(call check_floorplan,--routed build/sink_pipe/6_final.def,flow/sink_pipe,signoff/sink_pipe.limits.toml) \
 	    || status=1; \
-	$(call check_floorplan,--top build/int_sink/6_final.def,flow/int_sink,signoff/int_sink.limits.toml \
+	$(call check_floorplan,--top $(TOP_LAYOUT),flow/int_sink,signoff/int_sink.limits.toml \
 	    --partition-lef build/sink_pipe/views/sink_pipe.lef) || status=1; \
 	exit $$status
 
