@@ -348,3 +348,13 @@ overflow until global routing gives the routing figure.
      - 41 (as release 1.1)
      - 33,285 cells
      - ``eco1_layout.rst``
+   * - int_sink_eco1 sign-off 1
+     - int_sink
+     - whole sign-off of ECO 1's top with ``--record``: SIGNOFF PASS
+     - +40.1 (sign-off)
+     - 0
+     - +11.5 (fast, sign-off)
+     - not read
+     - 0
+     - 4,403.2 (cell area)
+     - ``eco1_signoff_1.rst``

@@ -16,6 +16,25 @@ int_sink,setup_slack_ns,0.041121
 int_sink,synth_cells,12146
 int_sink,timed_endpoints,38876
 int_sink,wire_length_um,457572
+int_sink_eco1,bench_cycles,3733
+int_sink_eco1,bench_mpps_per_pipe,524.2
+int_sink_eco1,bench_workload_end_ns,3149.1
+int_sink_eco1,bench_workload_start_ns,327.9
+int_sink_eco1,cell_area_um2,4403.22
+int_sink_eco1,core_area_um2,107984
+int_sink_eco1,die_area_um2,107984
+int_sink_eco1,eco_changed_cells,77
+int_sink_eco1,eco_rerouted_nets,117
+int_sink_eco1,excepted_endpoints,140
+int_sink_eco1,exceptions,16
+int_sink_eco1,hold_slack_ns,0.011534
+int_sink_eco1,max_delays_ns,0.941
+int_sink_eco1,period_ns,0.941
+int_sink_eco1,power_mw,167.251
+int_sink_eco1,setup_slack_ns,0.040063
+int_sink_eco1,synth_cells,12131
+int_sink_eco1,timed_endpoints,38882
+int_sink_eco1,wire_length_um,457772
 sink_pipe,bench_cycles,3739
 sink_pipe,bench_mpps_per_pipe,524.2
 sink_pipe,bench_workload_end_ns,3155.6
