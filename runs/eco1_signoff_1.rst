@@ -52,7 +52,7 @@ second synchronizer stage stuck at 1, and bit 6 of the write pointer's value und
      - 38,882
 
 The worst setup path is the release's, from a report beat register of ``u_rpt_merge`` to a slot
-register, 1.0 ps shorter of slack here. The ECO did not touch that path's cells. Its wires near
-the FIFO's write side were not rerouted either (no net was rerouted that the changed cells do not
-touch, *ECO 1 layout*), so the difference comes from the new loads on the neighbouring clock leaf
-and the extraction of the changed nets beside it; it was not traced further.
+register, with 1.0 ps less slack here. The ECO did not touch that path's cells, and no net was
+rerouted that the changed cells do not touch (*ECO 1 layout*). The cause of the difference was not
+traced. The two new loads on a clock leaf of the hub and the extraction of the rerouted nets
+beside the path are the candidates.
