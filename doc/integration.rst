@@ -1,16 +1,16 @@
 Integration notes for the INT sink digest engine
 ================================================
 
-The INT sink digest engine (``int_sink``) is an L-shaped block of 463.968 x 232.740 um in ASAP7, less a notch of 62.208 x 110.430 um at its northeast corner that is left to the rewrite stage. It holds four placements of the hardened partition ``sink_pipe`` (189.162 x 98.550 um each) on the switchable rail VDD_SW, and the always-on top logic on VDD. Both levels pass their whole sign-off runs (*int_sink sign-off 3*). One project check, the clock offset between the levels, is open and listed at the end of these notes. The functions at the pins are specified in *Interface of the INT sink digest engine* and the design in *Plan of the INT sink digest engine*. These notes give what the chip needs beyond them.
+The INT sink digest engine (``int_sink``) is an L-shaped block of 463.968 x 232.740 um in ASAP7, less a notch of 62.208 x 110.430 um at its northeast corner that is left to the rewrite stage. It holds four placements of the hardened partition ``sink_pipe`` (189.162 x 98.550 um each) on the switchable rail VDD_SW, and the always-on top logic on VDD. The functions at the pins are specified in *Interface of the INT sink digest engine* and the design in *Plan of the INT sink digest engine*. These notes give what the chip needs beyond them.
 
-Every figure names the run that produced it, and the run records are in ``runs/``. Unless a line says otherwise, the figures of both levels are those of the layouts of release 1.1, which ``make signoff`` built from a clean checkout of commit db6c5d2 (*make signoff 4*). The partition's layout there is the same as in release 1.0 (*make signoff 3*) and in sink_pipe sign-off 6 of *sink_pipe clock tree 2*, and the top's differs from release 1.0 in its clock gates at the partition pins and in hold cells (*int_sink clock tree 4*).
+These notes describe release 1.2, which is release 1.1 with ECO 1, a functional change to the report FIFO's write-side reset made on release 1.1's routed top (section "Release 1.2"). The partition, the ports, the pins and the floorplan are release 1.1's. Every figure names the run that produced it, and the run records are in ``runs/``. Unless a line says otherwise, the figures of both levels are those of the layouts of release 1.1, which ``make signoff`` built from a clean checkout of commit db6c5d2 (*make signoff 4*). The partition's layout there is the same as in release 1.0 (*make signoff 3*) and in sink_pipe sign-off 6 of *sink_pipe clock tree 2*, and the top's differs from release 1.0 in its clock gates at the partition pins and in hold cells (*int_sink clock tree 4*). ECO 1 changes 77 of the top's cells and leaves these figures within 1 ps (*int_sink_eco1 sign-off 1*).
 
 Hand-off files
 --------------
 
-``make THREADS=2 handoff`` builds the hand-off in ``build/handoff`` from a clean checkout, running the flows of both levels as far as they are needed. The partition's abstract, timing views, mean insertion delays (overall and by pin), parasitics and view constraints are symbolic links into ``build/sink_pipe/views``, which is the folder that the top's flow and the top's views read, so the top was built and characterized on exactly these files. All other files are copies or are written in ``build/handoff``. Copy the folder with ``cp -rL`` to resolve the links. ``SHA256SUMS`` lists the content hash of every hand-off file, and the logs and constraint copies of the view sessions beside them are not part of the hand-off.
+``make THREADS=2 handoff`` builds release 1.2's hand-off in ``build/handoff`` from a clean checkout, running the flows of both levels and ECO 1 as far as they are needed. The top's files come from ECO 1's database (``build/int_sink_eco1``) and the partition's are release 1.1's. Release 1.1's hand-off is built by ``make handoff`` at commit db6c5d2. The partition's abstract, timing views, mean insertion delays (overall and by pin), parasitics and view constraints are symbolic links into ``build/sink_pipe/views``, which is the folder that the top's flow and the top's views read, so the top was built and characterized on exactly these files. All other files are copies or are written in ``build/handoff``. Copy the folder with ``cp -rL`` to resolve the links. ``SHA256SUMS`` lists the content hash of every hand-off file, and the logs and constraint copies of the view sessions beside them are not part of the hand-off.
 
-Before it writes the hashes, the rule checks that the levels belong together: the partition's GDS and views come from one routed database, the top was laid out on the partition views that are handed off, the top's views come from the top's current database, and the top's GDS is newer than the partition's GDS that it contains. A partition rebuilt on its own, or a make run with ``-o``, stops the hand-off there.
+Before it writes the hashes, the rule checks that the levels belong together: the partition's GDS and views come from one routed database, release 1.1's top was laid out on the partition views that are handed off, ECO 1 was made from that top's current database and netlist and routed from its own patch, the top's views come from the ECO's current database, and the top's GDS is newer than the partition's GDS that it contains. A partition rebuilt on its own, or a make run with ``-o``, stops the hand-off there.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +62,7 @@ Before it writes the hashes, the rule checks that the levels belong together: th
      - all
    * - ``int_sink/int_sink.gds``
      - top layout with the four partition instances merged in from ``sink_pipe.gds``
-     - GDS stream of the routed top
+     - GDS stream of ECO 1's routed top
      - all
    * - ``int_sink/int_sink.lef``
      - abstract with signal pins on M4 and M5, supply pins on the M9 straps (each bump site also as a pin of its own), VDD and VSS pins at the die edge on M1, M2 and M6, and blockages on the device layers and M1 to M9 over the L only
@@ -86,7 +86,7 @@ Before it writes the hashes, the rule checks that the levels belong together: th
      - SS
    * - ``int_sink/int_sink.v``
      - final netlist, without taps, fill and decaps, with the partitions as instances of ``sink_pipe``
-     - final step of the top's flow
+     - final step of ECO 1
      - all
    * - ``int_sink/int_sink_pg.v``
      - the same netlist with supply connections (the partitions' ``VDD`` on ``VDD_SW``)
@@ -105,8 +105,8 @@ Before it writes the hashes, the rule checks that the levels belong together: th
      - flow files, copied
      - all
    * - ``int_sink/scan_chains.txt``, ``int_sink/scan_excluded.txt``
-     - order of every chain, and the flops kept off the chains
-     - the placement step, which stitches the chains, and the scan step
+     - order of every chain, and the flops kept off the chains (every flop with a plain master, 46 in release 1.2)
+     - the placement step of release 1.1, which stitches the chains, and ECO 1's netlist
      - all
 
 The timing views, the mean insertion delays and the view constraints are written without the input driver (``set_driving_cell``), since the views would otherwise count it into every arc and the chip would count it again. The partition's constraints leave it out when ``::partition_view`` is set. The top's common constraints set it in every mode, so the top's view sessions read copies of the constraints with that one line removed. The mode files in ``sdc/`` are the flow's own, driver included, as sign-off reads them. They source the sign-off command's helper for the mean clock arrival from where that command is installed (``/opt/signoff/sdc.tcl``), and the ``*_view.sdc`` files are the self-contained alternative.
@@ -481,6 +481,40 @@ The design has full scan with eleven chains, numbered as in *Interface of the IN
 
 The lengths and inversions are those of ``scan_chains.txt`` in the hand-off. The scan shift simulation passed all eleven chains on the routed netlists of releases 1.0 and 1.1 (*make signoff 3* and *make signoff 4*). The synchronizer flops kept off the chains are listed in ``scan_excluded.txt``: the four reset synchronizers (8 flops), the two power handshake synchronizers (4) and the two Gray pointer synchronizers of the report FIFO (32), 44 in release 1.1, and from release 1.2 the FIFO write side's reset synchronizer (2), 46 in all.
 
+Release 1.2
+-----------
+
+Release 1.2 changes one behaviour of release 1.1 and nothing at the ports. The port list, directions, pin shapes and order, bumps, power intent, constraints, port budgets and scan chains are release 1.1's, and so is the partition with all its views. The top's abstract is byte for byte release 1.1's. Its timing views differ in their figures only, by the ECO's cells.
+
+In release 1.1, a management reset could lose one report without counting it: a report that the merge wrote into the report FIFO at the very first core edge of the FIFO's write-side reset was emptied with the FIFO. ECO 1 takes either reset into the FIFO's write side through a two-stage synchronizer on ``core_clk`` and closes the FIFO to the merge one edge before the write side empties, so that the merge's counts never depend on a signal that changes asynchronously to ``core_clk``. The reset timing that a user sees at the FIFO changes as follows, counting ``core_clk`` edges from the first that sees the reset low, or high again, as edge 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Behaviour
+     - Release 1.1
+     - Release 1.2
+   * - The write side empties
+     - at edge 1
+     - at edge 4
+   * - A report written at that edge
+     - emptied with the FIFO and not counted
+     - refused, and counted once in the next report of its pipe
+   * - Reports written before that edge
+     - none, the reset is seen at edge 1
+     - edges 1 to 3: taken and emptied with the FIFO, not counted; one may instead be refused and counted where the write side has already seen the read side's cleared pointer
+   * - Reports written later in the reset
+     - refused and counted
+     - refused and counted
+   * - The write side accepts reports after the release
+     - from edge 4
+     - from edge 6
+   * - With ``test_mode`` high
+     - the reset pins reach the write side directly
+     - the write side follows the reset pins three core edges late, since the new synchronizer has no bypass
+
+The minimum reset length of 16 cycles of each clock still covers the longer chain (*Plan of the INT sink digest engine*, section "Resets"). The change is the patch ``eco/eco1_fifo_write_reset.patch`` on ``rtl/top/rpt_fifo.sv``, and the testbench's FIFO sweep now requires a report written at the emptying edge to be counted exactly once (*ECO 1 testbench*). In the layout, 40 cells were added and 37 removed on release 1.1's routed top, with every other cell in place, and the 80 nets whose connections changed were routed again (*ECO 1 layout*). The two new flops, ``u_rpt_fifo.u_write_reset_sync.stage1`` and ``stage2``, hang on a leaf of the ``core_clk`` tree in the hub and are kept off the scan chains like the other synchronizers. The list of flops off the chains in the release's flow (``flow/int_sink/scan_excluded.txt``) does not name them, since that flow builds release 1.1; a top rebuilt through the flow from the patched RTL would need them added.
+
 Open items and what is not checked
 ----------------------------------
 
@@ -490,6 +524,6 @@ Both levels are signed off by the sign-off command. In the run of release 1.1 bo
 
 Sign-off does not judge the UPF, which supply each cell is on, missing clamps, or behaviour and leakage with a domain off. The project's own checks cover part of that. Every one of the 576 partition outputs passes its own clamp gate in the always-on area, and flat timing in ``pipes_off`` finds all 576 outputs stopped at closed clamps (*make signoff 4*). A four-state simulation with the partitions' outputs unknown and clamped shows no top output unknown (*Own checks 1*). The kit states no antenna rules, so antennas are not checked at either level. DRC runs on windows drawn from the die, not on the whole layout (38 of the partition's 190 windows in *sink_pipe sign-off 1 to 4*, section "Run 3"). The memories are black boxes in DRC and LVS.
 
-One weakness of the RTL, found by the reset sweeps of the testbench, is not fixed (*Reset sweeps of the testbench*, section "Findings and what was not run"). In a management reset, a report that the merge writes into the report FIFO at the very first core edge of the FIFO's write-side reset is emptied with the FIFO and is not counted. One edge earlier the same report is dropped and counted. *Interface of the INT sink digest engine*, section "Reports", counts every lost report exactly once, in the drop count of a later report of its pipe, so that count comes out one short. The testbench accepts either outcome at that edge (*Plan of the INT sink digest engine*, section "Reset sweeps").
+Release 1.1 has one weakness of the RTL, found by the reset sweeps of the testbench (*Reset sweeps of the testbench*, section "Findings and what was not run"). In a management reset, a report that the merge writes into the report FIFO at the very first core edge of the FIFO's write-side reset is emptied with the FIFO and is not counted, so the count of lost reports that *Interface of the INT sink digest engine*, section "Reports", requires comes out one short. ECO 1 fixes it in release 1.2 (section "Release 1.2"), and it stays listed here until release 1.2's ``make signoff`` from a clean checkout passes the stricter testbench.
 
 The hand-off itself is not checked beyond the agreement of the levels described above. No check compares the pins of each abstract, timing view and netlist, reads the GDS against the abstracts, or times the views against the flat layout. The timing views cover the ``func`` mode only.
