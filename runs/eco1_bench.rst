@@ -128,6 +128,16 @@ The whole testbench ran on the ECO 1 RTL by ``signoff run signoff/int_sink_eco1.
 
 The simulation time is the sum of the CPU times that the Verilator build reports for the runs. It is not steady on a busy machine, and the release's ``+test=core_reset`` took more of it (2.41 s against 2.24 s) for fewer cycles. The twelve runs stay far below the 40 s allowed. The bench group took 276 s of wall time, of which about 270 s was the Verilator build.
 
+On the ECO's netlists
+---------------------
+
+Sign-off's gate-level simulation ran the patched testbench's twelve runs on the ECO's synthesized netlist (``build/int_sink_eco1/1_synth.v``) and on its final netlist, each from three random starts and from all ones, in *int_sink_eco1 sign-off 1*. All 24 items passed, among them::
+
+    synth/test=mgmt_reset pass passes from seed1, seed2, seed3, ones
+    final/test=mgmt_reset pass passes from seed1, seed2, seed3, ones
+
+The same run's fault check planted the release 1.1 write side and a synchronizer of one stage in copies of the patched RTL, and the testbench failed on both (``test=mgmt_reset``, 5 and 2 errors).
+
 Findings and what was not run
 -----------------------------
 
