@@ -147,4 +147,6 @@ With a core reset, alone or with the management reset, the drop count is 0 whate
 
 The testbench requires a drop count of 0 for a write before the emptying edge. The interface also allows 1 there, where the write side has seen the cleared read pointer and takes the FIFO for full (finding E5 of *Design review of the INT sink digest engine*). None of these runs met that case.
 
+A probe of the ECO's logic survives the testbench. With the write side's pointers cleared by the synchronizer's output instead of ``write_open``, the write side empties at edge 3 while ``write_ready`` is still high there, so a report written at that edge is taken and emptied at once, the loss of release 1.1 moved by two edges. ``+test=mgmt_reset`` passed on that copy with the same sweep lines as above. At the pins it cannot be told apart from a report taken at edge 3 and emptied at edge 4, which the interface allows, so no test at the pins can catch it (finding E2 of *Design review of the INT sink digest engine*). It is listed here and not answered.
+
 Not run here: coverage, mutants, gate-level simulation and the whole sign-off, which the sign-off runs of ``int_sink_eco1`` make. The partition's testbench configuration (``u_pipe0`` as the design under test) was not run with the patch, and neither were the random starts, the bad inputs of ``tests/cases`` or the nine runs other than the reset runs on the release 1.1 RTL. The release 1.1 RTL was run only in the simulator, not in the Verilator build of sign-off.
