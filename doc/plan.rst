@@ -216,7 +216,7 @@ For each pipe the merge has a boundary input register and a one-report slot that
 rpt_fifo
 ~~~~~~~~
 
-Four ``fakeregfile_128x64`` macros side by side form one FIFO of 128 entries of 256 bits. It is written on ``core_clk`` and read on ``mgmt_clk``. The 8-bit binary and Gray pointers cross through synchronizer wrappers. Each macro's write clock is gated to writes and its read clock to reads.
+Four ``fakeregfile_128x64`` macros side by side form one FIFO of 128 entries of 256 bits. It is written on ``core_clk`` and read on ``mgmt_clk``. The 8-bit binary and Gray pointers cross through synchronizer wrappers. Each macro's write clock is gated to writes and its read clock to reads. From ECO 1 (release 1.2) the write side's reset passes one more synchronizer wrapper into ``write_open``, and the write side's pointers clear on ``write_open`` (see Resets).
 
 rpt_egress
 ~~~~~~~~~~
@@ -476,7 +476,7 @@ A power-up thus takes about 280 ``core_clk`` cycles, about 0.26 us, set by the t
 Resets
 ------
 
-The effects of ``core_rst_n`` and ``mgmt_rst_n`` at the ports are specified in *Interface of the INT sink digest engine*, section "Clocks and resets". Each reset has asynchronous assertion through a reset synchronizer, and its release is synchronized in two stages. The logic resets synchronously. For the report FIFO each reset is also carried into the other clock domain through a reset synchronizer on that clock, fed with the AND of both raw resets, so that both pointers are cleared together.
+The effects of ``core_rst_n`` and ``mgmt_rst_n`` at the ports are specified in *Interface of the INT sink digest engine*, section "Clocks and resets". Each reset has asynchronous assertion through a reset synchronizer, and its release is synchronized in two stages. The logic resets synchronously. For the report FIFO each reset is also carried into the other clock domain through a reset synchronizer on that clock, fed with the AND of both raw resets, so that both pointers are cleared in the same reset. On the write side, the output of that synchronizer, whose assertion is asynchronous, passes a two-stage synchronizer before it reaches ``write_open``, since the merge's counts depend on ``write_ready``.
 
 .. list-table::
    :header-rows: 1
@@ -502,7 +502,7 @@ Both resets must be held for at least 16 cycles of ``core_clk`` and 16 cycles of
 Test
 ----
 
-The design has full scan. The logic uses synchronous resets because the kit's scan flops have no asynchronous reset. Each pipe has two chains, the top's ``core_clk`` domain two and its ``mgmt_clk`` domain one, numbered as in *Interface of the INT sink digest engine*, section "Test", so that no chain crosses a supply or a clock. The reset and clock-domain synchronizer flops are kept off the chains and listed. All clock gates take ``scan_en`` as their test enable, and the reset synchronizers pass the reset pin directly while ``test_mode`` is high. The clamps are open while ``test_mode`` is high, so that the pipes' chains reach the pins, which requires the rail to be on in test mode. The chains are stitched in layout, and the RTL ties ``scan_out`` low. A scan shift simulation through every chain, partition chains included, is run on the stitched netlists at 100 MHz.
+The design has full scan. The logic uses synchronous resets because the kit's scan flops have no asynchronous reset. Each pipe has two chains, the top's ``core_clk`` domain two and its ``mgmt_clk`` domain one, numbered as in *Interface of the INT sink digest engine*, section "Test", so that no chain crosses a supply or a clock. The reset and clock-domain synchronizer flops are kept off the chains and listed. All clock gates take ``scan_en`` as their test enable, and the reset synchronizers pass the reset pin directly while ``test_mode`` is high. The FIFO write side's reset synchronizer of ECO 1 has no such bypass. The clamps are open while ``test_mode`` is high, so that the pipes' chains reach the pins, which requires the rail to be on in test mode. The chains are stitched in layout, and the RTL ties ``scan_out`` low. A scan shift simulation through every chain, partition chains included, is run on the stitched netlists at 100 MHz.
 
 Limits
 ------
