@@ -3,7 +3,7 @@ Integration notes for the INT sink digest engine
 
 The INT sink digest engine (``int_sink``) is an L-shaped block of 463.968 x 232.740 um in ASAP7, less a notch of 62.208 x 110.430 um at its northeast corner that is left to the rewrite stage. It holds four placements of the hardened partition ``sink_pipe`` (189.162 x 98.550 um each) on the switchable rail VDD_SW, and the always-on top logic on VDD. The functions at the pins are specified in *Interface of the INT sink digest engine* and the design in *Plan of the INT sink digest engine*. These notes give what the chip needs beyond them.
 
-These notes describe release 1.2, which is release 1.1 with ECO 1, a functional change to the report FIFO's write-side reset made on release 1.1's routed top (section "Release 1.2"). The partition, the ports, the pins and the floorplan are release 1.1's. Every figure names the run that produced it, and the run records are in ``runs/``. Unless a line says otherwise, the figures of both levels are those of the layouts of release 1.1, which ``make signoff`` built from a clean checkout of commit db6c5d2 (*make signoff 4*). The partition's layout there is the same as in release 1.0 (*make signoff 3*) and in sink_pipe sign-off 6 of *sink_pipe clock tree 2*, and the top's differs from release 1.0 in its clock gates at the partition pins and in hold cells (*int_sink clock tree 4*). ECO 1 changes 77 of the top's cells and leaves these figures within 1 ps (*int_sink_eco1 sign-off 1*).
+These notes describe release 1.2, which is release 1.1 with ECO 1, a functional change to the report FIFO's write-side reset made on release 1.1's routed top (section "Release 1.2"). The partition, the ports, the pins and the floorplan are release 1.1's. Every figure names the run that produced it, and the run records are in ``runs/``. Unless a line says otherwise, the figures of both levels are those of the layouts of release 1.1, which ``make signoff`` built from a clean checkout of commit db6c5d2 (*make signoff 4*). The partition's layout there is the same as in release 1.0 (*make signoff 3*) and in sink_pipe sign-off 6 of *sink_pipe clock tree 2*, and the top's differs from release 1.0 in its clock gates at the partition pins and in hold cells (*int_sink clock tree 4*). ECO 1 changes 77 of the top's cells and leaves these figures within 1 ps (*make signoff 5*).
 
 Hand-off files
 --------------
@@ -518,12 +518,12 @@ The minimum reset length of 16 cycles of each clock still covers the longer chai
 Open items and what is not checked
 ----------------------------------
 
-Both levels are signed off by the sign-off command. In the run of release 1.1 both whole sign-off runs and both ``--release`` runs gave SIGNOFF PASS, and every project check passed (*make signoff 4*). ``signoff/pending`` lists no open item.
+Both levels are signed off by the sign-off command. In the run of release 1.1 both whole sign-off runs and both ``--release`` runs gave SIGNOFF PASS, and every project check passed (*make signoff 4*). In the run of release 1.2 the whole sign-off runs of the partition, release 1.1's top and ECO 1's top, and the ``--release`` run of ECO 1's top, gave SIGNOFF PASS, and every project check passed on both tops (*make signoff 5*). ``signoff/pending`` lists no open item.
 
-- The project's clock-offset check (``make check-skew``) holds every pair of a launching and a capturing element across a partition pin to 28 ps (*Plan of the INT sink digest engine*, section "Clock distribution"). On the layout of release 1.1 no pair is over, with the worst at +25.7 ps at the slow corner and -24.3 ps at the fast corner, so 2.3 ps and 3.7 ps are left. Release 1.0 failed it on 4 header pairs of ``u_pipe3`` at the fast corner (-30.1 ps). The flow centres the gates on either side of the pins by a rule that does not compare a gate's window with the bound (*Design review of the INT sink digest engine*, C9 and C18), so a changed layout must pass the check again. Flat timing keeps at least +26.6 ps of setup (SS) and +9.3 ps of hold (FF) in every mode, and sign-off's slack check gives +41.1 ps of setup (SS) and +11.5 ps of hold (FF).
+- The project's clock-offset check (``make check-skew``) holds every pair of a launching and a capturing element across a partition pin to 28 ps (*Plan of the INT sink digest engine*, section "Clock distribution"). On the layouts of releases 1.1 and 1.2 no pair is over, with the worst at +25.7 ps at the slow corner and -24.3 ps at the fast corner, so 2.3 ps and 3.7 ps are left (*make signoff 5*). Release 1.0 failed it on 4 header pairs of ``u_pipe3`` at the fast corner (-30.1 ps). The flow centres the gates on either side of the pins by a rule that does not compare a gate's window with the bound (*Design review of the INT sink digest engine*, C9 and C18), so a changed layout must pass the check again. Flat timing keeps at least +26.6 ps of setup (SS) and +9.3 ps of hold (FF) in every mode in release 1.1, and +26.6 ps and +9.7 ps in release 1.2. Sign-off's slack check gives +41.1 ps of setup (SS) and +11.5 ps of hold (FF) in release 1.1, and +40.1 ps and +11.5 ps in release 1.2.
 
 Sign-off does not judge the UPF, which supply each cell is on, missing clamps, or behaviour and leakage with a domain off. The project's own checks cover part of that. Every one of the 576 partition outputs passes its own clamp gate in the always-on area, and flat timing in ``pipes_off`` finds all 576 outputs stopped at closed clamps (*make signoff 4*). A four-state simulation with the partitions' outputs unknown and clamped shows no top output unknown (*Own checks 1*). The kit states no antenna rules, so antennas are not checked at either level. DRC runs on windows drawn from the die, not on the whole layout (38 of the partition's 190 windows in *sink_pipe sign-off 1 to 4*, section "Run 3"). The memories are black boxes in DRC and LVS.
 
-Release 1.1 has one weakness of the RTL, found by the reset sweeps of the testbench (*Reset sweeps of the testbench*, section "Findings and what was not run"). In a management reset, a report that the merge writes into the report FIFO at the very first core edge of the FIFO's write-side reset is emptied with the FIFO and is not counted, so the count of lost reports that *Interface of the INT sink digest engine*, section "Reports", requires comes out one short. ECO 1 fixes it in release 1.2 (section "Release 1.2"), and it stays listed here until release 1.2's ``make signoff`` from a clean checkout passes the stricter testbench.
+Release 1.1 has one weakness of the RTL, found by the reset sweeps of the testbench (*Reset sweeps of the testbench*, section "Findings and what was not run"). In a management reset, a report that the merge writes into the report FIFO at the very first core edge of the FIFO's write-side reset is emptied with the FIFO and is not counted, so the count of lost reports that *Interface of the INT sink digest engine*, section "Reports", requires comes out one short. ECO 1 fixes it in release 1.2 (section "Release 1.2"), and the stricter testbench, which requires that report to be counted exactly once, passed on the ECO's RTL and netlists in *make signoff 5*. Reports written at the first three edges of a reset in release 1.2 are emptied with the FIFO and not counted, as the interface states, and a variant of the ECO that emptied the write side one edge early would look the same at the pins (*ECO 1 testbench*).
 
 The hand-off itself is not checked beyond the agreement of the levels described above. No check compares the pins of each abstract, timing view and netlist, reads the GDS against the abstracts, or times the views against the flat layout. The timing views cover the ``func`` mode only.

@@ -358,3 +358,13 @@ overflow until global routing gives the routing figure.
      - 0
      - 4,403.2 (cell area)
      - ``eco1_signoff_1.rst``
+   * - make signoff 5, release 1.2
+     - all
+     - clean checkout of 1c65643 to GDS, ECO 1 on release 1.1's top, whole sign-off of ``sink_pipe``, ``int_sink`` and ``int_sink_eco1``, own checks on both tops, ``--release`` on ``int_sink_eco1``: SIGNOFF PASS at all three, every own check passing
+     - +73.8 / +41.1 / +40.1 (sign-off)
+     - 0
+     - +11.2 / +11.5 / +11.5 (fast, sign-off)
+     - not read
+     - 0
+     - 6,279.6 / 4,402.7 / 4,403.2 (cell area)
+     - ``make_signoff_5.rst``
