@@ -51,8 +51,11 @@ second synchronizer stage stuck at 1, and bit 6 of the write pointer's value und
      - 38,876
      - 38,882
 
-The worst setup path is the release's, from a report beat register of ``u_rpt_merge`` to a slot
-register, with 1.0 ps less slack here. The ECO did not touch that path's cells, and no net was
-rerouted that the changed cells do not touch (*ECO 1 layout*). The cause of the difference was not
-traced. The two new loads on a clock leaf of the hub and the extraction of the rerouted nets
-beside the path are the candidates.
+The worst setup path is the release's, from the header input ``hdr2_data[352]`` to its fan-out
+register, with 1.0 ps less slack here (*make signoff 5* gives the same figures and was read for
+this). The constraints count the header inputs' 420 ps from the clock arrival of the register
+nearest the top's mean arrival. The two new registers move that mean by a few femtoseconds, enough
+for another register to become the reference, whose arrival is 1.1 ps later
+(``g_stream[1].u_hdr_fanout.pipe_data[416]`` in place of ``u_rpt_merge.lost_overrun[24]``). Every
+header input path loses that much: the input's external delay reads 797.3 ps in release 1.1 and
+798.4 ps here, while the path and the capture are unchanged. The ECO's own cells are not on it.

@@ -100,6 +100,10 @@ Own checks, on release 1.1's top and on ECO 1's top:
      - pass at both levels
      - pass at both levels
 
+The top's setup slack is 1.0 ps below release 1.1's on the same header input path, since the
+two new registers moved the register that the header inputs' budget counts from
+(*int_sink_eco1 sign-off 1*).
+
 Every bad input of the own checks was rejected with its finding (``make own-checks-bad
 checks-timing-bad``). The ECO leaves the clock-offset check's margin of 2.3 ps (slow) and 3.7 ps
 (fast) as it was.
