@@ -23,7 +23,6 @@ $(ECO1)/source.done: $(ECO1)/source.stamp
 
 # synthesis of the patched RTL with the release's script and constraints
 ECO1_RTL := $(addprefix $(ECO1_SOURCE)/,$(filter rtl/%,$(TOP_RTL))) $(filter-out rtl/%,$(TOP_RTL))
-$(ECO1)/1_synth.v: GATESYN := taskset -c $(TOP_CPUS) gatesyn
 
 $(ECO1)/synth.stamp: $(ECO1)/source.done FORCE
 	$(call content_stamp,$(ECO1_RTL) $(TOP_FLOW)/platform.tcl $(TOP_SDC) tools/synth.tcl)
