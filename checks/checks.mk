@@ -20,10 +20,11 @@ TOP_CHECKS := $(CHECKS)
 
 .PHONY: own-checks own-checks-bad check-scan check-scan-pipe check-scan-top check-scan-bad \
     check-xprop check-xprop-bad check-clamps check-clamps-bad \
-    own-checks-eco1 check-scan-top-eco1 check-xprop-eco1 check-clamps-eco1
+    own-checks-eco1 check-scan-top-eco1 check-xprop-eco1 check-clamps-eco1 \
+    own-checks-r2 check-scan-top-r2 check-xprop-r2 check-clamps-r2 check-delay-cells-r2 check-delay-cells-bad
 
 own-checks: check-scan check-xprop check-clamps
-own-checks-bad: check-scan-bad check-xprop-bad check-clamps-bad
+own-checks-bad: check-scan-bad check-xprop-bad check-clamps-bad check-delay-cells-bad
 
 # The top's checks also run on ECO 1's layout and patched RTL, with the release's partition and
 # chain files, and write to a folder of their own. These settings override the command line, so
@@ -38,6 +39,20 @@ check-xprop-eco1: override XPROP_DESIGN := designs/int_sink_eco1.json
 check-xprop-eco1: override XPROP_RTL := $(call design_rtl,designs/int_sink_eco1.json)
 check-xprop-eco1: override XPROP_PIPE_RTL := $(ECO1_TOP)/source/rtl/pipe/%
 check-clamps-eco1: override CLAMP_DEF := $(ECO1_TOP)/6_final.def
+
+# Release 2.0 is ECO 1's function in a new layout of the top, so its four-state check reads the
+# patched RTL as ECO 1's does, while scan and clamps read the new layout and its own chains.
+R2_TOP := build/int_sink_r2
+
+own-checks-r2: check-scan-top-r2 check-xprop-r2 check-clamps-r2 check-delay-cells-r2
+
+check-scan-top-r2 check-xprop-r2 check-clamps-r2 check-delay-cells-r2: override TOP_CHECKS := $(CHECKS)/int_sink_r2
+check-scan-top-r2: override SCAN_TOP_NETLIST := $(R2_TOP)/6_final.v
+check-scan-top-r2: override SCAN_TOP_CHAINS := $(R2_TOP)/scan_chains.txt
+check-xprop-r2: override XPROP_DESIGN := designs/int_sink_eco1.json
+check-xprop-r2: override XPROP_RTL := $(call design_rtl,designs/int_sink_eco1.json)
+check-xprop-r2: override XPROP_PIPE_RTL := $(ECO1_TOP)/source/rtl/pipe/%
+check-clamps-r2: override CLAMP_DEF := $(R2_TOP)/6_final.def
 
 # $(call require,FILES)
 define require
@@ -74,7 +89,7 @@ check-scan-pipe: $(CELL_MODELS)
 	$(call scan_bench,$(CHECKS)/scan/pipe,sink_pipe_scan_tb,$(SCAN_PIPE_NETLIST),--pipe $(SCAN_PIPE_CHAINS))
 	$(call scan_shift,$(CHECKS)/scan/pipe,sink_pipe_scan_tb)
 
-check-scan-top check-scan-top-eco1: $(CELL_MODELS)
+check-scan-top check-scan-top-eco1 check-scan-top-r2: $(CELL_MODELS)
 	$(call require,$(SCAN_PIPE_NETLIST) $(SCAN_PIPE_CHAINS) $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS))
 	@echo "scan shift of $(SCAN_TOP_NETLIST) with $(SCAN_PIPE_NETLIST) in its partitions"
 	$(call scan_bench,$(TOP_CHECKS)/scan/top,int_sink_scan_tb,$(SCAN_PIPE_NETLIST) $(SCAN_TOP_NETLIST),\
@@ -110,7 +125,7 @@ define xprop_lists
 	    $(XPROP_STUB) $(XPROP_BENCH) > $(1)/clamped.f
 endef
 
-check-xprop check-xprop-eco1: $(CELL_MODELS)
+check-xprop check-xprop-eco1 check-xprop-r2: $(CELL_MODELS)
 	$(call xprop_lists,$(TOP_CHECKS)/xprop/design,)
 	$(call simulate_rtl,$(TOP_CHECKS)/xprop/design/reset.f,int_sink_xprop_tb,$(TOP_CHECKS)/xprop/design/reset.log) \
 	    || { tail -20 $(TOP_CHECKS)/xprop/design/reset.log; exit 1; }
@@ -155,7 +170,7 @@ define clamp_coverage
 	$(call openroad_script,checks/clamp_coverage.py $(1) $(CLAMP_PIPE_LEF),$(2))
 endef
 
-check-clamps check-clamps-eco1:
+check-clamps check-clamps-eco1 check-clamps-r2:
 	$(call require,$(CLAMP_DEF) $(CLAMP_PIPE_LEF))
 	@echo "clamp coverage of $(CLAMP_DEF)"
 	@mkdir -p $(TOP_CHECKS)/clamps
@@ -182,3 +197,33 @@ check-clamps-bad:
 	@grep '^clamps: FAIL' $(CHECKS)/clamps/bypassed.log | grep -vxF -f <(grep '^clamps: FAIL' $(CHECKS)/clamps/coverage.log) \
 	    | grep -F 'FAIL $(CLAMP_BAD_PIN) ' || { echo "the clamp check found nothing new on $(CLAMP_BAD_PIN)"; exit 1; }
 	@echo "the clamp check rejects $(CLAMP_BAD_CASE), as it must"
+
+# delay cells in the top's own module
+
+# The hold repair of release 2.0 must leave at most this many delay cells in the top.
+R2_DELAY_CELLS := 3700
+
+check-delay-cells-r2:
+	$(call require,$(R2_TOP)/6_final.v $(R2_TOP)/6_final.def)
+	@mkdir -p $(TOP_CHECKS)
+	@python3 checks/delay_cells.py $(R2_TOP)/6_final.v --module int_sink --max $(R2_DELAY_CELLS) \
+	    --layout $(R2_TOP)/6_final.def > $(TOP_CHECKS)/delay_cells.txt; status=$$?; \
+	cat $(TOP_CHECKS)/delay_cells.txt; exit $$status
+
+# The bad input gives its bound on a line "Max: N" and its finding on a line "Expected: TEXT".
+DELAY_BAD_CASE := tests/cases/delay_cells_over_max.v
+
+check-delay-cells-bad:
+	$(call require,$(DELAY_BAD_CASE))
+	@mkdir -p $(CHECKS)/delay_cells
+	@maximum="$$(sed -n 's|^// Max: ||p' $(DELAY_BAD_CASE))"; \
+	test -n "$$maximum" || { echo "$(DELAY_BAD_CASE) gives no Max"; exit 1; }; \
+	python3 checks/delay_cells.py $(DELAY_BAD_CASE) --module int_sink --max $$maximum \
+	    > $(CHECKS)/delay_cells/bad.txt; status=$$?; \
+	cat $(CHECKS)/delay_cells/bad.txt; \
+	if [ $$status = 0 ]; then echo "the delay cell check passed $(DELAY_BAD_CASE)"; exit 1; fi; \
+	if [ $$status != 1 ]; then echo "the delay cell check could not read $(DELAY_BAD_CASE)"; exit 1; fi
+	@expected="$$(sed -n 's|^// Expected: ||p' $(DELAY_BAD_CASE))"; \
+	test -n "$$expected" && grep -qxF "$$expected" $(CHECKS)/delay_cells/bad.txt \
+	    || { echo "the delay cell check did not report: $$expected"; exit 1; }
+	@echo "the delay cell check rejects $(DELAY_BAD_CASE), as it must"

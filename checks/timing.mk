@@ -5,10 +5,12 @@ CHECKS_TIMING := build/checks_timing
 
 # Sign-off exports of the two levels: the netlist in layout/ and each corner's parasitics in
 # parasitics/. A run on another export names it, such as TOP_SIGNOFF=build/signoff_top_timing,
-# or ECO1_SIGNOFF for ECO 1's top.
+# or ECO1_SIGNOFF and R2_SIGNOFF for ECO 1's top and release 2.0's.
 TOP_SIGNOFF ?= build/signoff_top_full
 PIPE_SIGNOFF ?= build/signoff_pipe_full
 ECO1_SIGNOFF ?= build/signoff_eco1_full
+R2_SIGNOFF ?= build/signoff_r2_full
+R2_LAYOUT ?= build/int_sink_r2/6_final.def
 TOP_LAYOUT := build/int_sink/6_final.def
 TOP_CHECKS_TIMING := $(CHECKS_TIMING)
 
@@ -25,7 +27,8 @@ FLAT_DESIGN = FLAT_TOP=int_sink FLAT_INSTANCES="u_pipe0 u_pipe1 u_pipe2 u_pipe3"
 # partition's budgets split that cycle at its pins, each side counted from its own level's mean
 # clock arrival, and leave nothing for an offset between the levels' clocks but the setup
 # uncertainty of 28 ps. The skew of every such pair is held to that, either way.
-SKEW_SETTINGS = SKEW_BOUND=28 SKEW_EXCLUDED="scan_* pipe_id*" \
+SKEW_MARGIN := 0
+SKEW_SETTINGS = SKEW_BOUND=28 SKEW_MARGIN=$(SKEW_MARGIN) SKEW_EXCLUDED="scan_* pipe_id*" \
     SKEW_GROUPS="header=hdr_* threshold=thr_wr_* credit=rpt_credit strip=strip_* report=rpt_valid,rpt_data* sequencer=rst_n,ready,idle"
 
 # small two-level design of the failing cases, with one of its partition's parasitics, and the
@@ -42,12 +45,16 @@ SMALL_CLAMPED = FLAT_TOP=clamped_top FLAT_INSTANCES="u_part0 u_part1" FLAT_CLOCK
     FLAT_PARTITION_SPEF=$(SMALL_CASE)/partition.spef FLAT_CLAMPED_MODES=pipes_off
 SMALL_LATE_CLOCK = $(call small_design,partition_late_clock) SKEW_BOUND=28 SKEW_EXCLUDED= \
     SKEW_GROUPS="forward=data_in return=data_out"
+# the same pairs inside a wider bound, but not by its margin
+SMALL_LATE_CLOCK_MARGIN = $(call small_design,partition_late_clock) SKEW_BOUND=70 SKEW_MARGIN=10 SKEW_EXCLUDED= \
+    SKEW_GROUPS="forward=data_in return=data_out"
 
 MEMORIES := fakeram_256x64,fakeram7_128x64,fakeregfile_128x64
 
 .PHONY: check-flat-timing check-flat-timing-bad check-vt check-vt-bad check-skew check-skew-bad \
     check-layout check-layout-bad checks-timing checks-timing-bad \
-    checks-timing-eco1 check-flat-timing-eco1 check-vt-eco1 check-skew-eco1 check-layout-eco1
+    checks-timing-eco1 check-flat-timing-eco1 check-vt-eco1 check-skew-eco1 check-layout-eco1 \
+    checks-timing-r2 check-flat-timing-r2 check-vt-r2 check-skew-r2 check-layout-r2
 
 checks-timing: check-flat-timing check-vt check-skew check-layout
 checks-timing-bad: check-flat-timing-bad check-vt-bad check-skew-bad check-layout-bad
@@ -62,8 +69,22 @@ $(ECO1_TIMING_CHECKS): override TOP_SIGNOFF := $(ECO1_SIGNOFF)
 $(ECO1_TIMING_CHECKS): override TOP_LAYOUT := build/int_sink_eco1/6_final.def
 $(ECO1_TIMING_CHECKS): override TOP_CHECKS_TIMING := $(CHECKS_TIMING)/int_sink_eco1
 
+# The same again on release 2.0's layout and export. A trial on another export names both, such
+# as R2_SIGNOFF=build/signoff_eco1_full R2_LAYOUT=build/int_sink_eco1/6_final.def. Release 2.0
+# also holds its top to release 1.2's SLVT share and every register pair 5 ps inside the bound
+# of the clock offset, at both corners.
+R2_TIMING_CHECKS := check-flat-timing-r2 check-vt-r2 check-skew-r2 check-layout-r2
+
+checks-timing-r2: $(R2_TIMING_CHECKS)
+
+$(R2_TIMING_CHECKS): override TOP_SIGNOFF := $(R2_SIGNOFF)
+$(R2_TIMING_CHECKS): override TOP_LAYOUT := $(R2_LAYOUT)
+$(R2_TIMING_CHECKS): override TOP_CHECKS_TIMING := $(CHECKS_TIMING)/int_sink_r2
+check-vt-r2: override VT_TOP_LIMIT := 13.2
+check-skew-r2: override SKEW_MARGIN := 5
+
 # With the pipes off, no path may leave a partition: every output must stop at a closed clamp.
-check-flat-timing check-flat-timing-eco1:
+check-flat-timing check-flat-timing-eco1 check-flat-timing-r2:
 	@$(call flat_timing,$(TOP_CHECKS_TIMING)/flat,$(FLAT_MODES),$(FLAT_CORNERS),$(FLAT_DESIGN) FLAT_CLAMPED_MODES=pipes_off)
 
 # The clamped small design must pass with both clamps closed, so that its failure with one clamp
@@ -81,10 +102,13 @@ check-flat-timing-bad:
 	    || { echo "the flat timing check failed $(SMALL_CASE)/clamped_one_free.sdc, but not on its open clamp"; exit 1; }
 	@echo "the flat timing check rejects $(SMALL_CASE)/clamped_one_free.sdc, as it must"
 
-check-vt check-vt-eco1:
+VT_TOP_LIMIT :=
+
+check-vt check-vt-eco1 check-vt-r2:
 	@python3 checks/timing/vt_share.py --top $(TOP_SIGNOFF)/layout/final.v --top-module int_sink \
 	    --partition $(PIPE_SIGNOFF)/layout/final.v --partition-module sink_pipe --macros $(MEMORIES) \
-	    --top-layout $(TOP_LAYOUT) --partition-layout build/sink_pipe/6_final.def
+	    --top-layout $(TOP_LAYOUT) --partition-layout build/sink_pipe/6_final.def \
+	    $(if $(VT_TOP_LIMIT),--top-limit $(VT_TOP_LIMIT))
 
 check-vt-bad:
 	@if python3 checks/timing/vt_share.py --top $(SMALL_CASE)/top.v --top-module small_top \
@@ -92,15 +116,20 @@ check-vt-bad:
 	    echo "the SLVT check passed a partition of mostly SLVT cells"; exit 1; fi
 	@echo "the SLVT check rejects tests/cases/vt_share_bad.v, as it must"
 
-check-skew check-skew-eco1:
+check-skew check-skew-eco1 check-skew-r2:
 	@$(call clock_skew,$(TOP_CHECKS_TIMING)/skew,flow/int_sink/int_sink.sdc,$(FLAT_CORNERS),$(FLAT_DESIGN) $(SKEW_SETTINGS))
 
 check-skew-bad:
 	@if $(call clock_skew,$(CHECKS_TIMING)/skew_bad,$(SMALL_CASE)/small.sdc,$(FLAT_CORNERS),$(SMALL_LATE_CLOCK)); then \
 	    echo "the clock skew check passed a partition clocked late"; exit 1; fi
 	@echo "the clock skew check rejects $(SMALL_CASE)/partition_late_clock.spef, as it must"
+	@if $(call clock_skew,$(CHECKS_TIMING)/skew_margin_bad,$(SMALL_CASE)/small.sdc,$(FLAT_CORNERS),$(SMALL_LATE_CLOCK_MARGIN)); then \
+	    echo "the clock skew check passed pairs less than its margin inside the bound"; exit 1; fi
+	@test $$(grep -l '^RESULT .* 0 pairs over 70 ps, 4 more within 10 ps of it' $(CHECKS_TIMING)/skew_margin_bad/*.log | wc -l) \
+	    -eq $(words $(FLAT_CORNERS)) || { echo "the clock skew check failed the wider bound, but not on its margin"; exit 1; }
+	@echo "the clock skew check rejects $(SMALL_CASE)/partition_late_clock.spef held 10 ps inside a bound of 70 ps, as it must"
 
-check-layout check-layout-eco1:
+check-layout check-layout-eco1 check-layout-r2:
 	@status=0; \
 	$(call check_floorplan,--routed build/sink_pipe/6_final.def,flow/sink_pipe,signoff/sink_pipe.limits.toml) \
 	    || status=1; \

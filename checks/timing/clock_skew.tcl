@@ -3,6 +3,16 @@ source [file join [file dirname [info script]] flat_design.tcl]
 set report $::env(SKEW_REPORT)
 set bound $::env(SKEW_BOUND)
 
+# A release may also hold every pair this far inside the bound (ps). None is held when it is unset.
+set margin 0
+if {[info exists ::env(SKEW_MARGIN)] && $::env(SKEW_MARGIN) ne ""} {
+    set margin $::env(SKEW_MARGIN)
+}
+if {![string is double -strict $margin] || $margin < 0 || $margin >= $bound} {
+    error "SKEW_MARGIN $margin is not a margin inside the bound of $bound ps"
+}
+set held [expr {$bound - $margin}]
+
 # the functional constraints, read behind the built trees
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
@@ -127,9 +137,14 @@ dict for {key times} $insertion {
 }
 
 puts $file ""
-puts $file "skew of register pairs across the partition pins, capture less launch (ps), bound $bound"
+if {$margin > 0} {
+    puts $file "skew of register pairs across the partition pins, capture less launch (ps), bound $bound, held to $held"
+} else {
+    puts $file "skew of register pairs across the partition pins, capture less launch (ps), bound $bound"
+}
 puts $file [format "%-8s %-10s %6s %8s %8s  %s" instance group pairs min max "worst pair"]
 set over 0
+set inside_margin 0
 set worst_skew 0.0
 foreach instance $instances {
     dict for {group patterns} $groups {
@@ -147,6 +162,8 @@ foreach instance $instances {
         foreach pair $found {
             if {abs([lindex $pair 0]) > $bound} {
                 incr over
+            } elseif {abs([lindex $pair 0]) > $held} {
+                incr inside_margin
             }
         }
         puts $file [format "%-8s %-10s %6d %8.1f %8.1f  %s -> %s" $instance $group [llength $found] \
@@ -161,9 +178,14 @@ foreach line $unjudged {
 }
 close $file
 
-puts [format "RESULT %-5s worst skew %.1f ps, %d pairs over %s ps, %d unclocked, %d not judged" \
-    $corner $worst_skew $over $bound [llength $unclocked] [llength $unjudged]]
-if {$over || [llength $unclocked] || [llength $unjudged]} {
+if {$margin > 0} {
+    puts [format "RESULT %-5s worst skew %.1f ps, %d pairs over %s ps, %d more within %s ps of it, %d unclocked, %d not judged" \
+        $corner $worst_skew $over $bound $inside_margin $margin [llength $unclocked] [llength $unjudged]]
+} else {
+    puts [format "RESULT %-5s worst skew %.1f ps, %d pairs over %s ps, %d unclocked, %d not judged" \
+        $corner $worst_skew $over $bound [llength $unclocked] [llength $unjudged]]
+}
+if {$over || $inside_margin || [llength $unclocked] || [llength $unjudged]} {
     puts "CLOCK SKEW FAIL at $corner"
     exit 1
 }

@@ -67,7 +67,11 @@ def main():
     parser.add_argument("--macros", default="", help="names of the memory macros, by commas")
     parser.add_argument("--top-layout", help="the top's layout, which its netlist must not predate")
     parser.add_argument("--partition-layout", help="the partition's layout, which its netlist must not predate")
+    parser.add_argument("--top-limit", type=float, help="a tighter SLVT share for the top level alone (percent)")
     arguments = parser.parse_args()
+    if arguments.top_limit is not None and not 0 <= arguments.top_limit <= 100:
+        print(f"vt_share: --top-limit {arguments.top_limit} is not a share in percent")
+        return 2
     macros = set(filter(None, arguments.macros.split(",")))
 
     for netlist, layout in ((arguments.top, arguments.top_layout), (arguments.partition, arguments.partition_layout)):
@@ -110,6 +114,7 @@ def main():
             (f"flat ({arguments.top_module} and {placements} x {arguments.partition_module})", flat)]
 
     over = []
+    top_over = None
     print(f"{'level':<40} {'cells':>8} {'LVT':>8} {'RVT':>8} {'SLVT':>8} {'SLVT share':>11}")
     for label, flavors in rows:
         cells = sum(flavors.values())
@@ -120,13 +125,21 @@ def main():
         print(f"{label:<40} {cells:>8} {flavors['L']:>8} {flavors['R']:>8} {flavors['SL']:>8} {100 * share:>10.1f}%")
         if share > LIMIT:
             over.append(f"{label} {100 * share:.1f}%")
+        if label == arguments.top_module and arguments.top_limit is not None and 100 * share > arguments.top_limit:
+            top_over = f"{label} {100 * share:.2f}%"
     for label, (flavors, physical) in levels.items():
         if physical:
             print(f"{label}: {physical} tap, fill and decap cells left out")
     if over:
         print(f"SLVT CHECK FAIL: above {100 * LIMIT:.0f}% in {', '.join(over)}")
+    if top_over:
+        print(f"SLVT CHECK FAIL: above {arguments.top_limit:g}% in {top_over}, the top's bound")
+    if over or top_over:
         return 1
-    print(f"SLVT CHECK PASS: at most {100 * LIMIT:.0f}% at every level")
+    if arguments.top_limit is not None:
+        print(f"SLVT CHECK PASS: at most {100 * LIMIT:.0f}% at every level and {arguments.top_limit:g}% in {arguments.top_module}")
+    else:
+        print(f"SLVT CHECK PASS: at most {100 * LIMIT:.0f}% at every level")
     return 0
 
 
