@@ -115,6 +115,10 @@ check-vt-bad:
 	    --partition tests/cases/vt_share_bad.v --partition-module small_partition; then \
 	    echo "the SLVT check passed a partition of mostly SLVT cells"; exit 1; fi
 	@echo "the SLVT check rejects tests/cases/vt_share_bad.v, as it must"
+	@if python3 checks/timing/vt_share.py --top tests/cases/vt_share_top_bad.v --top-module small_top \
+	    --partition $(SMALL_CASE)/partition.v --partition-module small_partition --top-limit 13.2; then \
+	    echo "the SLVT check passed a top above its own limit"; exit 1; fi
+	@echo "the SLVT check rejects tests/cases/vt_share_top_bad.v against the top's 13.2%, as it must"
 
 check-skew check-skew-eco1 check-skew-r2:
 	@$(call clock_skew,$(TOP_CHECKS_TIMING)/skew,flow/int_sink/int_sink.sdc,$(FLAT_CORNERS),$(FLAT_DESIGN) $(SKEW_SETTINGS))
