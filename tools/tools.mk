@@ -129,7 +129,7 @@ build/int_sink/1_synth.v build/int_sink_eco1/1_synth.v build/int_sink_r2/1_synth
 
 # $(call top_layout_step,SCRIPT,NAME[,ENVIRONMENT])
 define top_layout_step
-	$(3) BUILD_DIR=$(TOP) $(LAYPNR_TOP) -log $(TOP)/$(2).log $(1) > /dev/null 2>&1 \
+	$(3) TOP_SETTINGS= BUILD_DIR=$(TOP) $(LAYPNR_TOP) -log $(TOP)/$(2).log $(1) > /dev/null 2>&1 \
 	    || { grep -E '^\[ERROR|^Error' $(TOP)/$(2).log | tail -20; exit 1; }
 	$(call check_constraints,$(TOP)/$(2).log)
 endef
