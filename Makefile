@@ -125,6 +125,7 @@ ci-flow: place-sink_pipe check-floorplan check-floorplan-bad equiv-sink_pipe ear
 
 -include flow/int_sink/int_sink.mk
 -include flow/int_sink_eco1/eco1.mk
+-include flow/int_sink_r2/r2.mk
 -include checks/checks.mk
 -include checks/timing.mk
 -include flow/handoff.mk
@@ -147,11 +148,21 @@ function-checks-eco1: source-eco1
 early-int_sink-synth: build/int_sink/1_synth.v
 	$(SIGNOFF) run signoff/int_sink.toml --early $< -D pipe_views=build/no_views --out build/int_sink/signoff_early_synth
 
-# every level from a clean checkout to GDS, then ECO 1 on the release's top, the sign-off command
-# on each, then the own checks on both tops; the levels run one after the other, since a whole
-# sign-off run takes most of the machine, and every step runs even when an earlier one fails
-.PHONY: signoff
+# Release 2.0: release 1.1's partition and the new top from a clean checkout to GDS, the sign-off
+# command on each, then the own checks on the new top. The top's sign-off reads the partition's
+# report, so the levels run one after the other; every step runs even when an earlier one fails.
+.PHONY: signoff signoff-release-1.2
 signoff:
+	@status=0; \
+	$(MAKE) gds-int_sink_r2 || status=1; \
+	$(MAKE) signoff-sink_pipe || status=1; \
+	$(MAKE) signoff-int_sink_r2 || status=1; \
+	$(MAKE) -k own-checks-r2 own-checks-bad checks-timing-r2 checks-timing-bad || status=1; \
+	exit $$status
+
+# Release 1.2, as make signoff built it before release 2.0: release 1.1's levels, ECO 1 on that
+# top, the sign-off command on each, and the own checks on both tops.
+signoff-release-1.2:
 	@status=0; \
 	$(MAKE) signoff-sink_pipe || status=1; \
 	$(MAKE) signoff-int_sink || status=1; \

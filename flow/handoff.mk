@@ -1,7 +1,7 @@
-# Release 1.2: the top of ECO 1, made from release 1.1's routed top, and the partition of release
-# 1.1, which the ECO leaves as it is. The top's views, abstract, netlists, GDS and list of flops off
-# the chains come from the ECO's database in build/int_sink_eco1. Its scan chains are those of
-# release 1.1, since the ECO adds no flop to them.
+# Release 2.0: the new layout of the top in build/int_sink_r2, and the partition of release 1.1.
+# The top's views, abstract, netlists, GDS, scan chains and list of flops off the chains come from
+# the top's database. Release 1.2's hand-off is this target at the commit that names that release
+# in the README.
 
 # The partition's abstract, timing views, parasitics and view constraints stand in build/handoff as
 # links to build/sink_pipe/views, the files that the top's flow and views read, so that both
@@ -25,20 +25,22 @@ $(PIPE)/6_final.v: $(PIPE)/6_final.def ;
 $(PIPE)/scan_chains.txt: $(PIPE)/3_place.odb ;
 $(TOP)/6_final.v: $(TOP)/6_final.def ;
 $(TOP)/scan_chains.txt: $(TOP)/3_place.odb ;
-$(ECO1)/6_final.v $(ECO1)/6_final.odb: $(ECO1)/6_final.def ;
+$(R2)/6_final.v $(R2)/6_final.odb: $(R2)/6_final.def ;
+$(R2)/scan_chains.txt: $(R2)/3_place.odb ;
 
-# views of the ECO's top, one session for each corner with only that corner loaded, each reading
+# views of the top, one session for each corner with only that corner loaded, each reading
 # the partition's view of its corner
 TOP_VIEW_LIBS := $(foreach corner,$(PIPE_VIEW_CORNERS),$(HANDOFF_TOP)/int_sink_$(corner).lib)
 TOP_VIEW_SPEFS := $(TOP_VIEW_LIBS:.lib=.spef)
 TOP_VIEW_CLOCKS := $(TOP_VIEW_LIBS:.lib=_clocks.txt)
 TOP_VIEW_SLOW := $(HANDOFF_TOP)/int_sink.lef $(HANDOFF_TOP)/int_sink_pg.v $(HANDOFF_TOP)/int_sink_view.sdc
 
-$(HANDOFF_TOP)/views.stamp: $(ECO1)/6_final.def $(ECO1)/6_final.odb $(PIPE_ABSTRACT) $(PIPE_VIEWS) FORCE
-	$(call content_stamp,$< $(ECO1)/6_final.odb $(PIPE_ABSTRACT) $(PIPE_VIEWS) $(TOP_COMMON) $(TOP_FLOW)/views.tcl)
+$(HANDOFF_TOP)/views.stamp: $(R2)/6_final.def $(R2)/6_final.odb $(PIPE_ABSTRACT) $(PIPE_VIEWS) FORCE
+	$(call content_stamp,$< $(R2)/6_final.odb $(PIPE_ABSTRACT) $(PIPE_VIEWS) $(R2_COMMON) $(TOP_FLOW)/views.tcl)
 
 $(TOP_VIEW_LIBS): $(HANDOFF_TOP)/int_sink_%.lib: $(HANDOFF_TOP)/views.stamp
-	$(call layout_step,$(HANDOFF_TOP:build/%=%),$(TOP_FLOW)/views.tcl,views_$*,VIEW_CORNER=$* LAYOUT_DIR=$(ECO1) $(TOP_VIEWS))
+	$(call layout_step,$(HANDOFF_TOP:build/%=%),$(TOP_FLOW)/views.tcl,views_$*,VIEW_CORNER=$* LAYOUT_DIR=$(R2) \
+	    $(R2_STEP_ENV))
 
 $(TOP_VIEW_SPEFS): $(HANDOFF_TOP)/int_sink_%.spef: $(HANDOFF_TOP)/int_sink_%.lib ;
 $(TOP_VIEW_CLOCKS): $(HANDOFF_TOP)/int_sink_%_clocks.txt: $(HANDOFF_TOP)/int_sink_%.lib ;
@@ -71,9 +73,9 @@ $(HANDOFF_PIPE)/pins.cfg: $(PIPE_FLOW)/pins.cfg
 $(HANDOFF_PIPE)/scan_chains.txt: $(PIPE)/scan_chains.txt
 	$(handoff_copy)
 
-$(HANDOFF_TOP)/int_sink.gds: $(ECO1)/6_final.gds
+$(HANDOFF_TOP)/int_sink.gds: $(R2)/6_final.gds
 	$(handoff_copy)
-$(HANDOFF_TOP)/int_sink.v: $(ECO1)/6_final.v
+$(HANDOFF_TOP)/int_sink.v: $(R2)/6_final.v
 	$(handoff_copy)
 $(HANDOFF_TOP)/int_sink.upf: $(TOP_FLOW)/int_sink.upf
 	$(handoff_copy)
@@ -81,12 +83,12 @@ $(HANDOFF_TOP)/pins.cfg: $(TOP_FLOW)/pins.cfg
 	$(handoff_copy)
 $(HANDOFF_TOP)/bumps.csv: $(TOP_FLOW)/bumps.csv
 	$(handoff_copy)
-$(HANDOFF_TOP)/scan_chains.txt: $(TOP)/scan_chains.txt
+$(HANDOFF_TOP)/scan_chains.txt: $(R2)/scan_chains.txt
 	$(handoff_copy)
 
-# The flops off the chains are read from the ECO's netlist as those with a plain master, since the
-# scan step gave every other flop its scan twin and the ECO adds plain flops.
-$(HANDOFF_TOP)/scan_excluded.txt: $(ECO1)/6_final.v
+# The flops off the chains are read from the top's netlist as those with a plain master, since the
+# scan step gave every other flop its scan twin.
+$(HANDOFF_TOP)/scan_excluded.txt: $(R2)/6_final.v
 	@mkdir -p $(@D)
 	{ echo "# flop master"; \
 	  awk '$$1 ~ /^DFF/ { name = $$2; sub(/^\\/, "", name); print name, $$1 }' $< | LC_ALL=C sort -k1,1; } > $@
@@ -107,35 +109,26 @@ HANDOFF_FILES := $(PIPE_VIEW_LINKS) $(HANDOFF_PIPE)/sink_pipe_view.sdc \
     $(addprefix $(HANDOFF_TOP)/,int_sink.gds int_sink.v int_sink.upf pins.cfg bumps.csv scan_chains.txt \
         scan_excluded.txt) $(TOP_MODE_SDC)
 
-# The levels must match: the partition's GDS and views from one routed database, release 1.1's top
-# laid out on those views, the ECO made from that top, and the top's views and GDS from the ECO's
-# database and the partition's GDS. A partition or a top rebuilt on its own, or a make run with -o,
-# can leave them apart, and the hand-off then stops before its hashes are written.
+# The levels must match: the partition's GDS and views from one routed database, the top laid out
+# on those views, and the top's views and GDS from the top's database and the partition's GDS. A
+# partition or a top rebuilt on its own, or a make run with -o, can leave them apart, and the
+# hand-off then stops before its hashes are written.
 PIPE_VIEW_HASHES := $(words $(PIPE_ABSTRACT) $(PIPE_VIEWS))
 
 define check_levels
 	@grep -h ' $(PIPE)/6_final.def$$' $(PIPE)/views.stamp $(PIPE)/gds.stamp | sha256sum --check --status \
 	    || { echo "hand-off: the partition's views or GDS come from another $(PIPE)/6_final.def"; exit 1; }
-	@test $$(grep -c ' $(PIPE)/views/' $(TOP)/floorplan.stamp) -eq $(PIPE_VIEW_HASHES) \
-	    && grep ' $(PIPE)/views/' $(TOP)/floorplan.stamp | sha256sum --check --status \
+	@test $$(grep -c ' $(PIPE)/views/' $(R2)/floorplan.stamp) -eq $(PIPE_VIEW_HASHES) \
+	    && grep ' $(PIPE)/views/' $(R2)/floorplan.stamp | sha256sum --check --status \
 	    || { echo "hand-off: the top was laid out on other partition views than those in $(PIPE)/views"; exit 1; }
-	@test $$(grep -cE ' $(PIPE)/views/.*[.](insertion|pins)$$' $(TOP)/cts.stamp) -eq $(words $(PIPE_INSERTION)) \
-	    && grep -E ' $(PIPE)/views/.*[.](insertion|pins)$$' $(TOP)/cts.stamp | sha256sum --check --status \
+	@test $$(grep -cE ' $(PIPE)/views/.*[.](insertion|pins)$$' $(R2)/cts.stamp) -eq $(words $(PIPE_INSERTION)) \
+	    && grep -E ' $(PIPE)/views/.*[.](insertion|pins)$$' $(R2)/cts.stamp | sha256sum --check --status \
 	    || { echo "hand-off: the top's clock tree was built on other partition insertion delays than those in $(PIPE)/views"; exit 1; }
-	@test $$(grep -cE ' ($(TOP)/6_final[.]v|$(PIPE_ABSTRACT))$$' $(ECO1)/cones.stamp) -eq 2 \
-	    && grep -E ' ($(TOP)/6_final[.]v|$(PIPE_ABSTRACT))$$' $(ECO1)/cones.stamp | sha256sum --check --status \
-	    || { echo "hand-off: the ECO's patch was found on another $(TOP)/6_final.v or partition abstract"; exit 1; }
-	@grep ' $(TOP)/6_final[.]odb$$' $(ECO1)/netlist.stamp | sha256sum --check --status \
-	    || { echo "hand-off: the ECO was not made from the current $(TOP)/6_final.odb"; exit 1; }
-	@test $$(cat $(ECO1)/netlist.stamp $(ECO1)/route.stamp | grep -cE ' $(ECO1)/(eco_cones[.]tcl|1_eco_netlist[.]odb)$$') -eq 2 \
-	    && cat $(ECO1)/netlist.stamp $(ECO1)/route.stamp | grep -E ' $(ECO1)/(eco_cones[.]tcl|1_eco_netlist[.]odb)$$' \
-	        | sha256sum --check --status \
-	    || { echo "hand-off: $(ECO1)/6_final.def was not routed from the patch in $(ECO1)"; exit 1; }
-	@test $$(grep -cE ' $(ECO1)/6_final[.](def|odb)$$' $(HANDOFF_TOP)/views.stamp) -eq 2 \
-	    && grep -E ' $(ECO1)/6_final[.](def|odb)$$' $(HANDOFF_TOP)/views.stamp | sha256sum --check --status \
-	    || { echo "hand-off: the top's views come from another $(ECO1)/6_final.def"; exit 1; }
-	@test $(ECO1)/6_final.gds -nt $(PIPE)/6_final.gds \
-	    || { echo "hand-off: $(ECO1)/6_final.gds is older than the partition's GDS that it holds"; exit 1; }
+	@test $$(grep -cE ' $(R2)/6_final[.](def|odb)$$' $(HANDOFF_TOP)/views.stamp) -eq 2 \
+	    && grep -E ' $(R2)/6_final[.](def|odb)$$' $(HANDOFF_TOP)/views.stamp | sha256sum --check --status \
+	    || { echo "hand-off: the top's views come from another $(R2)/6_final.def"; exit 1; }
+	@test $(R2)/6_final.gds -nt $(PIPE)/6_final.gds \
+	    || { echo "hand-off: $(R2)/6_final.gds is older than the partition's GDS that it holds"; exit 1; }
 endef
 
 # content hashes of the hand-off, through the links

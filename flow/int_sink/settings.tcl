@@ -181,3 +181,9 @@ proc repair_design_with_scan_enable {} {
     repair_design
     set_case_analysis 0 [get_ports scan_en]
 }
+
+# A later layout of the top (release 2.0) runs some of these scripts with settings of its own,
+# which a file named by TOP_SETTINGS sets over these.
+if {[info exists ::env(TOP_SETTINGS)] && $::env(TOP_SETTINGS) ne ""} {
+    source $::env(TOP_SETTINGS)
+}
