@@ -337,11 +337,21 @@ Every clock buffer of both levels is an SLVT cell, so that both levels' trees co
 
 A clock gate of the top's registers drives at most 24 registers, and one that samples an enable from a partition at most 8. The flow clones each larger gate once for every group of nearby registers and places each copy at the centre of its group, so that a gate's own branch is one level of buffers or none, about 45 ps at the slow corner, or the gate's own delay for the gates of eight registers. The pipe clock gate, which drives the partitions' clock pins and no register, is not cloned. Before the cloning, a single gate for each unit drove a tree across the unit, which put the data registers of one stream 34 ps after the rest at the slow corner and 85 ps after at the fast corner. The groups are a third more than the limit needs, so that no register joins a far group because the near ones are full.
 
-The partition's port budgets split a boundary cycle at its pins, and each side is counted from its own level's mean clock arrival. Nothing is left for an offset between the two levels' clocks except the setup uncertainty of 28 ps, so every pair of a launching and a capturing element across a partition pin is held to 28 ps of clock offset either way. A clock gate's clock pin is the capturing element for an enable, because the gate's latch samples the enable at that pin, and an enable that misses it gates the wrong cycle. The merge's report gates take their enable from the partitions and clock their registers a branch later than their own clock pin; with at most 8 registers that branch is the gate's own delay. These gates are ``ICGx2`` SLVT cells, whose delay is about 19 ps at the slow corner against 24 ps for an ``ICGx1`` SLVT and 27 ps for the mix of ``ICGx1`` flavours that synthesis and repair left. The flow swaps them in by hand after the cloning, and the repair steps keep their ban on larger clock gates. The pipe clock's trunk speeds up more from the slow to the fast corner than the top's tree to these gates, so a gate whose pin and registers are centred at the slow corner has its registers some 16 ps further after the partition's at the fast corner. The flow therefore judges each such gate at both corners. It takes the earliest offset (the gate's pin, at either corner) and the latest (the mean of its registers, at either corner) from the launching partition's mean arrival, on nominal arrivals, and adds a buffer ahead of the gate while the centre of that window lies more than half a buffer before the partition's mean, at most four times. It does not compare the window with the 28 ps bound, nor move a gate earlier; the clock-offset check on the routed top does that judging. The hold side of the bound has only the 8 ps hold uncertainty behind it, so hold at every partition pin rests on flat timing across both levels.
+The partition's port budgets split a boundary cycle at its pins, and each side is counted from its own level's mean clock arrival. Nothing is left for an offset between the two levels' clocks except the setup uncertainty of 28 ps, so every pair of a launching and a capturing element across a partition pin is held to 28 ps of clock offset either way. A clock gate's clock pin is the capturing element for an enable, because the gate's latch samples the enable at that pin, and an enable that misses it gates the wrong cycle. Release 2.0 aims to keep every pair at least 5 ps inside that bound at both corners.
 
-The gates whose registers launch into a partition, the fan-out data gates of each stream and the threshold store's gates, face the same bound from the launching side. Right after the tree is built, the flow gives each of them the ``ICGx2`` SLVT master and takes out the buffers that the tree builder put below it, so that its registers, up to 24, hang on the gate's output and its branch is the gate's own delay. It then judges each such gate at both corners on nominal arrivals. For every register of the gate and every partition pin that the register reaches through buffers and inverters, it takes the offset from the partition's registers behind that pin (capture less launch), counting those at the arrival at the partition's clock pin plus their mean insertion delay for that pin, which the partition's flow writes for each pin with its timing view of each corner. It adds a buffer ahead of the gate while the centre of the window of these offsets lies more than half a buffer above zero, at most four times. As for the report gates, the flow does not compare the window with the 28 ps bound; the clock-offset check on the routed top does. Both kinds of gates are centred on the global routes and on the extracted wires, each time after the balance of the pipe clock. The centring moves the top's mean, so the last balance on the extracted wires can put a partition a whole buffer later, and the gates are centred once more after it; no balance follows that. A gate that both launches into a partition and samples an enable from one would stop the flow, and none exists.
+Two kinds of gates face the bound. The merge's report gates take their enable from a partition and clock at most 8 registers, which capture that partition's report data a gate delay later. The launching gates, the fan-out data gates of each stream and the threshold store's gates, clock up to 24 registers that launch into a partition. Both kinds are ``ICGx2`` SLVT cells with their registers on the gate's own output: right after the tree is built, the flow swaps in that master and takes out the buffers that the tree builder put below a launching gate, so that each branch is the gate's own delay (about 19 ps at the slow corner). The repair steps keep their ban on larger clock gates.
 
-The fan-out registers also capture the header inputs, whose minimum input delay of 0 counts from the mean clock arrival of the registers. Flat timing takes that mean over both levels' registers, which lies some 7 ps before the top's own mean at the fast corner (trial c16 of *int_sink clock tree 4*), so the repair on the extracted wires keeps 12 ps more hold at the registers behind the header inputs than elsewhere. That costs about 1,900 delay cells (trial c17 against c16 of the same record).
+The pipe clock's trunk and the partitions' trees speed up more from the slow to the fast corner than the top's tree, so the partitions' registers come some 20 ps earlier against the top's at the fast corner than at the slow one (+10.5 ps at the slow corner and -9.6 ps at the fast one for ``u_pipe0`` in *make signoff 5*). Each gate is therefore judged at both corners, on nominal arrivals, against the bound itself. The balance of the pipe clock still aims at 7 ps after the top's mean at the slow corner, as for release 1.2. For a launching gate the flow takes every register of the gate and every partition pin that the register reaches through buffers and inverters, and the offset from the partition's registers behind that pin (capture less launch), counted at the arrival at the partition's clock pin plus their mean insertion delay for that pin, which the partition's flow writes for each pin with its timing view of each corner. For a report gate it takes the gate's clock pin against the partition's registers that drive the enable's pin, and each register against those that drive its data pin, through buffers, inverters and the clamp gates; the partition's mean stands in only where no such pin is found. The window of a gate is the lowest and the highest of these offsets at each corner, and its margin is the least distance of either end from 28 ps at either corner.
+
+A report gate takes a buffer (``BUFx2`` SLVT) ahead of its clock pin while that widens its margin, and loses the last such buffer where that widens it. A launching gate takes delay only until its margin is 7 ps, the target of 5 ps and 2 ps for the difference between the flow's wires and sign-off's, and loses its last delay buffer where the margin stays at 7 ps or more without it. Its registers also capture the header inputs, whose hold counts from the mean clock arrival, so the earlier they are clocked within the bound, the fewer delay cells their inputs need. Neither rule can move a gate earlier than the tree clocks it, and a buffer (about 17 ps at the slow corner and 11 ps at the fast one) is a coarse step against a band of a few ps, so a gate whose registers come late at the fast corner keeps a margin under the target. The flow reports the least margin of each kind of gate and the five worst gates at each stage, and does not stop on them; the clock-offset check on the routed top judges every pair.
+
+The gates are centred in the clock tree stage's repair step, with both corners loaded and ahead of any repair, after the balance of the pipe clock, and again after a second balance, since the centring moves the top's mean. The same runs on the global routes and on the extracted wires of the routed top, each time after a balance. On the extracted wires the centring's trial buffers leave their leaf nets on estimates until the last routing.
+
+Hold is repaired once, on the extracted wires of the routed top after the last centring, with the kit's delay cell ``HB4xp67`` in RVT alone, which gives the most delay for its area (about 40 ps at the fast corner). Plain buffers are kept out of that call. The repair aims at a hold slack of 5 ps and pads no end that meets it, and it leaves every path 45 ps of setup slack. A last setup repair follows it. The fan-out registers capture the header inputs, whose minimum input delay of 0 counts from the mean clock arrival of the top's registers in sign-off and from the mean over both levels' registers in flat timing. The hold repair counts the header inputs' minimum delay from the earlier of the two at either corner, as the routed layout gives them, so that both checks can pass without a guard band. The flow's extraction for that repair takes the same resistance for each cut layer as sign-off's extraction. Hold at the partition pins rests on flat timing across both levels, as in release 1.2.
+
+The clock tree stage gives every path's setup slack beyond 70 ps back to power and area, by smaller sizes and slower threshold voltages, and the slew and load repair of every stage keeps to LVT and RVT buffers and inverters. Both keep the top's SLVT share down once the delay cells, which are RVT, are fewer.
+
+Release 1.1 and 1.2 (the same tree) centred each gate on the partition's mean, the report gates on the partition's mean insertion delay, added buffers only while the centre of the window lay more than half a buffer off zero, repaired hold in the clock tree stage before any centring, and kept 12 ps more hold at the registers behind the header inputs in the last repair, by a clock uncertainty.
 
 Floorplan
 ---------
