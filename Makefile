@@ -157,7 +157,8 @@ signoff:
 	$(MAKE) gds-int_sink_r2 || status=1; \
 	$(MAKE) signoff-sink_pipe || status=1; \
 	$(MAKE) signoff-int_sink_r2 || status=1; \
-	$(MAKE) -k own-checks-r2 own-checks-bad checks-timing-r2 checks-timing-bad || status=1; \
+	$(MAKE) -k own-checks-r2 own-checks-bad checks-timing-r2 checks-timing-bad \
+	    CLAMP_DEF=build/int_sink_r2/6_final.def || status=1; \
 	exit $$status
 
 # Release 1.2, as make signoff built it before release 2.0: release 1.1's levels, ECO 1 on that

@@ -2,6 +2,7 @@
 # rules that this layout adds or changes. A launching or a report gate is centred on the bound of
 # the clock-offset check rather than on the partition's mean, at both corners and pin by pin; the
 # header inputs' hold is repaired against the earliest reference that any check counts from.
+set ::r2_flow_dir [file dirname [info script]]
 source [file join [file dirname [info script]] .. int_sink clock_procs.tcl]
 source [file join [file dirname [info script]] .. .. tools repair_options.tcl]
 
@@ -176,9 +177,13 @@ proc centre_on_bound {gate offsets_command prefix parasitics master {enough 1e9}
 
 # takes a delay buffer out from ahead of a gate, whose clock pin then joins the buffer's input net
 proc remove_delay_buffer {gate buffer_inst parasitics} {
+    remove_buffer_ahead [$gate findITerm CLK] $buffer_inst $parasitics
+}
+
+proc remove_buffer_ahead {clock_iterm buffer_inst parasitics} {
     set input_net [[$buffer_inst findITerm A] getNet]
     set output_net [[$buffer_inst findITerm Y] getNet]
-    set clock_iterm [$gate findITerm CLK]
+    $buffer_inst setDoNotTouch 0
     $clock_iterm disconnect
     $buffer_inst setDoNotTouch 0
     odb::dbInst_destroy $buffer_inst
@@ -278,14 +283,14 @@ proc header_hold_reference {} {
 # buffers are kept out for its call. It aims at the hold margin and pads no end that meets it,
 # which the repair would otherwise do; the options for that are the router's own (tools/). The header inputs' minimum delay counts from the earlier of
 # the top's mean clock arrival and the mean over both levels at either corner.
-proc repair_hold_with_delay_cells {} {
+proc repair_hold_with_delay_cells {margin} {
     set header_shift [header_hold_reference]
     set header_outside [at_mean_arrival core_clk]
     set_input_delay {*}$header_outside -min $header_shift [get_ports {hdr*}]
     puts [format "hold reference: the header inputs' minimum delay %.1f ps" $header_shift]
     unset_dont_use $::hold_cells
     set_dont_use {BUF*_ASAP7*}
-    repair_timing -hold -hold_margin $::hold_margin -setup_margin $::hold_setup_margin \
+    repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_margin \
         -max_buffer_percent $::hold_buffer_percent {*}$::hold_repair_options
     unset_dont_use {BUF*_ASAP7*}
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
@@ -293,8 +298,8 @@ proc repair_hold_with_delay_cells {} {
 }
 
 # Repair of slew and load, as the release's, with the SLVT buffers and inverters kept out: the
-# repeaters along the header buses and the partitions' pins are most of the top's cells, and
-# setup repair may still swap a critical one to SLVT.
+# repeaters along the header buses and the clamp controls are most of the top's cells, and the
+# setup repair that follows sizes and swaps the ones on late paths.
 proc repair_design_with_scan_enable {} {
     set_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
     unset_case_analysis [get_ports scan_en]
@@ -302,4 +307,179 @@ proc repair_design_with_scan_enable {} {
     set_case_analysis 0 [get_ports scan_en]
     unset_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+}
+
+# SLVT cells of the data paths go back to LVT, one at a time from the cell with the most setup
+# slack, wherever the slack at the cell's outputs stays at least margin (ps). LVT and SLVT cells
+# share their layout, so nothing moves and no wire changes. The clock tree's cells, which carry
+# no data, and the cells that the flow keeps (clamps, trunk) stay as they are.
+proc swap_slvt_by_slack {margin} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {![string match *_ASAP7_75t_SL $name] || [$inst isDoNotTouch] || [string match ICG* $name]} {
+            continue
+        }
+        set outputs [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+        if {![llength $outputs] || [lsearch -exact [lmap pin $outputs {sta::is_clock $pin}] 1] >= 0} {
+            continue
+        }
+        set slack [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]]
+        if {$slack >= $margin + 5} {
+            lappend candidates [list $slack $inst [regsub {_SL$} $name _L]]
+        }
+    }
+    set swapped 0
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+        lassign $candidate slack inst replacement
+        set lvt [$db findMaster $replacement]
+        if {$lvt eq "NULL"} {
+            continue
+        }
+        set slvt [$inst getMaster]
+        $inst swapMaster $lvt
+        set outputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+        set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+        set after [tcl::mathfunc::min {*}[lmap pin [concat $outputs $inputs] {get_property $pin slack_max}]]
+        if {$after < $margin} {
+            $inst swapMaster $slvt
+        } else {
+            incr swapped
+        }
+    }
+    return $swapped
+}
+
+# A launching gate whose registers capture a path short of the setup margin, which are the
+# fan-out registers far along the header buses, takes delay ahead of it while its window stays
+# clock_offset_margin inside the bound and their worst setup slack grows. Their header inputs are
+# long, so the later clock costs them no hold.
+proc skew_launch_clock_gates_for_setup {parasitics master} {
+    set block [ord::get_db_block]
+    set added 0
+    dict for {gate launches} [launch_clock_gates] {
+        set name [$gate getName]
+        regsub -all {[][\\.]+} $name _ plain
+        set data_pins {}
+        foreach iterm [gated_sinks [[$gate findITerm GCLK] getNet]] {
+            set pin [get_pins -quiet [[$iterm getInst] getName]/D]
+            if {[llength $pin]} {
+                lappend data_pins $pin
+            }
+        }
+        if {![llength $data_pins]} {
+            continue
+        }
+        for {set round 0} {$round < 3} {incr round} {
+            set before [tcl::mathfunc::min {*}[lmap pin $data_pins {get_property $pin slack_max}]]
+            if {$before >= $::setup_margin} {
+                break
+            }
+            set kept [$gate isDoNotTouch]
+            $gate setDoNotTouch 0
+            set buffer [insert_buffer -load_pins [get_pins $name/CLK] -buffer_cell $master \
+                -buffer_name ${plain}_setup_delay -net_name ${plain}_setup_delay_net]
+            set buffer_inst [$block findInst [get_full_name $buffer]]
+            $buffer_inst setDoNotTouch 1
+            $gate setDoNotTouch $kept
+            update_parasitics $parasitics
+            set after [tcl::mathfunc::min {*}[lmap pin $data_pins {get_property $pin slack_max}]]
+            set margin [bound_margin [launch_offsets_by_corner $launches]]
+            if {$after > $before + 0.5 && $margin >= $::clock_offset_margin} {
+                incr added
+                continue
+            }
+            remove_delay_buffer $gate $buffer_inst $parasitics
+            break
+        }
+    }
+    return $added
+}
+
+# Fill, then detailed routing. The router can stop a few violations short, with nets pressed onto
+# one M7 track over the upper partitions or at the scan enable's leaves. A second call takes the
+# routes up as they stand. Where violations are still left, the nets in them lose their wires and
+# are routed again on new guides.
+proc fill_and_route {build_dir} {
+    filler_placement $::fill_cells
+    global_connect
+    check_placement
+    detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+    for {set pass 0} {$pass < 4 && [drc_count $build_dir/eco_drc.rpt] > 0} {incr pass} {
+        if {$pass >= 2} {
+            global_route -start_incremental
+            foreach net [drc_nets $build_dir/eco_drc.rpt] {
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            global_route -end_incremental
+        }
+        detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+    }
+}
+
+# A launching or report gate whose registers see a clock slew above limit at the slow corner takes
+# the next stronger master, up to master_list's last. Sign-off holds clock pins to 60 ps at the
+# typical corner, which is about 1.4 times less than the slow corner's slew on these branches
+# (trial t16). Returns the gates that changed, which are unlocked so that legalizing can move them.
+proc strengthen_gates_for_slew {limit master_list} {
+    set db [ord::get_db]
+    set changed {}
+    set gates [concat [dict keys [launch_clock_gates]] [dict keys [boundary_clock_gates]]]
+    foreach gate $gates {
+        set pins [lmap iterm [gated_sinks [[$gate findITerm GCLK] getNet]] {
+            get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+        if {![llength $pins]} {
+            continue
+        }
+        set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+        if {$slew <= $limit} {
+            continue
+        }
+        set index [lsearch -exact $master_list [[$gate getMaster] getName]]
+        if {$index < 0 || $index + 1 >= [llength $master_list]} {
+            puts [format "clock slew: %s, %.1f ps at its registers, has no stronger master" [$gate getName] $slew]
+            continue
+        }
+        set kept [$gate isDoNotTouch]
+        $gate setDoNotTouch 0
+        $gate swapMaster [$db findMaster [lindex $master_list [expr {$index + 1}]]]
+        $gate setDoNotTouch $kept
+        if {[$gate getPlacementStatus] eq "LOCKED"} {
+            $gate setPlacementStatus PLACED
+        }
+        puts [format "clock slew: %s, %.1f ps at its registers, now %s" [$gate getName] $slew [lindex $master_list [expr {$index + 1}]]]
+        lappend changed $gate
+    }
+    return $changed
+}
+
+# Parasitics of the routed top as sign-off extracts them: the layout goes out as DEF, OpenROAD's
+# extractor reads it with the kit's LEFs and the same cut resistances (extract.tcl), and the
+# SPEF comes back under the name given.
+proc extract_as_signoff {build_dir name} {
+    set platform_dir $::env(PLATFORM_DIR)
+    write_def $build_dir/$name.def
+    set lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]
+    foreach flavor {L R SL} {
+        lappend lefs $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+    }
+    foreach memory {fakeram7_128x64 fakeregfile_128x64} {
+        lappend lefs $platform_dir/lef/$memory.lef
+    }
+    lappend lefs [file join $::env(PIPE_VIEWS) sink_pipe.lef]
+    set ::env(EXTRACT_DEF) $build_dir/$name.def
+    set ::env(EXTRACT_SPEF) $build_dir/$name.spef
+    set ::env(EXTRACT_LEFS) $lefs
+    set ::env(EXTRACT_RULES) $platform_dir/rcx_patterns.rules
+    set ::env(EXTRACT_CUTS) $::cut_resistances
+    exec openroad -no_splash -exit [file join $::r2_flow_dir extract.tcl] > $build_dir/$name.extract.log 2>@1
+    if {![file exists $build_dir/$name.spef] || [file size $build_dir/$name.spef] == 0} {
+        error "no parasitics from $build_dir/$name.def"
+    }
+    read_spef $build_dir/$name.spef
 }

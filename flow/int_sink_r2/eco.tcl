@@ -11,12 +11,8 @@ set_routing_layers -signal $routing_layer_bottom-$routing_layer_top -clock $cloc
 
 # The last repair runs on the extracted wires of the routed top. Parasitics come before the
 # constraints, whose port budgets count from the clock arrival that they give.
-dict for {layer ohms} $cut_resistances {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_route.spef
-read_spef $build_dir/5_route.spef
+source $flow_dir/clock_procs.tcl
+extract_as_signoff $build_dir 5_route
 set ::clock_tree_built 1
 read_sdc $top_flow/int_sink.sdc
 report_worst_slack -max -digits 1
@@ -38,7 +34,6 @@ global_route -start_incremental
 # Last balance of the pipe clock on the extracted wires, on which the trunk's branches differ by
 # up to 20 ps and the partitions come up to 38 ps ahead of the top's flops after the balance on
 # the global routes.
-source $flow_dir/clock_procs.tcl
 balance_pipe_clock none
 set centred [centre_boundary_clock_gates_on_bound none $clock_gate_delay_buffer]
 set launch_centred [centre_launch_clock_gates_on_bound none $clock_gate_delay_buffer]
@@ -57,14 +52,18 @@ puts $report "delay buffers added ahead of clock gates with an enable from a par
 puts $report "delay buffers added ahead of clock gates that launch into a partition $launch_centred"
 close $report
 
+puts "clock slew: [llength [strengthen_gates_for_slew $clock_gate_slew_limit $clock_gate_masters]] gates stronger"
 repair_timing -setup -setup_margin $setup_margin
+set setup_skewed [skew_launch_clock_gates_for_setup none $clock_gate_delay_buffer]
+puts "clock: delay buffers ahead of launching gates for setup $setup_skewed"
 # The one hold repair, after the last centring. The header inputs' minimum delay counts from the
 # earlier of the top's mean clock arrival, which sign-off counts from, and the mean over both
 # levels, which flat timing counts from, at either corner; no clock uncertainty is added.
-repair_hold_with_delay_cells
+repair_hold_with_delay_cells $hold_margin
 # The delay cells can take setup slack from paths that share their nets, which a last setup
 # repair gives back.
 repair_timing -setup -setup_margin $setup_margin
+puts "vt: [swap_slvt_by_slack $slvt_recovery_margin] SLVT cells back to LVT"
 detailed_placement
 # A delay buffer that the centring took out is no longer there.
 foreach name $before {
@@ -75,26 +74,7 @@ foreach name $before {
 }
 global_route -end_incremental
 
-filler_placement $fill_cells
-global_connect
-check_placement
-detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
-
-# The router can stop a few violations short, with nets pressed onto one M7 track over the upper
-# partitions or at the scan enable's leaves. A second call takes the routes up as they stand. Where
-# violations are still left, the nets in them lose their wires and are routed again on new guides.
-for {set pass 0} {$pass < 4 && [drc_count $build_dir/eco_drc.rpt] > 0} {incr pass} {
-    if {$pass >= 2} {
-        global_route -start_incremental
-        foreach net [drc_nets $build_dir/eco_drc.rpt] {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        global_route -end_incremental
-    }
-    detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
-}
+fill_and_route $build_dir
 
 release_clamps
-write_db $build_dir/5_3_eco.odb
+write_db $build_dir/5_2_eco.odb

@@ -68,12 +68,13 @@ $(R2)/5_1_grt.odb: $(R2)/grt.stamp
 	$(call layout_step,int_sink_r2,$(R2_FLOW)/global_route.tcl,5_1_grt,$(R2_STEP_ENV))
 
 $(R2)/route.stamp: $(R2)/5_1_grt.odb FORCE
-	$(call content_stamp,$< $(R2_COMMON) $(R2_CLOCK) $(TOP_FLOW)/route.tcl $(R2_FLOW)/eco.tcl \
+	$(call content_stamp,$< $(R2_COMMON) $(R2_CLOCK) $(TOP_FLOW)/route.tcl $(R2_FLOW)/eco.tcl $(R2_FLOW)/eco_hold.tcl $(R2_FLOW)/extract.tcl \
 	    $(TOP_FLOW)/final.tcl flow/common/final.tcl)
 
 $(R2)/6_final.def: $(R2)/route.stamp
 	$(call layout_step,int_sink_r2,$(TOP_FLOW)/route.tcl,5_route,$(R2_STEP_ENV))
-	$(call layout_step,int_sink_r2,$(R2_FLOW)/eco.tcl,5_3_eco,$(R2_STEP_ENV))
+	$(call layout_step,int_sink_r2,$(R2_FLOW)/eco.tcl,5_2_eco,$(R2_STEP_ENV))
+	$(call layout_step,int_sink_r2,$(R2_FLOW)/eco_hold.tcl,5_3_eco,$(R2_STEP_ENV))
 	$(call layout_step,int_sink_r2,$(TOP_FLOW)/final.tcl,6_final,$(R2_STEP_ENV))
 
 $(R2)/6_final.gds: export PIPE_GDS := $(PIPE)/6_final.gds
