@@ -352,3 +352,99 @@ harness of its own and the release 1.1 testbench on the patched RTL.
      - The write side now runs for three core edges after the read side may have cleared its pointer. A multi-bit jump of that pointer can reach ``full`` through the write side's synchronizer, and in the reader's harness, with the write side's reset 0.4 ns behind the read side's, a report at edge 3 was refused and counted instead of emptied uncounted.
      - None in the design: the only effect is that a report which would have been emptied uncounted is refused and counted, which the interface now allows at edges 1 to 3, never both and never neither.
      - The FIFO sweep's rule for edges 1 to 3 (zero-delay simulation only, so the skewed case itself is not run)
+
+
+Review of the clock plan of release 2.0
+---------------------------------------
+
+Release 2.0 lays the top out anew, with release 1.2's function, to remove most of its delay cells
+(*int_sink release 2.0, analysis 1*). The changed plan, section Clock distribution, and the flow
+in ``flow/int_sink_r2`` were read against the requirements before the release's layout was built,
+by a reader with no part in them, while the trials of *int_sink release 2.0, clock tree 1* were
+running; the reader read two states of the flow, that of trial t4 and that of trial t8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - high
+     - A launching gate can only take delay, so a gate whose registers come too late at the fast corner stays under the 7 ps that the rule aims at, and nothing stops the flow: trials t5 and t8 left launching gates 2.2 ps outside the bound on the flow's extracted wires.
+     - Tried and dropped: moving a partition's branch on its gates' unmendable side put ungated pairs over the bound (t19, t22), and judging those too left launching gates too late at the fast corner (t23). What stays: the trunk's repeaters at most 40 um apart, which shrank the drift between the corners, and a last stage that judges the gates again on the routed wires. The target is not met: the best trial (t25) has every pair inside 28 ps and the worst 24.9 ps at the slow corner, 1.9 ps short of the 5 ps target. The flow still reports and does not stop.
+     - ``make check-skew-r2`` (5 ps margin) in *make signoff 6*
+   * - R2
+     - high
+     - The centring on the extracted wires tries a buffer and takes it out again, which leaves the leaf nets of those gates on estimates until the last routing; the flow's figures are then not those of the routed top.
+     - A last stage reads the routed top again, as sign-off extracts it, judges the gates once more and routes the changes (the flow's ``eco_hold.tcl``). The check on the routed top stays the judge; the flow's windows still lie about 4.6 ps inside the check's at the slow corner, since the flow counts a partition's registers from its views and the check reads them flat.
+     - ``make check-skew-r2``
+   * - R3
+     - high
+     - Hold repair with one delay cell of about 40 ps at the fast corner and 80 ps at the slow one put two of them on a header path that also feeds a late register, which ended 3.5 ps short of setup (t5, t7).
+     - The hold repair leaves every path 45 ps of setup slack, and a setup repair follows it; the kit's four delay cells in RVT serve it, not one. Sign-off's setup on t25 was +57.8 ps.
+     - Sign-off ``slack`` in *make signoff 6*
+   * - R4
+     - high
+     - Fewer delay cells, which are RVT, raise the SLVT share of the same SLVT cells: release 1.2's SLVT cells in 3,741 fewer cells are 14.9%. Trials gave 12.0 to 16.0%.
+     - Banning SLVT for every repair broke the clamp controls' long paths (t13, -183.5 ps). Instead the slew and load repair keeps to LVT and RVT, and after the last setup repair every SLVT data cell goes back to LVT where 80 ps of slack stay; t25 had 4.1% SLVT.
+     - ``make check-vt-r2`` (13.2% for the top)
+   * - R5
+     - medium
+     - The pipe clock's offset of 7 ps was derived from a drift of 15 ps between the corners; the drift is now some 20 ps, and the balance judges the slow corner alone.
+     - The balance on the top's mean stays as it was, at 7 ps; the trunk's shorter spans cut the drift between the corners (R1). The offset was not derived again.
+     - ``make check-skew-r2``
+   * - R6
+     - medium
+     - The header inputs' hold reference has the form of the flat check's but was not shown to agree; the worse corner's shift is applied at both; the flow picks its reference register with both corners loaded; the setup reference of the header inputs is chosen before the centring.
+     - The shift is the flat check's own quantity, taken from the layout as sign-off extracts it (the last two stages read OpenROAD's extraction of the DEF), and costs nothing at the slow corner, where hold is far from binding. On t23, with the router's own extraction, flat timing failed hold by 3.7 ps on a header input; on t25, with the new extraction, flat timing passed (hold +2.6 ps) and sign-off's hold was +6.9 ps. The setup reference is still chosen before the centring.
+     - ``make check-flat-timing-r2``, sign-off ``slack`` (hold at the fast corner)
+   * - R7
+     - medium
+     - Setup slack is given back to power before the hold repair, and nothing after it aimed at 40.1 ps (t8 ended at +26.5 ps on an internal path).
+     - Every setup repair of release 2.0 keeps 45 ps in hand, and the power recovery of the clock tree stage keeps 50. The repair weighs area against slack above zero and may stop short of its margin (t20, +6.4 ps on one path).
+     - Sign-off ``slack``
+   * - R8
+     - medium
+     - The strip, sequencer, credit and ungated report pairs have no rule, and the 5 ps target now covers them.
+     - None: they are judged by the check, row by row.
+     - ``make check-skew-r2``, rows strip, sequencer, credit and report
+   * - R9
+     - medium
+     - All hold repair on the routed top (t5) left 41 routing markers.
+     - The 41 markers are the same ``Rect Only`` markers on VSS at the top edge that every build of the top since release 1.0 has, and sign-off's routing check passed on such layouts (t8). The hold repair on the routed top is split: the main one on the extracted wires before the last routing, and a small one on the routed wires in the last stage.
+     - Sign-off ``routing`` and ``drc``
+   * - R10
+     - medium
+     - The hold repair's options of the router's own stood in ``flow/``.
+     - They stand in ``tools/repair_options.tcl``, which the flow sources.
+     - The tools' README
+   * - R11
+     - low
+     - The plan's text did not state the rules as the flow runs them, gave figures without runs, and dropped two caveats.
+     - The plan's section Clock distribution is rewritten for the flow of the release, with each figure's run, and states that the flow does not stop on the bound and that hold at the partition pins rests on flat timing.
+     - The plan
+   * - R12
+     - low
+     - The setup goal reads 0.040 ns, which passes at 40.0 ps where release 1.2 had 40.1 ps; release 1.1's top now reads an environment hook for release 2.0's settings.
+     - The goal keeps the value that the release's targets give (0.040 ns); the figure is compared with 40.1 ps in the README. The hook is cleared for every step of release 1.1's top.
+     - The README's table; ``tools/tools.mk``
+   * - R13
+     - low
+     - The analysis script reported data arrivals as clock arrivals, read the partition's per-pin file without checking its lines, and does not check that its database and parasitics are of one layout.
+     - The first two are corrected; the third is left to the caller (the make target reads both from one build).
+     - *int_sink release 2.0, analysis 1*
+   * - R14
+     - low
+     - Scan shift hold is repaired only through the scan inputs' checks in the functional mode.
+     - As in release 1.2: the scan flops' hold arcs on SI do not depend on the enable by more than a few ps, which the hold margin covers.
+     - Sign-off ``slack`` in the shift mode
+
+The findings of release 1.2 that this plan answers:
+
+- C18 (the stop rule never compares the window with the bound): every launching and report gate is now judged against 28 ps at both corners. The rule still cannot move a gate earlier, and the flow does not stop on a miss; the check on the routed top stays the judge, and the 5 ps target of release 2.0 is missed by 1.9 ps in the best trial (R1).
+- C23 (report gates counted from the partition's mean): report gates are judged pin by pin, through the clamps; the partition's mean stands in only where no pin is found, which is not counted.
+- C24 (hold repaired before the centring): the hold repair runs after the last centring, on the extracted wires, with a small second round on the routed wires. The setup repairs of the earlier stages still end with a short hold pass of their own (45 buffers in t26).

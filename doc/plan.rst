@@ -343,13 +343,19 @@ Two kinds of gates face the bound. The merge's report gates take their enable fr
 
 The pipe clock's trunk and the partitions' trees speed up more from the slow to the fast corner than the top's tree, so the partitions' registers come some 20 ps earlier against the top's at the fast corner than at the slow one (+10.5 ps at the slow corner and -9.6 ps at the fast one for ``u_pipe0`` in *make signoff 5*). Each gate is therefore judged at both corners, on nominal arrivals, against the bound itself. The balance of the pipe clock still aims at 7 ps after the top's mean at the slow corner, as for release 1.2. For a launching gate the flow takes every register of the gate and every partition pin that the register reaches through buffers and inverters, and the offset from the partition's registers behind that pin (capture less launch), counted at the arrival at the partition's clock pin plus their mean insertion delay for that pin, which the partition's flow writes for each pin with its timing view of each corner. For a report gate it takes the gate's clock pin against the partition's registers that drive the enable's pin, and each register against those that drive its data pin, through buffers, inverters and the clamp gates; the partition's mean stands in only where no such pin is found. The window of a gate is the lowest and the highest of these offsets at each corner, and its margin is the least distance of either end from 28 ps at either corner.
 
-A report gate takes a buffer (``BUFx2`` SLVT) ahead of its clock pin while that widens its margin, and loses the last such buffer where that widens it. A launching gate takes delay only until its margin is 7 ps, the target of 5 ps and 2 ps for the difference between the flow's wires and sign-off's, and loses its last delay buffer where the margin stays at 7 ps or more without it. Its registers also capture the header inputs, whose hold counts from the mean clock arrival, so the earlier they are clocked within the bound, the fewer delay cells their inputs need. Neither rule can move a gate earlier than the tree clocks it, and a buffer (about 17 ps at the slow corner and 11 ps at the fast one) is a coarse step against a band of a few ps, so a gate whose registers come late at the fast corner keeps a margin under the target. The flow reports the least margin of each kind of gate and the five worst gates at each stage, and does not stop on them; the clock-offset check on the routed top judges every pair.
+A report gate takes a buffer (``BUFx2`` SLVT) ahead of its clock pin while that widens its margin, and loses the last such buffer where that widens it. A launching gate takes delay only until its margin is 7 ps, the target of 5 ps and 2 ps for the difference between the flow's wires and sign-off's, and loses its last delay buffer where the margin stays at 7 ps or more without it. Its registers also capture the header inputs, whose hold counts from the mean clock arrival, so the earlier they are clocked within the bound, the fewer delay cells their inputs need. Where such a gate's registers capture a header path with less than the setup margin, it takes delay while its margin stays at 7 ps. Neither rule can move a gate earlier than the tree clocks it, and a buffer (about 17 ps at the slow corner and 11 ps at the fast one) is a coarse step against the band of a few ps that the target leaves. The flow reports the least margin of each kind of gate and the five worst gates at each stage, and does not stop on them; the clock-offset check on the routed top judges every pair. Moving a partition's branch on the bound as well was tried and dropped: it put the ungated pairs (strip, sequencer, credit) over the bound, or, with those judged too, left launching gates too late at the fast corner (*int_sink release 2.0, clock tree 1*).
 
-The gates are centred in the clock tree stage's repair step, with both corners loaded and ahead of any repair, after the balance of the pipe clock, and again after a second balance, since the centring moves the top's mean. The same runs on the global routes and on the extracted wires of the routed top, each time after a balance. On the extracted wires the centring's trial buffers leave their leaf nets on estimates until the last routing.
+The drift between the corners is mostly the trunk's. Its repeaters stand at most 40 um apart along the channels (80 um in release 1.2), so that more of its delay is in its buffers and it speeds up from the slow to the fast corner more like the top's tree. With that, the launching gates' windows lay within -16.1 and +20.7 ps and the report gates' within -19.7 and +20.0 ps on the flow's extracted wires (trial t16 of *int_sink release 2.0, clock tree 1*).
 
-Hold is repaired once, on the extracted wires of the routed top after the last centring, with the kit's delay cell ``HB4xp67`` in RVT alone, which gives the most delay for its area (about 40 ps at the fast corner). Plain buffers are kept out of that call. The repair aims at a hold slack of 5 ps and pads no end that meets it, and it leaves every path 45 ps of setup slack. A last setup repair follows it. The fan-out registers capture the header inputs, whose minimum input delay of 0 counts from the mean clock arrival of the top's registers in sign-off and from the mean over both levels' registers in flat timing. The hold repair counts the header inputs' minimum delay from the earlier of the two at either corner, as the routed layout gives them, so that both checks can pass without a guard band. The flow's extraction for that repair takes the same resistance for each cut layer as sign-off's extraction. Hold at the partition pins rests on flat timing across both levels, as in release 1.2.
+The gates are centred in the clock tree stage's repair step, with both corners loaded and ahead of any repair, after the balance of the pipe clock, and again after a second balance, since the centring moves the top's mean. The same runs on the global routes and on the extracted wires of the routed top, each time after a balance. A last stage then reads the routed top again, judges the gates once more, and routes the changes; the earlier stages judge the leaf nets of the gates that they change on estimates.
 
-The clock tree stage gives every path's setup slack beyond 70 ps back to power and area, by smaller sizes and slower threshold voltages, and the slew and load repair of every stage keeps to LVT and RVT buffers and inverters. Both keep the top's SLVT share down once the delay cells, which are RVT, are fewer.
+The last two stages read the routed top's wires as sign-off extracts them: the layout goes out as DEF, and OpenROAD's extractor reads it with the kit's LEFs and the same resistance for each cut layer as sign-off's extraction, and writes the parasitics that the stage reads. The router's own extraction read a long wire on one layer up to 30 ps faster than sign-off on one path, and the top's mean clock arrival 8 ps earlier at the fast corner (trials t19 and t23).
+
+A launching or report gate whose registers see more than 75 ps of clock slew at the slow corner takes the next stronger master (``ICGx3`` or ``ICGx4`` SLVT), in the last two stages. Sign-off holds clock pins to 60 ps at the typical corner, about 1.4 times less than the slow corner's slew on these branches; one gate of 24 registers reached 62.2 ps at the typical corner in trial t16.
+
+Hold is repaired on the extracted wires of the routed top after the last centring, with the kit's delay cells ``HB1xp67`` to ``HB4xp67`` in RVT, the slowest flavour, and what is left on the routed wires once more in the last stage. Plain buffers are kept out of those calls. The repair aims at a hold slack of 3 ps, pads no end that meets it, and leaves every path 45 ps of setup slack; a setup repair follows it. The fan-out registers capture the header inputs, whose minimum input delay of 0 counts from the mean clock arrival of the top's registers in sign-off and from the mean over both levels' registers in flat timing. The hold repair counts the header inputs' minimum delay from the earlier of the two at either corner, as the routed layout gives them, so that both checks can pass without a guard band. Hold at the partition pins rests on flat timing across both levels, as in release 1.2. The setup repairs of the clock tree and global route stages still end with a short hold pass of their own, with plain buffers (45 in trial t26).
+
+Every setup repair of release 2.0 keeps 45 ps in hand (15 ps in release 1.2), since the top's worst setup path must keep 40 ps at sign-off. The clock tree stage gives every path's slack beyond 50 ps back to power and area, by smaller sizes and slower threshold voltages. The slew and load repair of every stage keeps to LVT and RVT buffers and inverters. In the routing stage, after the last setup repair, every SLVT cell of a data path goes back to LVT, one at a time from the one with the most slack, wherever the slack at its pins stays at 80 ps or more; LVT and SLVT cells share their layout, so nothing moves. The top's SLVT cells are then the clock tree's buffers and gates and the data cells on the latest paths.
 
 Release 1.1 and 1.2 (the same tree) centred each gate on the partition's mean, the report gates on the partition's mean insertion delay, added buffers only while the centre of the window lay more than half a buffer off zero, repaired hold in the clock tree stage before any centring, and kept 12 ps more hold at the registers behind the header inputs in the last repair, by a clock uncertainty.
 
