@@ -481,6 +481,53 @@ The design has full scan with eleven chains, numbered as in *Interface of the IN
 
 The lengths and inversions are those of ``scan_chains.txt`` in the hand-off. The scan shift simulation passed all eleven chains on the routed netlists of releases 1.0 and 1.1 (*make signoff 3* and *make signoff 4*). The synchronizer flops kept off the chains are listed in ``scan_excluded.txt``: the four reset synchronizers (8 flops), the two power handshake synchronizers (4) and the two Gray pointer synchronizers of the report FIFO (32), 44 in release 1.1, and from release 1.2 the FIFO write side's reset synchronizer (2), 46 in all.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of the top, of release 1.2's function and around release 1.1's
+partition with all its views. Nothing changes at the ports: the port list, directions, pin shapes
+and order, the outline and its notch, the partitions' placements, the bumps, the power intent, the
+constraints and the port budgets are release 1.2's. The top's abstract (``int_sink.lef``) is byte
+for byte release 1.2's, and the floorplan check compares the layout with the committed pin orders
+and outline.
+
+What changes for the integrator is the top's layout and what follows from it: its GDS, its
+netlists (29,375 cells in place of 33,285, 3,669 of them hold cells in place of 7,794), its
+parasitics and its timing views, and its clock arrivals at the ports. The port budgets count from
+the mean clock arrival at the registers, so the integrator sees that arrival as the block's
+insertion delay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean clock arrival at the registers (ps)
+     - slow
+     - typical
+     - fast
+   * - ``core_clk``, release 2.0
+     - 369.3
+     - 290.5
+     - 249.7
+   * - ``core_clk``, release 1.2
+     - 335.1
+     - 264.7
+     - 228.3
+   * - ``mgmt_clk``, release 2.0
+     - 114.9
+     - 88.8
+     - 74.6
+   * - ``mgmt_clk``, release 1.2
+     - 106.9
+     - 82.4
+     - 69.1
+
+The figures are the ``*_clocks.txt`` files of the hand-off, which ``make handoff`` writes from the
+top's routed database, one corner a session. The core clock comes 21 to 34 ps later, since the pipe
+clock's trunk now has a repeater at least every 40 um and the top's tree is balanced against it.
+The 47 flops off the scan chains, ECO 1's two synchronizer flops among them, are listed in the
+hand-off's ``scan_excluded.txt``; the chains and their order are read from the top's own
+stitching, in ``scan_chains.txt``.
+
 Release 1.2
 -----------
 

@@ -345,7 +345,7 @@ The pipe clock's trunk and the partitions' trees speed up more from the slow to 
 
 A report gate takes a buffer (``BUFx2`` SLVT) ahead of its clock pin while that widens its margin, and loses the last such buffer where that widens it. A launching gate takes delay only until its margin is 7 ps, the target of 5 ps and 2 ps for the difference between the flow's wires and sign-off's, and loses its last delay buffer where the margin stays at 7 ps or more without it. Its registers also capture the header inputs, whose hold counts from the mean clock arrival, so the earlier they are clocked within the bound, the fewer delay cells their inputs need. Where such a gate's registers capture a header path with less than the setup margin, it takes delay while its margin stays at 7 ps. Neither rule can move a gate earlier than the tree clocks it, and a buffer (about 17 ps at the slow corner and 11 ps at the fast one) is a coarse step against the band of a few ps that the target leaves. The flow reports the least margin of each kind of gate and the five worst gates at each stage, and does not stop on them; the clock-offset check on the routed top judges every pair. Moving a partition's branch on the bound as well was tried and dropped: it put the ungated pairs (strip, sequencer, credit) over the bound, or, with those judged too, left launching gates too late at the fast corner (*int_sink release 2.0, clock tree 1*).
 
-The drift between the corners is mostly the trunk's. Its repeaters stand at most 40 um apart along the channels (80 um in release 1.2), so that more of its delay is in its buffers and it speeds up from the slow to the fast corner more like the top's tree. With that, the launching gates' windows lay within -16.1 and +20.7 ps and the report gates' within -19.7 and +20.0 ps on the flow's extracted wires (trial t16 of *int_sink release 2.0, clock tree 1*).
+The drift between the corners is mostly the trunk's. Its repeaters stand at most 40 um apart along the channels (80 um in release 1.2), so that more of its delay is in its buffers and it speeds up from the slow to the fast corner more like the top's tree. On release 2.0's layout the launching gates' windows lay within -18.9 and +19.7 ps and the report gates' within -22.4 and +22.7 ps on the flow's wires, and the clock-offset check found every pair inside the bound, the worst at -26.0 ps at the slow corner and +24.4 ps at the fast corner (trial t28 of *int_sink release 2.0, clock tree 1*), which misses the target of 5 ps inside it.
 
 The gates are centred in the clock tree stage's repair step, with both corners loaded and ahead of any repair, after the balance of the pipe clock, and again after a second balance, since the centring moves the top's mean. The same runs on the global routes and on the extracted wires of the routed top, each time after a balance. A last stage then reads the routed top again, judges the gates once more, and routes the changes; the earlier stages judge the leaf nets of the gates that they change on estimates.
 

@@ -94,3 +94,37 @@ registers, which flat timing's reference follows.
 What was not run: the analysis reads one layout and does not take cells out to measure the need;
 the need is the slack less the hold cells' delay on the worst path, which leaves the lighter load
 of a path without them uncounted.
+
+Release 2.0
+-----------
+
+The same analysis on release 2.0's layout (trial t28 of *int_sink release 2.0, clock tree 1*,
+with sign-off's parasitics of its ``--only slack,electrical`` export): 3,669 hold cells, 3,501 of
+them on the header inputs, 140 on report, configuration and threshold paths and 27 on scan
+inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fast corner
+     - Release 1.2
+     - Release 2.0
+   * - Registers behind header inputs needing hold before repair
+     - 1,790
+     - 1,749
+   * - Their total need (ns)
+     - 57.2
+     - 62.2
+   * - Delay of the hold cells on their worst paths, mean (ps)
+     - 61.7
+     - 42.5
+   * - Hold slack after repair, least / mean (ps)
+     - +19.5 / +46.4
+     - +11.5 / +25.8
+   * - Hold cells on header-input paths
+     - 6,656
+     - 3,501
+
+The need stays, as the analysis above expected: the fan-out registers sit near the top's mean
+clock arrival (259.7 against 261.4 ps at the fast corner), and the tree is no shorter. What went
+is the excess beyond it.

@@ -210,6 +210,13 @@ delay-cell check counts them (``checks/delay_cells.py``); cell area is counted a
      - +50.8, +3.0
      - 4.4%
      - 8.3 / 5.6
+   * - t28
+     - both hold repairs aim at 4 ps again (the flow of release 2.0)
+     - 3,669
+     - 4,192.5
+     - +50.3, +4.7
+     - 4.4%
+     - 8.3 / 5.3
 
 Trials t9 (the partitions judged on the whole window of their gates, which moved nothing) and t1
 stopped early. From t25 on, the last two stages' figures rest on OpenROAD's extraction; the
@@ -257,6 +264,10 @@ clock slew at the typical corner on sign-off's parasitics:
      - +58.1, +3.0; flat timing failed hold by 0.6 ps
      - -26.0 / +24.4, no pair over 28, 48 within 5 ps of it
      - 53.4
+   * - t28
+     - +57.2, +4.1; flat timing passed (hold +1.6)
+     - -26.0 / +24.4, no pair over 28, 53 within 5 ps of it
+     - not run
 
 With the router's own extraction in the last stages, the flow's setup lay within 25 ps of sign-off's either way. With OpenROAD's extraction there (t25, t27), the top's mean clock arrival at the fast corner in the last stage (255.6 ps in t25) was that of the clock-offset check (255.4 ps), and the worst hold of the final step lay within 0.3 ps of sign-off's; the worst setup still differed by up to 7 ps. Sign-off's extraction puts a long
 wire on one layer into one resistor of 1.3 kohm where the flow's puts it into 30 pieces, and
@@ -269,3 +280,12 @@ fast corner. The drift of the partitions against the top between the corners, so
 together with the spread of the capturing registers behind the pins, leaves the windows of a
 partition's launching gates, its report gates and its ungated pairs too wide to lie 5 ps inside the
 bound together.
+
+Trial t28's flow is release 2.0's (commit 3ed1b7f). Against release 1.2 it has 3,669 hold cells
+in place of 7,794, 4,192.5 um2 of cells in place of 4,403.2, 4.4% SLVT in place of 13.2%, and
+sign-off's setup of +57.2 ps in place of +40.1 ps, with flat timing passing. It misses the
+clock-offset target: every pair lies inside the 28 ps bound, but the worst lies 2.0 ps inside it
+at the slow corner (a report gate of ``u_pipe2``) and 3.6 ps at the fast corner, where release
+2.0 asks 5 ps. The attempts at that target were t12 to t16 (the trunk's spans and the launching
+gates' rule), t10 and t19 to t23 (the partitions' branches on the bound, dropped) and t25 to t28
+(the gates judged again on the routed wires as sign-off extracts them).
