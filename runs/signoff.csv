@@ -35,6 +35,23 @@ int_sink_eco1,setup_slack_ns,0.040063
 int_sink_eco1,synth_cells,12131
 int_sink_eco1,timed_endpoints,38882
 int_sink_eco1,wire_length_um,457772
+int_sink_r2,bench_cycles,3733
+int_sink_r2,bench_mpps_per_pipe,524.2
+int_sink_r2,bench_workload_end_ns,3149.1
+int_sink_r2,bench_workload_start_ns,327.9
+int_sink_r2,cell_area_um2,4192.52
+int_sink_r2,core_area_um2,107984
+int_sink_r2,die_area_um2,107984
+int_sink_r2,excepted_endpoints,140
+int_sink_r2,exceptions,16
+int_sink_r2,hold_slack_ns,0.004149
+int_sink_r2,max_delays_ns,0.941
+int_sink_r2,period_ns,0.941
+int_sink_r2,power_mw,166.777
+int_sink_r2,setup_slack_ns,0.057242
+int_sink_r2,synth_cells,12131
+int_sink_r2,timed_endpoints,38889
+int_sink_r2,wire_length_um,457618
 sink_pipe,bench_cycles,3739
 sink_pipe,bench_mpps_per_pipe,524.2
 sink_pipe,bench_workload_end_ns,3155.6
