@@ -3,7 +3,7 @@ Integration notes for the INT sink digest engine
 
 The INT sink digest engine (``int_sink``) is an L-shaped block of 463.968 x 232.740 um in ASAP7, less a notch of 62.208 x 110.430 um at its northeast corner that is left to the rewrite stage. It holds four placements of the hardened partition ``sink_pipe`` (189.162 x 98.550 um each) on the switchable rail VDD_SW, and the always-on top logic on VDD. The functions at the pins are specified in *Interface of the INT sink digest engine* and the design in *Plan of the INT sink digest engine*. These notes give what the chip needs beyond them.
 
-These notes describe release 1.2, which is release 1.1 with ECO 1, a functional change to the report FIFO's write-side reset made on release 1.1's routed top (section "Release 1.2"). The partition, the ports, the pins and the floorplan are release 1.1's. Every figure names the run that produced it, and the run records are in ``runs/``. Unless a line says otherwise, the figures of both levels are those of the layouts of release 1.1, which ``make signoff`` built from a clean checkout of commit db6c5d2 (*make signoff 4*). The partition's layout there is the same as in release 1.0 (*make signoff 3*) and in sink_pipe sign-off 6 of *sink_pipe clock tree 2*, and the top's differs from release 1.0 in its clock gates at the partition pins and in hold cells (*int_sink clock tree 4*). ECO 1 changes 77 of the top's cells and leaves these figures within 1 ps (*make signoff 5*).
+These notes describe release 2.0, a new layout of the top with release 1.2's function around release 1.1's partition (section "Release 2.0"); release 1.2 is release 1.1 with ECO 1, a functional change to the report FIFO's write-side reset made on release 1.1's routed top (section "Release 1.2"). The partition, the ports, the pins and the floorplan are release 1.1's in every release. Every figure names the run that produced it, and the run records are in ``runs/``. Unless a line says otherwise, the figures of both levels are those of the layouts of release 1.1, which ``make signoff`` built from a clean checkout of commit db6c5d2 (*make signoff 4*); the top's figures of release 2.0 are in section "Release 2.0". The partition's layout there is the same as in release 1.0 (*make signoff 3*) and in sink_pipe sign-off 6 of *sink_pipe clock tree 2*, and the top's differs from release 1.0 in its clock gates at the partition pins and in hold cells (*int_sink clock tree 4*). ECO 1 changes 77 of the top's cells and leaves these figures within 1 ps (*make signoff 5*).
 
 Hand-off files
 --------------
@@ -524,9 +524,16 @@ insertion delay:
 The figures are the ``*_clocks.txt`` files of the hand-off, which ``make handoff`` writes from the
 top's routed database, one corner a session. The core clock comes 21 to 34 ps later, since the pipe
 clock's trunk now has a repeater at least every 40 um and the top's tree is balanced against it.
-The 47 flops off the scan chains, ECO 1's two synchronizer flops among them, are listed in the
+The 46 flops off the scan chains, ECO 1's two synchronizer flops among them, are listed in the
 hand-off's ``scan_excluded.txt``; the chains and their order are read from the top's own
 stitching, in ``scan_chains.txt``.
+
+Sign-off on release 2.0's top (*make signoff 6*) gives +57.2 ps of setup (SS) and +4.1 ps of hold
+(FF), against +40.1 ps and +11.5 ps in release 1.2; flat timing across both levels keeps +32.7 ps
+and +1.6 ps. Every pair of registers across a partition pin lies inside the 28 ps of clock offset,
+the worst at -26.0 ps at the slow corner and +24.4 ps at the fast corner, so 2.0 and 3.6 ps are
+left, against 2.3 and 3.7 ps in release 1.2; release 2.0 aimed at 5 ps and missed it (*int_sink
+release 2.0, clock tree 1*). A layout changed again must pass the clock-offset check again.
 
 Release 1.2
 -----------

@@ -67,7 +67,40 @@ the hold it needed before repair:
      - 42.3
      - +45.5 / +118.2
 
-Most registers needed 30 to 50 ps at the fast corner. A path from the reference register to a
+Their clock arrivals, midway between early and late, lie from -12.4 to +14.6 ps of the mean
+(the reference that the minimum input delay counts from) at the fast corner, -1.1 ps on average,
+and from -21.3 to +16.2 ps at the slow corner, -3.1 ps on average. The hold that each needed
+before repair, in registers per band:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - none
+     - 0 to 10 ps
+     - 10 to 20
+     - 20 to 30
+     - 30 to 40
+     - 40 to 50
+     - 50 or more
+   * - fast
+     - 570
+     - 80
+     - 46
+     - 345
+     - 1,154
+     - 163
+     - 2
+   * - slow
+     - 670
+     - 93
+     - 526
+     - 675
+     - 204
+     - 127
+     - 65
+
+Most registers needed 30 to 40 ps at the fast corner. A path from the reference register to a
 fan-out register crosses the whole tree twice with no common part credited, since an input delay
 taken from a reference pin gets no clock reconvergence credit: the 5% early and late derates on
 some 236 ps of clock cost about 24 ps, the hold uncertainty 8 ps and the library hold time about

@@ -368,3 +368,53 @@ overflow until global routing gives the routing figure.
      - 0
      - 6,279.6 / 4,402.7 / 4,403.2 (cell area)
      - ``make_signoff_5.rst``
+   * - int_sink release 2.0, analysis 1
+     - int_sink
+     - release 1.2's top read again: hold cells by path class, the header registers' clock and hold
+     - +40.1 (sign-off)
+     - 0
+     - +11.5 (fast, sign-off)
+     - not read
+     - not run
+     - 4,403.2 (cell area)
+     - ``int_sink_r2_analysis.rst``
+   * - int_sink release 2.0, clock tree 1 (t1 to t28)
+     - int_sink
+     - trials of release 2.0's top to GDS, seven of them with sign-off's slack check
+     - -183.5 to +76.3 (flow); +57.2 in t28 (sign-off)
+     - 0 in t28
+     - +3.0 to +11.7 (fast, flow)
+     - not read
+     - 41 supply markers, as every top
+     - 4,170.7 to 4,424.3 (cell area)
+     - ``int_sink_r2_clock_tree_1.rst``
+   * - int_sink release 2.0, sign-off 1
+     - all
+     - make signoff on the flow of trial t8 (16b8aa3): SIGNOFF PASS at ``sink_pipe``, FAIL at ``int_sink_r2`` (hold, clock slew, goals, record)
+     - +12.9 (sign-off)
+     - 0
+     - -1.0 (fast, sign-off)
+     - not read
+     - 0
+     - 4,267.5 (cell area)
+     - ``int_sink_r2_signoff_1.rst``
+   * - int_sink_r2 sign-off record
+     - int_sink
+     - whole sign-off of trial t28's top with ``--record``, without its GDS (drc and lvs failed for want of it)
+     - +57.2 (sign-off)
+     - 0
+     - +4.1 (fast, sign-off)
+     - not read
+     - not run
+     - 4,192.5 (cell area)
+     - ``make_signoff_6.rst``
+   * - make signoff 6, release 2.0
+     - all
+     - clean checkout of f0d347b (4c56825 from the top's sign-off on) to GDS, whole sign-off of ``sink_pipe`` and ``int_sink_r2``, own checks on the new top, ``--release`` on ``int_sink_r2``: SIGNOFF PASS at both, every own check passing but the clock-offset target
+     - +73.8 / +57.2 (sign-off)
+     - 0
+     - +11.2 / +4.1 (fast, sign-off)
+     - not read
+     - 0
+     - 6,279.6 / 4,192.5 (cell area)
+     - ``make_signoff_6.rst``
