@@ -375,7 +375,7 @@ running; the reader read two states of the flow, that of trial t4 and that of tr
    * - R1
      - high
      - A launching gate can only take delay, so a gate whose registers come too late at the fast corner stays under the 7 ps that the rule aims at, and nothing stops the flow: trials t5 and t8 left launching gates 2.2 ps outside the bound on the flow's extracted wires.
-     - Tried and dropped: moving a partition's branch on its gates' unmendable side put ungated pairs over the bound (t19, t22), and judging those too left launching gates too late at the fast corner (t23). What stays: the trunk's repeaters at most 40 um apart, which shrank the drift between the corners, and a last stage that judges the gates again on the routed wires. The target is not met: the best trial (t25) has every pair inside 28 ps and the worst 24.9 ps at the slow corner, 1.9 ps short of the 5 ps target. The flow still reports and does not stop.
+     - Tried and dropped: moving a partition's branch on its gates' unmendable side put ungated pairs over the bound (t19, t22), and judging those too left launching gates too late at the fast corner (t23). What stays: the trunk's repeaters at most 40 um apart, which shrank the drift between the corners, and a last stage that judges the gates again on the routed wires. The target is not met: release 2.0 (*make signoff 6*) has every pair inside 28 ps, the worst 2.0 ps inside it at the slow corner and 3.6 ps at the fast corner, and the best trial (t25) left 3.1 ps; it stands in ``signoff/pending``. The flow still reports and does not stop.
      - ``make check-skew-r2`` (5 ps margin) in *make signoff 6*
    * - R2
      - high
@@ -445,6 +445,6 @@ running; the reader read two states of the flow, that of trial t4 and that of tr
 
 The findings of release 1.2 that this plan answers:
 
-- C18 (the stop rule never compares the window with the bound): every launching and report gate is now judged against 28 ps at both corners. The rule still cannot move a gate earlier, and the flow does not stop on a miss; the check on the routed top stays the judge, and the 5 ps target of release 2.0 is missed by 1.9 ps in the best trial (R1).
+- C18 (the stop rule never compares the window with the bound): every launching and report gate is now judged against 28 ps at both corners. The rule still cannot move a gate earlier, and the flow does not stop on a miss; the check on the routed top stays the judge, and the 5 ps target of release 2.0 is missed (R1).
 - C23 (report gates counted from the partition's mean): report gates are judged pin by pin, through the clamps; the partition's mean stands in only where no pin is found, which is not counted.
 - C24 (hold repaired before the centring): the hold repair runs after the last centring, on the extracted wires, with a small second round on the routed wires. The setup repairs of the earlier stages still end with a short hold pass of their own (45 buffers in t26).
