@@ -79,4 +79,4 @@ Every bad input of the own checks was rejected with its finding. ``make handoff`
 release 1.2's, and every level check passed.
 
 What was not run: DRC runs on sampled windows, as in every earlier run. The hand-off views were not
-compared with one another. Release 1.2 was not rebuilt in this run (``make signoff-release-1.2``).
+compared with one another. Release 1.2 was not signed off again in this run (``make signoff-release-1.2``); in the working build at 2f6fa06, ``make route-int_sink`` and ``make route-eco1`` rebuilt release 1.1's and release 1.2's tops with the same ``6_final.def`` as before, byte for byte.
