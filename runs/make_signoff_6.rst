@@ -80,3 +80,5 @@ release 1.2's, and every level check passed.
 
 What was not run: DRC runs on sampled windows, as in every earlier run. The hand-off views were not
 compared with one another. Release 1.2 was not signed off again in this run (``make signoff-release-1.2``); in the working build at 2f6fa06, ``make route-int_sink`` and ``make route-eco1`` rebuilt release 1.1's and release 1.2's tops with the same ``6_final.def`` as before, byte for byte.
+
+A CI trial of 2f6fa06 (``.ci/run`` on a fresh clone, with an empty home and the environment cleared) passed in 11 min 56 s.
