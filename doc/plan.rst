@@ -468,6 +468,102 @@ With both levels' drops added, the grid gives these figures. The top's are from 
      - 2.31%
      - 3%
 
+Spare cells
+-----------
+
+From release 2.1 both levels hold spare cells, so that a fault found after tape-out can be fixed in metal alone. The spares stand in islands, each a fixed set of unused cells beside a tie-low and a tie-high cell. The flow places the islands after the scan chains are stitched and before the clock tree is built, so that the tree and every repair see them. It sets every spare, tie cell and tie net dont_touch, so that no repair resizes, buffers or removes them, and holds the islands in place (FIRM) once they are legalized.
+
+An island holds these cells, all RVT, the slowest flavour with the least leakage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In an island
+     - Serves
+   * - flop
+     - ``SDFHx1``
+     - 2
+     - a state or counter bit, a synchronizer stage; its scan inputs let a fix join it to a chain
+   * - andor
+     - ``AO33x2``
+     - 4
+     - AO33, AO32, AO31, AO22, AO21, AND2, AND3 and OR2, with unused inputs tied high or low
+   * - mux
+     - ``AO22x1``
+     - 2
+     - a 2:1 multiplexer with an inverter on the select, AO22, AO21, AND2, OR2
+   * - orand
+     - ``OA211x2``
+     - 1
+     - OA211, OA21, OR2
+   * - nand
+     - ``NAND2x1``
+     - 1
+     - NAND2, an inverter
+   * - nor
+     - ``NOR2x1``
+     - 1
+     - NOR2, an inverter
+   * - xor
+     - ``XOR2x2``
+     - 1
+     - a compare bit, a counter's sum bit, XNOR2 with an inverter
+   * - inv
+     - ``INVx1``
+     - 2
+     - an inverter, a buffer from two, a few ps of hold delay
+   * - buf
+     - ``BUFx4f``
+     - 1
+     - a buffer for a long or loaded net
+   * - tie
+     - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the island's constants
+
+An island's 15 spares and two tie cells take 2.32 um\ :sup:`2`. The mix starts from ECO 1, the one fix made so far, whose 40 added cells were 2 flops, 22 and-or gates (8 ``AO22``, 4 ``AO32``, 6 ``AO33``, 4 ``AND2``), 11 other gates (5 ``NOR2``, 4 ``OA211``, 2 ``OR2``) and 5 inverters. An island has fewer and-or gates than that (6 of 15 against 22 of 40) and more flops, since no other kind can stand in for a flop, and the ``AO33x2`` serves every and-or form that ECO 1 used. It also covers the fixes that this design is most likely to need: a missed case in a state machine (an and-or or or-and gate on the next state, and an inverter), a wrong compare (an exclusive-or per bit, and a NAND or NOR to combine them), and a counter bit (a flop, an exclusive-or and an and-or gate for the carry). The drive strengths are the smallest that the flow's cells allow (``x1``), but for the and-or, or-and and exclusive-or gates, whose ``x2`` is the kit's smallest usable size, and one strong buffer for a net that a fix makes long. There is no delay cell: a fix that needs hold delay strings inverters or buffers. Which kinds can take which cell of a fix is the table above, read from the right.
+
+Every input of an island's spares is tied to its tie-low cell, the flops' clock, data, scan-enable and scan inputs included, and every output is left open. The tie-high cell is left open too, for a fix that needs a 1 on an unused input. The spares thus never switch and cost only their leakage. One tie-low cell drives the island's 53 inputs; the repair steps report these nets as too loaded to repair and leave them, as they must.
+
+The spare flops' clock pins are tied low like their data. They hang on no clock tree, add no load to a leaf and no clock power, and change no skew. A flop set dont_touch on the tree would also stop the tree builder. A fix that uses a spare flop connects its clock pin to the nearest leaf net of its clock, in metal: on the partition of release 2.1 a leaf sink lies within 3.3 um of every spare flop, so that adds about 1 fF and a few um of wire to one leaf, which the fix's own sign-off judges. The kit's flops have no reset, and the design's resets are synchronous logic, so a spare flop with a reset takes an and-or spare on its data input. The partition's power goal leaves 0.24 mW over release 1.1, and each partition counts four times in the top's goal, which leaves 0.22 mW over release 2.0, so clocked spares were ruled out. Timing tools report a tied flop as unclocked: sign-off's constrained check passes it, and the project's own clock-offset check lists the spare flops apart from unclocked registers.
+
+The spare flops are scan flops (``SDFHx1``) inserted after the chains are stitched, so they are on no chain. They are listed, with their places, in the flow's spare report (``spares.txt`` in each level's build folder), and the hand-off's lists of flops kept off the chains name them at both levels, with the reason (spare). A flop that a fix puts into use can join a chain in metal, by its scan input and scan enable, or stay off the chains and be listed by the fix.
+
+Each unit's islands are spread over its registers, which follow the data flow: the flow takes the unit's registers as placed and puts its islands at the centres of as many groups (k-means with Manhattan distance and medians). Gap islands then go, one at a time, where a register of the level lies farthest from any island. The spare-cell check measures, on the routed layout, the distance from every register of the level to the nearest spare of each kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Islands by unit
+     - Islands
+     - Spares and ties
+     - Area (um\ :sup:`2`)
+     - Share of the level's cell area
+     - Largest distance from a register to a spare of each kind
+   * - ``sink_pipe``
+     - stack extractor 13, threshold shadow 7, digest unit 4, aligner 4, report output 3, flow-state unit 3, gap 2
+     - 36
+     - 540 and 72
+     - 83.5
+     - 1.33% of 6,279.6 um\ :sup:`2`
+     - 25 um
+   * - ``int_sink``
+     - header fan-out 8 (two for each stream), report merge 6, report FIFO 3, report egress 2, configuration decoder 3, threshold table 1, power sequencer 1, gap 4
+     - 28
+     - 420 and 56
+     - 64.9
+     - 1.55% of 4,192.5 um\ :sup:`2`
+     - 35 um
+
+The shares are of release 1.1's partition and release 2.0's top, and lie within the 1% to 2% that the plan allows. In the partition the threshold shadow and the report output get islands too, as units of the data flow. The top's islands cluster where its registers do: the hub holds eleven (merge, FIFO and egress), and the gap islands go to the configuration decoder and the power sequencer, whose registers are strung along the channels. Every cell of a fix must reach its spare over the distance, and the fix's sign-off judges the wire. The figures on the routed layouts are in *Spare cells of release 2.1*.
+
+The distance is the coverage of a single cell of each kind. A patch of ECO 1's size (40 cells) draws on about five islands, and finds them within the distance only where islands are dense, as in the hub, where ECO 1 was made (*Spare cells of release 2.1*). Elsewhere such a patch needs longer wires or a second fix. Logic without registers, such as the clamp gates in the channels, is not counted in the distance.
+
+All of the top's spares stand outside the partitions, in the always-on area on VDD. All of the partition's spares are on its own supply, VDD_SW at the top. The partition keeps its outline, and its spares add 0.46 points to the utilization that sign-off measures (cells, taps and banks over the core), which was 50.8% for release 1.1, so it stays within 52%.
+
 Power sequence
 --------------
 
