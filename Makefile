@@ -126,6 +126,8 @@ ci-flow: place-sink_pipe check-floorplan check-floorplan-bad equiv-sink_pipe ear
 -include flow/int_sink/int_sink.mk
 -include flow/int_sink_eco1/eco1.mk
 -include flow/int_sink_r2/r2.mk
+-include flow/sink_pipe_r21/r21.mk
+-include flow/int_sink_r21/r21.mk
 -include checks/checks.mk
 -include checks/timing.mk
 -include flow/handoff.mk
@@ -148,11 +150,28 @@ function-checks-eco1: source-eco1
 early-int_sink-synth: build/int_sink/1_synth.v
 	$(SIGNOFF) run signoff/int_sink.toml --early $< -D pipe_views=build/no_views --out build/int_sink/signoff_early_synth
 
-# Release 2.0: release 1.1's partition and the new top from a clean checkout to GDS, the sign-off
-# command on each, then the own checks on the new top. The top's sign-off reads the partition's
-# report, so the levels run one after the other; every step runs even when an earlier one fails.
-.PHONY: signoff signoff-release-1.2
+# Release 2.1: both levels from a clean checkout to GDS, each with its spare islands, the sign-off
+# command on each, then the own checks on both. The partition's sign-off runs beside the top's
+# layout, which reads only the partition's views; the top's sign-off reads the partition's report,
+# so it comes last. Every step runs even when an earlier one fails.
+R21_CHECK_INPUTS := CLAMP_DEF=build/int_sink_r21/6_final.def CLAMP_PIPE_LEF=build/sink_pipe_r21/views/sink_pipe.lef \
+    SCAN_PIPE_NETLIST=build/sink_pipe_r21/6_final.v SCAN_PIPE_CHAINS=build/sink_pipe_r21/scan_chains.txt
+
+.PHONY: signoff signoff-release-2.0 signoff-release-1.2
 signoff:
+	@status=0; \
+	$(MAKE) gds-sink_pipe_r21 views-sink_pipe_r21 || status=1; \
+	$(MAKE) signoff-sink_pipe_r21 > build/signoff_pipe_r21.log 2>&1 & pipe=$$!; \
+	$(MAKE) gds-int_sink_r21 || status=1; \
+	wait $$pipe || status=1; cat build/signoff_pipe_r21.log; \
+	$(MAKE) signoff-int_sink_r21 || status=1; \
+	$(MAKE) -k own-checks-r21 own-checks-bad check-spares-bad \
+	    checks-timing-r21 checks-timing-bad $(R21_CHECK_INPUTS) || status=1; \
+	exit $$status
+
+# Release 2.0, as make signoff built it before release 2.1: release 1.1's partition and release
+# 2.0's top, the sign-off command on each, and the own checks on the top.
+signoff-release-2.0:
 	@status=0; \
 	$(MAKE) gds-int_sink_r2 || status=1; \
 	$(MAKE) signoff-sink_pipe || status=1; \

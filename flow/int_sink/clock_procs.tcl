@@ -238,7 +238,9 @@ proc top_flops {} {
         if {[string match u_pipe* [get_full_name $cell]] || !([string match *DFF* $master] || [string match SDF* $master])} {
             continue
         }
-        if {[get_name [lindex [get_property $pin clocks] 0]] eq "core_clk"} {
+        # spare flops have their clock pins tied and no clock
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] && [get_name [lindex $clocks 0]] eq "core_clk"} {
             lappend flops $pin
         }
     }

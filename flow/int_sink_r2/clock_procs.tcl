@@ -20,11 +20,19 @@ proc launch_offsets_by_corner {launches} {
         }
         set clock [get_pins $pipe/clk]
         set register_pin [get_pins $register]
-        set slow [expr {[late_arrival $clock] / 1.05 + [dict get $slow_pins $pin] - [late_arrival $register_pin] / 1.05}]
-        set fast [expr {[early_arrival $clock] / 0.95 + [dict get $fast_pins $pin] - [early_arrival $register_pin] / 0.95}]
+        set slow [expr {[late_arrival $clock] / 1.05 + [pipe_clock_shift $pipe slow] + [dict get $slow_pins $pin] -
+            [late_arrival $register_pin] / 1.05}]
+        set fast [expr {[early_arrival $clock] / 0.95 + [pipe_clock_shift $pipe fast] + [dict get $fast_pins $pin] -
+            [early_arrival $register_pin] / 0.95}]
         set bounds [widen $bounds $slow $fast]
     }
     return $bounds
+}
+
+# Shift of a partition's register clocks from the arrivals that its views give (ps), at a corner.
+# None here; a later release may source its own rule from CLOCK_PROCS_EXTRA.
+proc pipe_clock_shift {pipe corner} {
+    return 0.0
 }
 
 proc widen {bounds slow fast} {
@@ -81,8 +89,8 @@ proc boundary_offsets_by_corner {gate pipe} {
     set slow_pins [partition_pin_arrivals slow]
     set fast_pins [partition_pin_arrivals fast]
     set clock [get_pins $pipe/clk]
-    set pipe_slow [expr {[late_arrival $clock] / 1.05}]
-    set pipe_fast [expr {[early_arrival $clock] / 0.95}]
+    set pipe_slow [expr {[late_arrival $clock] / 1.05 + [pipe_clock_shift $pipe slow]}]
+    set pipe_fast [expr {[early_arrival $clock] / 0.95 + [pipe_clock_shift $pipe fast]}]
     set mean_slow [expr {[partition_arrival $pipe] / 1.05 - $pipe_slow}]
     set mean_fast [expr {[partition_arrival_fast $pipe] / 0.95 - $pipe_fast}]
     set captures {}
@@ -259,7 +267,8 @@ proc flat_mean_arrival {corner} {
     set total [llength $flops]
     foreach name [pipe_names] {
         set clock [get_pins $name/clk]
-        set pin [expr {$corner eq "slow" ? [late_arrival $clock] / 1.05 : [early_arrival $clock] / 0.95}]
+        set pin [expr {($corner eq "slow" ? [late_arrival $clock] / 1.05 : [early_arrival $clock] / 0.95) +
+            [pipe_clock_shift $name $corner]}]
         set sum [expr {$sum + ($pin + $insertion) * $count}]
         incr total $count
     }
@@ -482,4 +491,8 @@ proc extract_as_signoff {build_dir name} {
         error "no parasitics from $build_dir/$name.def"
     }
     read_spef $build_dir/$name.spef
+}
+
+if {[info exists ::env(CLOCK_PROCS_EXTRA)] && $::env(CLOCK_PROCS_EXTRA) ne ""} {
+    source $::env(CLOCK_PROCS_EXTRA)
 }

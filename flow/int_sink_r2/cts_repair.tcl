@@ -28,6 +28,9 @@ incr centred [centre_boundary_clock_gates_on_bound placement $clock_gate_delay_b
 incr launch_centred [centre_launch_clock_gates_on_bound placement $clock_gate_delay_buffer]
 set report [open $build_dir/cts_gates.txt w]
 report_pipe_clock $report
+if {[info commands report_pipe_clock_shift] ne ""} {
+    report_pipe_clock_shift $report
+}
 report_gates_on_bound $report
 puts $report "delay buffers ahead of report gates $centred, ahead of launching gates $launch_centred"
 close $report

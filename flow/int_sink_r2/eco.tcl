@@ -45,6 +45,9 @@ incr centred [centre_boundary_clock_gates_on_bound none $clock_gate_delay_buffer
 incr launch_centred [centre_launch_clock_gates_on_bound none $clock_gate_delay_buffer]
 set report [open $build_dir/eco_clock.txt w]
 report_pipe_clock $report
+if {[info commands report_pipe_clock_shift] ne ""} {
+    report_pipe_clock_shift $report
+}
 report_boundary_clock_gates $report
 report_launch_clock_gates $report
 report_gates_on_bound $report
