@@ -21,7 +21,9 @@ TOP_CHECKS := $(CHECKS)
 .PHONY: own-checks own-checks-bad check-scan check-scan-pipe check-scan-top check-scan-bad \
     check-xprop check-xprop-bad check-clamps check-clamps-bad \
     own-checks-eco1 check-scan-top-eco1 check-xprop-eco1 check-clamps-eco1 \
-    own-checks-r2 check-scan-top-r2 check-xprop-r2 check-clamps-r2 check-delay-cells-r2 check-delay-cells-bad
+    own-checks-r2 check-scan-top-r2 check-xprop-r2 check-clamps-r2 check-delay-cells-r2 check-delay-cells-bad \
+    own-checks-r21 check-scan-pipe-r21 check-scan-top-r21 check-xprop-r21 check-clamps-r21 check-delay-cells-r21 \
+    check-spares-pipe-r21 check-spares-top-r21 check-spares-bad
 
 own-checks: check-scan check-xprop check-clamps
 own-checks-bad: check-scan-bad check-xprop-bad check-clamps-bad check-delay-cells-bad
@@ -54,6 +56,27 @@ check-xprop-r2: override XPROP_RTL := $(call design_rtl,designs/int_sink_eco1.js
 check-xprop-r2: override XPROP_PIPE_RTL := $(ECO1_TOP)/source/rtl/pipe/%
 check-clamps-r2: override CLAMP_DEF := $(R2_TOP)/6_final.def
 
+# Release 2.1 lays both levels out anew: the partition's checks read its new layout alone and
+# inside the top, and the top's read its own layout and chains. The four-state check reads the
+# patched RTL as for release 2.0, since the function is the same.
+R21_TOP := build/int_sink_r21
+R21_PIPE := build/sink_pipe_r21
+
+own-checks-r21: check-scan-pipe-r21 check-scan-top-r21 check-xprop-r21 check-clamps-r21 check-delay-cells-r21 \
+    check-spares-pipe-r21 check-spares-top-r21
+
+check-scan-pipe-r21 check-scan-top-r21 check-xprop-r21 check-clamps-r21 check-delay-cells-r21: \
+    override TOP_CHECKS := $(CHECKS)/int_sink_r21
+check-scan-pipe-r21 check-scan-top-r21: override SCAN_PIPE_NETLIST := $(R21_PIPE)/6_final.v
+check-scan-pipe-r21 check-scan-top-r21: override SCAN_PIPE_CHAINS := $(R21_PIPE)/scan_chains.txt
+check-scan-top-r21: override SCAN_TOP_NETLIST := $(R21_TOP)/6_final.v
+check-scan-top-r21: override SCAN_TOP_CHAINS := $(R21_TOP)/scan_chains.txt
+check-xprop-r21: override XPROP_DESIGN := designs/int_sink_eco1.json
+check-xprop-r21: override XPROP_RTL := $(call design_rtl,designs/int_sink_eco1.json)
+check-xprop-r21: override XPROP_PIPE_RTL := $(ECO1_TOP)/source/rtl/pipe/%
+check-clamps-r21: override CLAMP_DEF := $(R21_TOP)/6_final.def
+check-clamps-r21: override CLAMP_PIPE_LEF := $(R21_PIPE)/views/sink_pipe.lef
+
 # $(call require,FILES)
 define require
 	@for file in $(1); do test -s $$file || { echo "missing input: $$file"; exit 1; }; done
@@ -83,13 +106,13 @@ endef
 
 check-scan: check-scan-pipe check-scan-top
 
-check-scan-pipe: $(CELL_MODELS)
+check-scan-pipe check-scan-pipe-r21: $(CELL_MODELS)
 	$(call require,$(SCAN_PIPE_NETLIST) $(SCAN_PIPE_CHAINS))
 	@echo "scan shift of $(SCAN_PIPE_NETLIST) alone"
-	$(call scan_bench,$(CHECKS)/scan/pipe,sink_pipe_scan_tb,$(SCAN_PIPE_NETLIST),--pipe $(SCAN_PIPE_CHAINS))
-	$(call scan_shift,$(CHECKS)/scan/pipe,sink_pipe_scan_tb)
+	$(call scan_bench,$(TOP_CHECKS)/scan/pipe,sink_pipe_scan_tb,$(SCAN_PIPE_NETLIST),--pipe $(SCAN_PIPE_CHAINS))
+	$(call scan_shift,$(TOP_CHECKS)/scan/pipe,sink_pipe_scan_tb)
 
-check-scan-top check-scan-top-eco1 check-scan-top-r2: $(CELL_MODELS)
+check-scan-top check-scan-top-eco1 check-scan-top-r2 check-scan-top-r21: $(CELL_MODELS)
 	$(call require,$(SCAN_PIPE_NETLIST) $(SCAN_PIPE_CHAINS) $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS))
 	@echo "scan shift of $(SCAN_TOP_NETLIST) with $(SCAN_PIPE_NETLIST) in its partitions"
 	$(call scan_bench,$(TOP_CHECKS)/scan/top,int_sink_scan_tb,$(SCAN_PIPE_NETLIST) $(SCAN_TOP_NETLIST),\
@@ -125,7 +148,7 @@ define xprop_lists
 	    $(XPROP_STUB) $(XPROP_BENCH) > $(1)/clamped.f
 endef
 
-check-xprop check-xprop-eco1 check-xprop-r2: $(CELL_MODELS)
+check-xprop check-xprop-eco1 check-xprop-r2 check-xprop-r21: $(CELL_MODELS)
 	$(call xprop_lists,$(TOP_CHECKS)/xprop/design,)
 	$(call simulate_rtl,$(TOP_CHECKS)/xprop/design/reset.f,int_sink_xprop_tb,$(TOP_CHECKS)/xprop/design/reset.log) \
 	    || { tail -20 $(TOP_CHECKS)/xprop/design/reset.log; exit 1; }
@@ -170,7 +193,7 @@ define clamp_coverage
 	$(call openroad_script,checks/clamp_coverage.py $(1) $(CLAMP_PIPE_LEF),$(2))
 endef
 
-check-clamps check-clamps-eco1 check-clamps-r2:
+check-clamps check-clamps-eco1 check-clamps-r2 check-clamps-r21:
 	$(call require,$(CLAMP_DEF) $(CLAMP_PIPE_LEF))
 	@echo "clamp coverage of $(CLAMP_DEF)"
 	@mkdir -p $(TOP_CHECKS)/clamps
@@ -203,11 +226,13 @@ check-clamps-bad:
 # The hold repair of release 2.0 must leave at most this many delay cells in the top.
 R2_DELAY_CELLS := 3700
 
-check-delay-cells-r2:
-	$(call require,$(R2_TOP)/6_final.v $(R2_TOP)/6_final.def)
+DELAY_TOP = $(if $(filter check-delay-cells-r21,$@),$(R21_TOP),$(R2_TOP))
+
+check-delay-cells-r2 check-delay-cells-r21:
+	$(call require,$(DELAY_TOP)/6_final.v $(DELAY_TOP)/6_final.def)
 	@mkdir -p $(TOP_CHECKS)
-	@python3 checks/delay_cells.py $(R2_TOP)/6_final.v --module int_sink --max $(R2_DELAY_CELLS) \
-	    --layout $(R2_TOP)/6_final.def > $(TOP_CHECKS)/delay_cells.txt; status=$$?; \
+	@python3 checks/delay_cells.py $(DELAY_TOP)/6_final.v --module int_sink --max $(R2_DELAY_CELLS) \
+	    --layout $(DELAY_TOP)/6_final.def > $(TOP_CHECKS)/delay_cells.txt; status=$$?; \
 	cat $(TOP_CHECKS)/delay_cells.txt; exit $$status
 
 # The bad input gives its bound on a line "Max: N" and its finding on a line "Expected: TEXT".
@@ -227,3 +252,63 @@ check-delay-cells-bad:
 	test -n "$$expected" && grep -qxF "$$expected" $(CHECKS)/delay_cells/bad.txt \
 	    || { echo "the delay cell check did not report: $$expected"; exit 1; }
 	@echo "the delay cell check rejects $(DELAY_BAD_CASE), as it must"
+
+# spare cells of release 2.1
+
+SPARE_KINDS := flow/common/spare_kinds.cfg
+SPARE_CELL_LEFS = $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+SPARE_PIPE_DEF ?= $(R21_PIPE)/6_final.def
+SPARE_PIPE_CHAINS ?= $(R21_PIPE)/scan_chains.txt
+SPARE_PIPE_LEFS = $(SPARE_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+SPARE_TOP_DEF ?= $(R21_TOP)/6_final.def
+SPARE_TOP_CHAINS ?= $(R21_TOP)/scan_chains.txt
+SPARE_TOP_PIPE_LEF ?= $(R21_PIPE)/views/sink_pipe.lef
+SPARE_TOP_LEFS = $(SPARE_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+    $(SPARE_TOP_PIPE_LEF)
+
+# $(call spare_check,DEF,CONFIG,CHAINS,LEFS,REPORT[,OPTIONS])
+define spare_check
+	python3 checks/spare_cells.py $(1) --kinds $(SPARE_KINDS) --config $(2) --chains $(3) --lef $(4) $(6) > $(5)
+endef
+
+check-spares-pipe-r21:
+	$(call require,$(SPARE_PIPE_DEF) $(SPARE_PIPE_CHAINS))
+	@mkdir -p $(CHECKS)/spares
+	@$(call spare_check,$(SPARE_PIPE_DEF),flow/sink_pipe_r21/spares.cfg,$(SPARE_PIPE_CHAINS),$(SPARE_PIPE_LEFS),\
+	    $(CHECKS)/spares/sink_pipe_r21.txt); status=$$?; cat $(CHECKS)/spares/sink_pipe_r21.txt; exit $$status
+
+# The top's spares must be on the always-on supply, which the partitions are not.
+check-spares-top-r21:
+	$(call require,$(SPARE_TOP_DEF) $(SPARE_TOP_CHAINS) $(SPARE_TOP_PIPE_LEF))
+	@mkdir -p $(CHECKS)/spares
+	@$(call spare_check,$(SPARE_TOP_DEF),flow/int_sink_r21/spares.cfg,$(SPARE_TOP_CHAINS),$(SPARE_TOP_LEFS),\
+	    $(CHECKS)/spares/int_sink_r21.txt,--supply VDD); status=$$?; cat $(CHECKS)/spares/int_sink_r21.txt; exit $$status
+
+# Each bad input is the routed partition changed as its case file says, and the case's line
+# "Expected: TEXT" gives the finding. The real layout may have findings of its own, so the
+# finding must be a new one.
+SPARE_BAD_CASES := $(patsubst tests/cases/%.txt,%,$(wildcard tests/cases/spare_*.txt))
+SPARE_BAD_TARGETS := $(addprefix check-,$(SPARE_BAD_CASES))
+.PHONY: $(SPARE_BAD_TARGETS)
+
+check-spares-bad: $(SPARE_BAD_TARGETS)
+	@test -n "$(SPARE_BAD_CASES)" || { echo "no tests/cases/spare_*.txt"; exit 1; }
+
+$(SPARE_BAD_TARGETS): check-%:
+	$(call require,$(SPARE_PIPE_DEF) $(SPARE_PIPE_CHAINS) tests/cases/$*.txt)
+	@rm -rf $(CHECKS)/spares/$*
+	@mkdir -p $(CHECKS)/spares/$*
+	python3 checks/spare_mutate.py $(SPARE_PIPE_DEF) tests/cases/$*.txt $(CHECKS)/spares/$*/layout.def --lef $(SPARE_PIPE_LEFS)
+	@$(call spare_check,$(SPARE_PIPE_DEF),flow/sink_pipe_r21/spares.cfg,$(SPARE_PIPE_CHAINS),$(SPARE_PIPE_LEFS),\
+	    $(CHECKS)/spares/$*/real.txt); \
+	if [ $$? = 2 ]; then tail -1 $(CHECKS)/spares/$*/real.txt; exit 1; fi
+	@$(call spare_check,$(CHECKS)/spares/$*/layout.def,flow/sink_pipe_r21/spares.cfg,$(SPARE_PIPE_CHAINS),\
+	    $(SPARE_PIPE_LEFS),$(CHECKS)/spares/$*/bad.txt); status=$$?; \
+	grep '^spares: FAIL' $(CHECKS)/spares/$*/bad.txt; \
+	if [ $$status = 0 ]; then echo "the spare check passed tests/cases/$*.txt"; exit 1; fi; \
+	if [ $$status != 1 ]; then tail -1 $(CHECKS)/spares/$*/bad.txt; exit 1; fi
+	@expected="$$(sed -n 's/^Expected: //p' tests/cases/$*.txt)"; \
+	test -n "$$expected" || { echo "tests/cases/$*.txt gives no Expected line"; exit 1; }; \
+	grep '^spares: FAIL' $(CHECKS)/spares/$*/bad.txt | grep -vxF -f <(grep '^spares: FAIL' $(CHECKS)/spares/$*/real.txt) \
+	    | grep -qF "$$expected" || { echo "the spare check did not report: $$expected"; exit 1; }
+	@echo "the spare check rejects tests/cases/$*.txt, as it must"

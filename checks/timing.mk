@@ -11,7 +11,12 @@ PIPE_SIGNOFF ?= build/signoff_pipe_full
 ECO1_SIGNOFF ?= build/signoff_eco1_full
 R2_SIGNOFF ?= build/signoff_r2_full
 R2_LAYOUT ?= build/int_sink_r2/6_final.def
+R21_SIGNOFF ?= build/signoff_r21_full
+PIPE21_SIGNOFF ?= build/signoff_pipe_r21_full
+R21_LAYOUT ?= build/int_sink_r21/6_final.def
 TOP_LAYOUT := build/int_sink/6_final.def
+PIPE_LAYOUT := build/sink_pipe/6_final.def
+PIPE_LEF := build/sink_pipe/views/sink_pipe.lef
 TOP_CHECKS_TIMING := $(CHECKS_TIMING)
 
 FLAT_CORNERS := slow fast
@@ -20,7 +25,7 @@ FLAT_MODES := func=flow/int_sink/int_sink.sdc pipes_off=flow/int_sink/int_sink_p
 FLAT_DESIGN = FLAT_TOP=int_sink FLAT_INSTANCES="u_pipe0 u_pipe1 u_pipe2 u_pipe3" FLAT_CLOCK_PIN=clk \
     FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v FLAT_TOP_LAYOUT=$(TOP_LAYOUT) \
     FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/%CORNER%.spef \
-    FLAT_PARTITION_NETLIST=$(PIPE_SIGNOFF)/layout/final.v FLAT_PARTITION_LAYOUT=build/sink_pipe/6_final.def \
+    FLAT_PARTITION_NETLIST=$(PIPE_SIGNOFF)/layout/final.v FLAT_PARTITION_LAYOUT=$(PIPE_LAYOUT) \
     FLAT_PARTITION_SPEF=$(PIPE_SIGNOFF)/parasitics/%CORNER%.spef
 
 # A boundary path is one cycle from a register at one level to a register at the other. The
@@ -28,7 +33,8 @@ FLAT_DESIGN = FLAT_TOP=int_sink FLAT_INSTANCES="u_pipe0 u_pipe1 u_pipe2 u_pipe3"
 # clock arrival, and leave nothing for an offset between the levels' clocks but the setup
 # uncertainty of 28 ps. The skew of every such pair is held to that, either way.
 SKEW_MARGIN := 0
-SKEW_SETTINGS = SKEW_BOUND=28 SKEW_MARGIN=$(SKEW_MARGIN) SKEW_EXCLUDED="scan_* pipe_id*" \
+SKEW_SPARES :=
+SKEW_SETTINGS = SKEW_BOUND=28 SKEW_MARGIN=$(SKEW_MARGIN) SKEW_EXCLUDED="scan_* pipe_id*" SKEW_SPARES="$(SKEW_SPARES)" \
     SKEW_GROUPS="header=hdr_* threshold=thr_wr_* credit=rpt_credit strip=strip_* report=rpt_valid,rpt_data* sequencer=rst_n,ready,idle"
 
 # small two-level design of the failing cases, with one of its partition's parasitics, and the
@@ -54,7 +60,8 @@ MEMORIES := fakeram_256x64,fakeram7_128x64,fakeregfile_128x64
 .PHONY: check-flat-timing check-flat-timing-bad check-vt check-vt-bad check-skew check-skew-bad \
     check-layout check-layout-bad checks-timing checks-timing-bad \
     checks-timing-eco1 check-flat-timing-eco1 check-vt-eco1 check-skew-eco1 check-layout-eco1 \
-    checks-timing-r2 check-flat-timing-r2 check-vt-r2 check-skew-r2 check-layout-r2
+    checks-timing-r2 check-flat-timing-r2 check-vt-r2 check-skew-r2 check-layout-r2 \
+    checks-timing-r21 check-flat-timing-r21 check-vt-r21 check-skew-r21 check-layout-r21
 
 checks-timing: check-flat-timing check-vt check-skew check-layout
 checks-timing-bad: check-flat-timing-bad check-vt-bad check-skew-bad check-layout-bad
@@ -83,8 +90,25 @@ $(R2_TIMING_CHECKS): override TOP_CHECKS_TIMING := $(CHECKS_TIMING)/int_sink_r2
 check-vt-r2: override VT_TOP_LIMIT := 13.2
 check-skew-r2: override SKEW_MARGIN := 5
 
+# Release 2.1: both levels laid out anew, each with spare islands, read from their own sign-off
+# exports. The spare flops' clocks are tied by plan, so the clock-offset check lists them apart
+# from unclocked registers; the spare-cell check shows them tied.
+R21_TIMING_CHECKS := check-flat-timing-r21 check-vt-r21 check-skew-r21 check-layout-r21
+
+checks-timing-r21: $(R21_TIMING_CHECKS)
+
+$(R21_TIMING_CHECKS): override TOP_SIGNOFF := $(R21_SIGNOFF)
+$(R21_TIMING_CHECKS): override PIPE_SIGNOFF := $(PIPE21_SIGNOFF)
+$(R21_TIMING_CHECKS): override TOP_LAYOUT := $(R21_LAYOUT)
+$(R21_TIMING_CHECKS): override PIPE_LAYOUT := build/sink_pipe_r21/6_final.def
+$(R21_TIMING_CHECKS): override PIPE_LEF := build/sink_pipe_r21/views/sink_pipe.lef
+$(R21_TIMING_CHECKS): override TOP_CHECKS_TIMING := $(CHECKS_TIMING)/int_sink_r21
+check-vt-r21: override VT_TOP_LIMIT := 13.2
+check-skew-r21: override SKEW_MARGIN := 5
+check-skew-r21: override SKEW_SPARES := spare_*
+
 # With the pipes off, no path may leave a partition: every output must stop at a closed clamp.
-check-flat-timing check-flat-timing-eco1 check-flat-timing-r2:
+check-flat-timing check-flat-timing-eco1 check-flat-timing-r2 check-flat-timing-r21:
 	@$(call flat_timing,$(TOP_CHECKS_TIMING)/flat,$(FLAT_MODES),$(FLAT_CORNERS),$(FLAT_DESIGN) FLAT_CLAMPED_MODES=pipes_off)
 
 # The clamped small design must pass with both clamps closed, so that its failure with one clamp
@@ -104,10 +128,10 @@ check-flat-timing-bad:
 
 VT_TOP_LIMIT :=
 
-check-vt check-vt-eco1 check-vt-r2:
+check-vt check-vt-eco1 check-vt-r2 check-vt-r21:
 	@python3 checks/timing/vt_share.py --top $(TOP_SIGNOFF)/layout/final.v --top-module int_sink \
 	    --partition $(PIPE_SIGNOFF)/layout/final.v --partition-module sink_pipe --macros $(MEMORIES) \
-	    --top-layout $(TOP_LAYOUT) --partition-layout build/sink_pipe/6_final.def \
+	    --top-layout $(TOP_LAYOUT) --partition-layout $(PIPE_LAYOUT) \
 	    $(if $(VT_TOP_LIMIT),--top-limit $(VT_TOP_LIMIT))
 
 check-vt-bad:
@@ -120,7 +144,7 @@ check-vt-bad:
 	    echo "the SLVT check passed a top above its own limit"; exit 1; fi
 	@echo "the SLVT check rejects tests/cases/vt_share_top_bad.v against the top's 13.2%, as it must"
 
-check-skew check-skew-eco1 check-skew-r2:
+check-skew check-skew-eco1 check-skew-r2 check-skew-r21:
 	@$(call clock_skew,$(TOP_CHECKS_TIMING)/skew,flow/int_sink/int_sink.sdc,$(FLAT_CORNERS),$(FLAT_DESIGN) $(SKEW_SETTINGS))
 
 check-skew-bad:
@@ -133,12 +157,12 @@ check-skew-bad:
 	    -eq $(words $(FLAT_CORNERS)) || { echo "the clock skew check failed the wider bound, but not on its margin"; exit 1; }
 	@echo "the clock skew check rejects $(SMALL_CASE)/partition_late_clock.spef held 10 ps inside a bound of 70 ps, as it must"
 
-check-layout check-layout-eco1 check-layout-r2:
+check-layout check-layout-eco1 check-layout-r2 check-layout-r21:
 	@status=0; \
-	$(call check_floorplan,--routed build/sink_pipe/6_final.def,flow/sink_pipe,signoff/sink_pipe.limits.toml) \
+	$(call check_floorplan,--routed $(PIPE_LAYOUT),flow/sink_pipe,signoff/sink_pipe.limits.toml) \
 	    || status=1; \
 	$(call check_floorplan,--top $(TOP_LAYOUT),flow/int_sink,signoff/int_sink.limits.toml \
-	    --partition-lef build/sink_pipe/views/sink_pipe.lef) || status=1; \
+	    --partition-lef $(PIPE_LEF)) || status=1; \
 	exit $$status
 
 check-layout-bad:

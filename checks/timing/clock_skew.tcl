@@ -39,12 +39,31 @@ proc level_of {name} {
     return top
 }
 
+# Spare flops, whose clock pins are tied by plan, are counted apart where SKEW_SPARES names them.
+set spare_patterns {}
+if {[info exists ::env(SKEW_SPARES)]} {
+    set spare_patterns $::env(SKEW_SPARES)
+}
+proc is_spare {name} {
+    foreach pattern $::spare_patterns {
+        if {[string match $pattern [lindex [split $name /] end-1]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # insertion delay of every register, by clock and level
 set unclocked {}
+set spares {}
 set insertion {}
 foreach pin [all_registers -clock_pins] {
     set time [arrival $pin]
     set clocks [get_property $pin clocks]
+    if {$time eq "" && [llength $clocks] == 0 && [is_spare [get_full_name $pin]]} {
+        lappend spares [get_full_name $pin]
+        continue
+    }
     if {$time eq "" || [llength $clocks] != 1} {
         lappend unclocked [get_full_name $pin]
         continue
@@ -172,6 +191,9 @@ foreach instance $instances {
 }
 foreach line $unclocked {
     puts $file "register with no clock or with two: $line"
+}
+if {[llength $spares]} {
+    puts $file "spare flops with their clocks tied, as planned: [llength $spares]"
 }
 foreach line $unjudged {
     puts $file "not judged: $line"
