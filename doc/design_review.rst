@@ -448,3 +448,88 @@ The findings of release 1.2 that this plan answers:
 - C18 (the stop rule never compares the window with the bound): every launching and report gate is now judged against 28 ps at both corners. The rule still cannot move a gate earlier, and the flow does not stop on a miss; the check on the routed top stays the judge, and the 5 ps target of release 2.0 is missed (R1).
 - C23 (report gates counted from the partition's mean): report gates are judged pin by pin, through the clamps; the partition's mean stands in only where no pin is found, which is not counted.
 - C24 (hold repaired before the centring): the hold repair runs after the last centring, on the extracted wires, with a small second round on the routed wires. The setup repairs of the earlier stages still end with a short hold pass of their own (45 buffers in t26).
+
+Review of the spare plan of release 2.1
+---------------------------------------
+
+Release 2.1 adds spare cells at both levels (*Plan of the INT sink digest engine*, section Spare cells). The plan's section and the flow's spare stage were read against the requirements by a reader with no part in them, before the release's layouts were built, on the first placed partition with spares and on a trial placement of release 2.0's top with the planned islands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - high
+     - The spare flops' clocks are tied, so the timer reports them as unclocked registers (72 on the placed partition), and the project's clock-offset check failed on any register without a clock.
+     - Sign-off's constrained check passes tied-clock flops: an early run of the partition with one such flop passed it, and so did the partition's whole sign-off. The clock-offset check now lists registers whose names the release gives as spares (``SKEW_SPARES``) apart from unclocked registers, and still fails on any other. The partition's view step fails on a register without a clock unless it is a spare. Clocking the spares through a gate with its enable tied low was not taken, for its clock power (S9).
+     - Sign-off ``constrained`` and ``clocks`` in *make signoff 7*; ``make check-skew-r21``
+   * - S2
+     - high
+     - The spare-cell check, both sign-off configurations and the top's flow did not exist, so no target of the release had a run.
+     - All were written: ``checks/spare_cells.py`` with three bad inputs, ``signoff/sink_pipe_r21.toml``, ``signoff/int_sink_r21.toml`` and ``flow/int_sink_r21``.
+     - ``make check-spares-pipe-r21``, ``check-spares-top-r21``, ``check-spares-bad``; *make signoff 7*
+   * - S3
+     - high
+     - Laying the partition out anew moves its clock arrivals (the mean insertion by +8.4 ps at the slow corner in the second partition trial), which the top's gates were centred on.
+     - Intended: the requirements ask for a new layout of the partition, and the top is laid out and centred again on the new views, now with the partition's registers read as the clock-offset check reads them. Inserting the islands into release 1.1's fill instead was not taken.
+     - ``make check-skew-r21``
+   * - S4
+     - high
+     - The distance counts the nearest spare of each kind, which does not show that a fix of several cells fits: a patch of ECO 1's size finds its spares within the distance near few registers outside the hub.
+     - None within 2% of cell area; the plan now states that the distance is single-cell coverage and that a patch of 40 cells fits only where islands are dense. ECO 1 itself maps (*ECO 1 on the spare cells of release 2.1*).
+     - ``make map-eco1-spares-r21``; listed in the README
+   * - S5
+     - medium
+     - The plan had no mapping of ECO 1.
+     - ``flow/int_sink_r21/eco1_spare_map.py`` maps ECO 1's added cells at their places in release 1.2's top onto release 2.1's spares, by kind and distance, with an exact assignment; the record states what was used up.
+     - *ECO 1 on the spare cells of release 2.1*
+   * - S6
+     - medium
+     - The plan claimed an island has ECO 1's share of and-or gates; it has 6 of 15 against 22 of 40.
+     - The text is corrected. The island keeps more flops, since no other kind can stand in for one.
+     - The plan
+   * - S7
+     - medium
+     - One size of each kind and no buffer: a metal fix could not drive a long net or pad hold.
+     - Each island has a ``BUFx4f``; hold delay is made from the inverters and the buffer. No delay cell is added, since the top's delay cells are held to 3,700 and a spare would count.
+     - ``make check-spares-pipe-r21``, ``check-spares-top-r21`` (count by kind)
+   * - S8
+     - medium
+     - Plain spare flops can never join a scan chain, and the partition's spares were missing from the hand-off's list of flops off the chains.
+     - The spare flops are ``SDFHx1`` with every input tied, so a fix can stitch one into a chain in metal. The hand-off lists the flops off the chains at both levels, the spares with the reason "spare".
+     - ``make handoff``
+   * - S9
+     - medium
+     - The power and area headroom (0.24 mW and 126 um\ :sup:`2` in the partition, 0.22 mW for the whole block) was thin and unmeasured.
+     - Measured by sign-off at both levels; both goals are in the configurations.
+     - Sign-off ``goals`` in *make signoff 7*
+   * - S10
+     - medium
+     - The distance counts registers only; 406 of the top's 576 clamp gates have no and-type spare within 35 um.
+     - None; the requirements measure the distance from registers. Listed as a weakness in the plan.
+     - The plan
+   * - S11
+     - low
+     - One tie-low cell drives every input of its island (53 pins), and the repair steps warn on each such net.
+     - Kept: the nets are constant and dont_touch, and the warning is expected; the plan says so.
+     - The plan
+   * - S12
+     - low
+     - The partition's view step dropped every register without a clock, which would hide a real one.
+     - It drops only registers named as spares and stops on any other.
+     - The view step of *make signoff 7*
+   * - S13
+     - low
+     - The flow's own test that the top's spares are on VDD could never fail, since the supply is given by instance name.
+     - The spare-cell check now reads each spare's supply pin from the layout, its rails and its distance from the partitions (``--supply VDD``).
+     - ``make check-spares-top-r21``
+   * - S14
+     - low
+     - The plan's text disagreed with the island counts, and later legalization moved 71 spares by up to 1.1 um.
+     - The text follows the configuration files, and the spares are held in place (FIRM) once legalized.
+     - The plan; ``make check-spares-pipe-r21``

@@ -1,32 +1,40 @@
-# Release 2.0: the new layout of the top in build/int_sink_r2, and the partition of release 1.1.
-# The top's views, abstract, netlists, GDS, scan chains and list of flops off the chains come from
-# the top's database. Release 1.2's hand-off is this target at the commit that names that release
-# in the README.
+# Release 2.1: both levels laid out anew with their spare islands, the partition in
+# build/sink_pipe_r21 and the top in build/int_sink_r21. The top's views, abstract, netlists, GDS,
+# scan chains and list of flops off the chains come from the top's database. Release 2.0's and
+# release 1.2's hand-offs are this target at the commits that name those releases in the README.
 
-# The partition's abstract, timing views, parasitics and view constraints stand in build/handoff as
-# links to build/sink_pipe/views, the files that the top's flow and views read, so that both
-# levels hand off the same files. Everything else is copied or written there.
+# The partition's abstract, timing views, parasitics, view constraints and clock tables stand in
+# build/handoff as links to build/sink_pipe_r21/views, the files that the top's flow and views read,
+# so that both levels hand off the same files. Everything else is copied or written there.
+
+HO_PIPE := $(PIPE21)
+HO_TOP := $(R21)
+HO_PIPE_ABSTRACT := $(PIPE21_ABSTRACT)
+HO_PIPE_VIEWS := $(PIPE21_VIEWS)
+HO_PIPE_INSERTION := $(PIPE21_INSERTION)
 
 HANDOFF := build/handoff
 HANDOFF_PIPE := $(HANDOFF)/sink_pipe
 HANDOFF_TOP := $(HANDOFF)/int_sink
 
 # outputs of flow steps that write more than their target
-PIPE_VIEW_SPEFS := $(foreach corner,$(PIPE_VIEW_CORNERS),$(PIPE)/views/sink_pipe_$(corner).spef)
-$(PIPE_VIEW_SPEFS): $(PIPE)/views/sink_pipe_%.spef: $(PIPE)/views/sink_pipe_%.lib ;
-PIPE_VIEW_INSERTIONS := $(foreach corner,$(PIPE_VIEW_CORNERS),$(PIPE)/views/sink_pipe_$(corner).insertion \
-    $(PIPE)/views/sink_pipe_$(corner).pins)
-$(filter-out $(PIPE_INSERTION),$(filter %.insertion,$(PIPE_VIEW_INSERTIONS))): $(PIPE)/views/sink_pipe_%.insertion: \
-    $(PIPE)/views/sink_pipe_%.lib ;
-$(filter-out $(PIPE_INSERTION),$(filter %.pins,$(PIPE_VIEW_INSERTIONS))): $(PIPE)/views/sink_pipe_%.pins: \
-    $(PIPE)/views/sink_pipe_%.lib ;
-$(PIPE)/views/sink_pipe.sdc: $(PIPE)/views/sink_pipe_slow.lib ;
-$(PIPE)/6_final.v: $(PIPE)/6_final.def ;
-$(PIPE)/scan_chains.txt: $(PIPE)/3_place.odb ;
+PIPE_VIEW_SPEFS := $(foreach corner,$(PIPE_VIEW_CORNERS),$(HO_PIPE)/views/sink_pipe_$(corner).spef)
+$(PIPE_VIEW_SPEFS): $(HO_PIPE)/views/sink_pipe_%.spef: $(HO_PIPE)/views/sink_pipe_%.lib ;
+PIPE_VIEW_INSERTIONS := $(foreach corner,$(PIPE_VIEW_CORNERS),$(HO_PIPE)/views/sink_pipe_$(corner).insertion \
+    $(HO_PIPE)/views/sink_pipe_$(corner).pins $(HO_PIPE)/views/sink_pipe_$(corner).slew)
+$(filter-out $(HO_PIPE_INSERTION),$(filter %.insertion,$(PIPE_VIEW_INSERTIONS))): $(HO_PIPE)/views/sink_pipe_%.insertion: \
+    $(HO_PIPE)/views/sink_pipe_%.lib ;
+$(filter-out $(HO_PIPE_INSERTION),$(filter %.pins,$(PIPE_VIEW_INSERTIONS))): $(HO_PIPE)/views/sink_pipe_%.pins: \
+    $(HO_PIPE)/views/sink_pipe_%.lib ;
+$(filter-out $(HO_PIPE_INSERTION),$(filter %.slew,$(PIPE_VIEW_INSERTIONS))): $(HO_PIPE)/views/sink_pipe_%.slew: \
+    $(HO_PIPE)/views/sink_pipe_%.lib ;
+$(HO_PIPE)/views/sink_pipe.sdc: $(HO_PIPE)/views/sink_pipe_slow.lib ;
+$(HO_PIPE)/6_final.v: $(HO_PIPE)/6_final.def ;
+$(HO_PIPE)/scan_chains.txt: $(HO_PIPE)/3_place.odb ;
 $(TOP)/6_final.v: $(TOP)/6_final.def ;
 $(TOP)/scan_chains.txt: $(TOP)/3_place.odb ;
-$(R2)/6_final.v $(R2)/6_final.odb: $(R2)/6_final.def ;
-$(R2)/scan_chains.txt: $(R2)/3_place.odb ;
+$(HO_TOP)/6_final.v $(HO_TOP)/6_final.odb: $(HO_TOP)/6_final.def ;
+$(HO_TOP)/scan_chains.txt: $(HO_TOP)/3_place.odb ;
 
 # views of the top, one session for each corner with only that corner loaded, each reading
 # the partition's view of its corner
@@ -35,26 +43,26 @@ TOP_VIEW_SPEFS := $(TOP_VIEW_LIBS:.lib=.spef)
 TOP_VIEW_CLOCKS := $(TOP_VIEW_LIBS:.lib=_clocks.txt)
 TOP_VIEW_SLOW := $(HANDOFF_TOP)/int_sink.lef $(HANDOFF_TOP)/int_sink_pg.v $(HANDOFF_TOP)/int_sink_view.sdc
 
-$(HANDOFF_TOP)/views.stamp: $(R2)/6_final.def $(R2)/6_final.odb $(PIPE_ABSTRACT) $(PIPE_VIEWS) FORCE
-	$(call content_stamp,$< $(R2)/6_final.odb $(PIPE_ABSTRACT) $(PIPE_VIEWS) $(R2_COMMON) $(TOP_FLOW)/views.tcl)
+$(HANDOFF_TOP)/views.stamp: $(HO_TOP)/6_final.def $(HO_TOP)/6_final.odb $(HO_PIPE_ABSTRACT) $(HO_PIPE_VIEWS) FORCE
+	$(call content_stamp,$< $(HO_TOP)/6_final.odb $(HO_PIPE_ABSTRACT) $(HO_PIPE_VIEWS) $(R21_COMMON) $(TOP_FLOW)/views.tcl)
 
 $(TOP_VIEW_LIBS): $(HANDOFF_TOP)/int_sink_%.lib: $(HANDOFF_TOP)/views.stamp
-	$(call layout_step,$(HANDOFF_TOP:build/%=%),$(TOP_FLOW)/views.tcl,views_$*,VIEW_CORNER=$* LAYOUT_DIR=$(R2) \
-	    $(R2_STEP_ENV))
+	$(call layout_step,$(HANDOFF_TOP:build/%=%),$(TOP_FLOW)/views.tcl,views_$*,VIEW_CORNER=$* LAYOUT_DIR=$(HO_TOP) \
+	    $(R21_STEP_ENV))
 
 $(TOP_VIEW_SPEFS): $(HANDOFF_TOP)/int_sink_%.spef: $(HANDOFF_TOP)/int_sink_%.lib ;
 $(TOP_VIEW_CLOCKS): $(HANDOFF_TOP)/int_sink_%_clocks.txt: $(HANDOFF_TOP)/int_sink_%.lib ;
 $(TOP_VIEW_SLOW): $(HANDOFF_TOP)/int_sink_slow.lib ;
 
 # partition views, linked
-PIPE_VIEW_LINKS := $(patsubst $(PIPE)/views/%,$(HANDOFF_PIPE)/%,$(PIPE_ABSTRACT) $(PIPE_VIEWS) $(PIPE_VIEW_SPEFS) \
+PIPE_VIEW_LINKS := $(patsubst $(HO_PIPE)/views/%,$(HANDOFF_PIPE)/%,$(HO_PIPE_ABSTRACT) $(HO_PIPE_VIEWS) $(PIPE_VIEW_SPEFS) \
     $(PIPE_VIEW_INSERTIONS))
 
-$(PIPE_VIEW_LINKS): $(HANDOFF_PIPE)/%: $(PIPE)/views/%
+$(PIPE_VIEW_LINKS): $(HANDOFF_PIPE)/%: $(HO_PIPE)/views/%
 	@mkdir -p $(@D)
 	ln -sfr $< $@
 
-$(HANDOFF_PIPE)/sink_pipe_view.sdc: $(PIPE)/views/sink_pipe.sdc
+$(HANDOFF_PIPE)/sink_pipe_view.sdc: $(HO_PIPE)/views/sink_pipe.sdc
 	@mkdir -p $(@D)
 	ln -sfr $< $@
 
@@ -64,18 +72,18 @@ define handoff_copy
 	cp $< $@
 endef
 
-$(HANDOFF_PIPE)/sink_pipe.gds: $(PIPE)/6_final.gds
+$(HANDOFF_PIPE)/sink_pipe.gds: $(HO_PIPE)/6_final.gds
 	$(handoff_copy)
-$(HANDOFF_PIPE)/sink_pipe.v: $(PIPE)/6_final.v
+$(HANDOFF_PIPE)/sink_pipe.v: $(HO_PIPE)/6_final.v
 	$(handoff_copy)
 $(HANDOFF_PIPE)/pins.cfg: $(PIPE_FLOW)/pins.cfg
 	$(handoff_copy)
-$(HANDOFF_PIPE)/scan_chains.txt: $(PIPE)/scan_chains.txt
+$(HANDOFF_PIPE)/scan_chains.txt: $(HO_PIPE)/scan_chains.txt
 	$(handoff_copy)
 
-$(HANDOFF_TOP)/int_sink.gds: $(R2)/6_final.gds
+$(HANDOFF_TOP)/int_sink.gds: $(HO_TOP)/6_final.gds
 	$(handoff_copy)
-$(HANDOFF_TOP)/int_sink.v: $(R2)/6_final.v
+$(HANDOFF_TOP)/int_sink.v: $(HO_TOP)/6_final.v
 	$(handoff_copy)
 $(HANDOFF_TOP)/int_sink.upf: $(TOP_FLOW)/int_sink.upf
 	$(handoff_copy)
@@ -83,15 +91,23 @@ $(HANDOFF_TOP)/pins.cfg: $(TOP_FLOW)/pins.cfg
 	$(handoff_copy)
 $(HANDOFF_TOP)/bumps.csv: $(TOP_FLOW)/bumps.csv
 	$(handoff_copy)
-$(HANDOFF_TOP)/scan_chains.txt: $(R2)/scan_chains.txt
+$(HANDOFF_TOP)/scan_chains.txt: $(HO_TOP)/scan_chains.txt
 	$(handoff_copy)
 
-# The flops off the chains are read from the top's netlist as those with a plain master, since the
-# scan step gave every other flop its scan twin.
-$(HANDOFF_TOP)/scan_excluded.txt: $(R2)/6_final.v
+# The flops off the chains are read from each level's netlist: those with a plain master, since the
+# scan step gave every other flop its scan twin, and the spare flops, scan flops that the spare
+# stage placed after the chains were stitched and that hold no state of the design.
+define flops_off_chains
 	@mkdir -p $(@D)
-	{ echo "# flop master"; \
-	  awk '$$1 ~ /^DFF/ { name = $$2; sub(/^\\/, "", name); print name, $$1 }' $< | LC_ALL=C sort -k1,1; } > $@
+	{ echo "# flop master reason"; \
+	  awk '($$1 ~ /^DFF/ || ($$1 ~ /^SDF/ && $$2 ~ /^spare_/)) { name = $$2; sub(/^\\/, "", name); \
+	      print name, $$1, (name ~ /^spare_/ ? "spare" : "synchronizer"); }' $< | LC_ALL=C sort -k1,1; } > $@
+endef
+
+$(HANDOFF_TOP)/scan_excluded.txt: $(HO_TOP)/6_final.v
+	$(flops_off_chains)
+$(HANDOFF_PIPE)/scan_excluded.txt: $(HO_PIPE)/6_final.v
+	$(flops_off_chains)
 
 # Every mode's constraints with the files that they source. They also source the sign-off
 # command's helper for the mean clock arrival, which stays where it is installed.
@@ -104,7 +120,7 @@ $(TOP_MODE_SDC): $(HANDOFF_TOP)/sdc/%: $(TOP_FLOW)/%
 	$(handoff_copy)
 
 HANDOFF_FILES := $(PIPE_VIEW_LINKS) $(HANDOFF_PIPE)/sink_pipe_view.sdc \
-    $(addprefix $(HANDOFF_PIPE)/,sink_pipe.gds sink_pipe.v pins.cfg scan_chains.txt) $(PIPE_MODE_SDC) \
+    $(addprefix $(HANDOFF_PIPE)/,sink_pipe.gds sink_pipe.v pins.cfg scan_chains.txt scan_excluded.txt) $(PIPE_MODE_SDC) \
     $(TOP_VIEW_LIBS) $(TOP_VIEW_SPEFS) $(TOP_VIEW_CLOCKS) $(TOP_VIEW_SLOW) \
     $(addprefix $(HANDOFF_TOP)/,int_sink.gds int_sink.v int_sink.upf pins.cfg bumps.csv scan_chains.txt \
         scan_excluded.txt) $(TOP_MODE_SDC)
@@ -113,22 +129,22 @@ HANDOFF_FILES := $(PIPE_VIEW_LINKS) $(HANDOFF_PIPE)/sink_pipe_view.sdc \
 # on those views, and the top's views and GDS from the top's database and the partition's GDS. A
 # partition or a top rebuilt on its own, or a make run with -o, can leave them apart, and the
 # hand-off then stops before its hashes are written.
-PIPE_VIEW_HASHES := $(words $(PIPE_ABSTRACT) $(PIPE_VIEWS))
+PIPE_VIEW_HASHES := $(words $(HO_PIPE_ABSTRACT) $(HO_PIPE_VIEWS))
 
 define check_levels
-	@grep -h ' $(PIPE)/6_final.def$$' $(PIPE)/views.stamp $(PIPE)/gds.stamp | sha256sum --check --status \
-	    || { echo "hand-off: the partition's views or GDS come from another $(PIPE)/6_final.def"; exit 1; }
-	@test $$(grep -c ' $(PIPE)/views/' $(R2)/floorplan.stamp) -eq $(PIPE_VIEW_HASHES) \
-	    && grep ' $(PIPE)/views/' $(R2)/floorplan.stamp | sha256sum --check --status \
-	    || { echo "hand-off: the top was laid out on other partition views than those in $(PIPE)/views"; exit 1; }
-	@test $$(grep -cE ' $(PIPE)/views/.*[.](insertion|pins)$$' $(R2)/cts.stamp) -eq $(words $(PIPE_INSERTION)) \
-	    && grep -E ' $(PIPE)/views/.*[.](insertion|pins)$$' $(R2)/cts.stamp | sha256sum --check --status \
-	    || { echo "hand-off: the top's clock tree was built on other partition insertion delays than those in $(PIPE)/views"; exit 1; }
-	@test $$(grep -cE ' $(R2)/6_final[.](def|odb)$$' $(HANDOFF_TOP)/views.stamp) -eq 2 \
-	    && grep -E ' $(R2)/6_final[.](def|odb)$$' $(HANDOFF_TOP)/views.stamp | sha256sum --check --status \
-	    || { echo "hand-off: the top's views come from another $(R2)/6_final.def"; exit 1; }
-	@test $(R2)/6_final.gds -nt $(PIPE)/6_final.gds \
-	    || { echo "hand-off: $(R2)/6_final.gds is older than the partition's GDS that it holds"; exit 1; }
+	@grep -h ' $(HO_PIPE)/6_final.def$$' $(HO_PIPE)/views.stamp $(HO_PIPE)/gds.stamp | sha256sum --check --status \
+	    || { echo "hand-off: the partition's views or GDS come from another $(HO_PIPE)/6_final.def"; exit 1; }
+	@test $$(grep -c ' $(HO_PIPE)/views/' $(HO_TOP)/floorplan.stamp) -eq $(PIPE_VIEW_HASHES) \
+	    && grep ' $(HO_PIPE)/views/' $(HO_TOP)/floorplan.stamp | sha256sum --check --status \
+	    || { echo "hand-off: the top was laid out on other partition views than those in $(HO_PIPE)/views"; exit 1; }
+	@test $$(grep -cE ' $(HO_PIPE)/views/.*[.](insertion|pins|slew)$$' $(HO_TOP)/cts.stamp) -eq $(words $(HO_PIPE_INSERTION)) \
+	    && grep -E ' $(HO_PIPE)/views/.*[.](insertion|pins|slew)$$' $(HO_TOP)/cts.stamp | sha256sum --check --status \
+	    || { echo "hand-off: the top's clock tree was built on other partition insertion delays than those in $(HO_PIPE)/views"; exit 1; }
+	@test $$(grep -cE ' $(HO_TOP)/6_final[.](def|odb)$$' $(HANDOFF_TOP)/views.stamp) -eq 2 \
+	    && grep -E ' $(HO_TOP)/6_final[.](def|odb)$$' $(HANDOFF_TOP)/views.stamp | sha256sum --check --status \
+	    || { echo "hand-off: the top's views come from another $(HO_TOP)/6_final.def"; exit 1; }
+	@test $(HO_TOP)/6_final.gds -nt $(HO_PIPE)/6_final.gds \
+	    || { echo "hand-off: $(HO_TOP)/6_final.gds is older than the partition's GDS that it holds"; exit 1; }
 endef
 
 # content hashes of the hand-off, through the links
