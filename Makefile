@@ -152,8 +152,9 @@ early-int_sink-synth: build/int_sink/1_synth.v
 
 # Release 2.1: both levels from a clean checkout to GDS, each with its spare islands, the sign-off
 # command on each, then the own checks on both. The partition's sign-off runs beside the top's
-# layout, which reads only the partition's views; the top's sign-off reads the partition's report,
-# so it comes last. Every step runs even when an earlier one fails.
+# layout, which reads only the partition's views (the command itself, so that no second make
+# touches the partition's stamps meanwhile); the top's sign-off reads the partition's report, so it
+# comes last. Every step runs even when an earlier one fails.
 R21_CHECK_INPUTS := CLAMP_DEF=build/int_sink_r21/6_final.def CLAMP_PIPE_LEF=build/sink_pipe_r21/views/sink_pipe.lef \
     SCAN_PIPE_NETLIST=build/sink_pipe_r21/6_final.v SCAN_PIPE_CHAINS=build/sink_pipe_r21/scan_chains.txt
 
@@ -161,7 +162,8 @@ R21_CHECK_INPUTS := CLAMP_DEF=build/int_sink_r21/6_final.def CLAMP_PIPE_LEF=buil
 signoff:
 	@status=0; \
 	$(MAKE) gds-sink_pipe_r21 views-sink_pipe_r21 || status=1; \
-	$(MAKE) signoff-sink_pipe_r21 > build/signoff_pipe_r21.log 2>&1 & pipe=$$!; \
+	$(SIGNOFF) run -j $(THREADS) signoff/sink_pipe_r21.toml --out build/signoff_pipe_r21_full \
+	    > build/signoff_pipe_r21.log 2>&1 & pipe=$$!; \
 	$(MAKE) gds-int_sink_r21 || status=1; \
 	wait $$pipe || status=1; cat build/signoff_pipe_r21.log; \
 	$(MAKE) signoff-int_sink_r21 || status=1; \

@@ -53,6 +53,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after placement"
 
+# The partition keeps release 1.1's outline, pins and pin order. make signoff does not build
+# release 1.1's routed partition, so the project's floorplan check compares the layout with the
+# committed pin order and outline, and the abstract's pins are compared with release 1.1's.
+
 # Release 2.1's own targets, against release 1.1's 6,279.6 um2, 32.76 mW and +73.8 ps: at most 2%
 # more cell area for the spares
 [[goal]]
