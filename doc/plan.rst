@@ -357,6 +357,8 @@ Hold is repaired on the extracted wires of the routed top after the last centrin
 
 Every setup repair of release 2.0 keeps 45 ps in hand (15 ps in release 1.2), since the top's worst setup path must keep 40 ps at sign-off. The clock tree stage gives every path's slack beyond 50 ps back to power and area, by smaller sizes and slower threshold voltages. The slew and load repair of every stage keeps to LVT and RVT buffers and inverters. In the routing stage, after the last setup repair, every SLVT cell of a data path goes back to LVT, one at a time from the one with the most slack, wherever the slack at its pins stays at 80 ps or more; LVT and SLVT cells share their layout, so nothing moves. The top's SLVT cells are then the clock tree's buffers and gates and the data cells on the latest paths.
 
+Release 2.1 keeps these rules on its new partition, whose tree is shorter (a mean insertion of 152.5 ps at the slow corner, against 161.2 ps), and counts the partition's registers as the clock-offset check counts them. The partition's views give its registers' arrivals from an ideal edge at its clock pin, while at the top the pin sees the transition of the top's clock net, about 17 ps at the slow corner, and the registers come later by about 0.23 ps for each ps of it. On release 2.0's layout that put the flow's windows about 4 ps off the check's. The partition's view step therefore also writes its registers' arrivals for clock transitions of 0 to 60 ps at its pin, and the top's flow reads them at the transition that each partition pin sees, at each corner, in the balance of the pipe clock, in the centring of the launching and report gates and in the header inputs' hold reference (2.8 to 3.0 ps at the slow corner and 1.1 to 1.3 ps at the fast corner on release 2.1's layout; *int_sink release 2.1, layout 1*). The configuration decoder's arbiter, whose registers the placer otherwise split between the north and the middle channel, is placed in the middle channel and held there through global placement, with its four clock gates that also gate registers of the north channel cloned for it alone.
+
 Release 1.1 and 1.2 (the same tree) centred each gate on the partition's mean, the report gates on the partition's mean insertion delay, added buffers only while the centre of the window lay more than half a buffer off zero, repaired hold in the clock tree stage before any centring, and kept 12 ps more hold at the registers behind the header inputs in the last repair, by a clock uncertainty.
 
 Floorplan
