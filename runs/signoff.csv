@@ -52,6 +52,23 @@ int_sink_r2,setup_slack_ns,0.057242
 int_sink_r2,synth_cells,12131
 int_sink_r2,timed_endpoints,38889
 int_sink_r2,wire_length_um,457618
+int_sink_r21,bench_cycles,3733
+int_sink_r21,bench_mpps_per_pipe,524.2
+int_sink_r21,bench_workload_end_ns,3149.1
+int_sink_r21,bench_workload_start_ns,327.9
+int_sink_r21,cell_area_um2,4165.8
+int_sink_r21,core_area_um2,107984
+int_sink_r21,die_area_um2,107984
+int_sink_r21,excepted_endpoints,140
+int_sink_r21,exceptions,16
+int_sink_r21,hold_slack_ns,0.004184
+int_sink_r21,max_delays_ns,0.941
+int_sink_r21,period_ns,0.941
+int_sink_r21,power_mw,165.915
+int_sink_r21,setup_slack_ns,0.057777
+int_sink_r21,synth_cells,12131
+int_sink_r21,timed_endpoints,38904
+int_sink_r21,wire_length_um,451083
 sink_pipe,bench_cycles,3739
 sink_pipe,bench_mpps_per_pipe,524.2
 sink_pipe,bench_workload_end_ns,3155.6
