@@ -17,14 +17,14 @@ partition named.
      - Arbiter
      - Setup, slow (ps)
      - Hold, slow / fast (ps)
-     - Delay cells
+     - The kit's delay cells
      - SLVT
    * - release 2.0
      - release 1.1
      - free
      - +52.7
      - +3.6 (routed)
-     - 3,669
+     - 3,626
      - 4.4% (sign-off)
    * - t1
      - p2
@@ -103,7 +103,7 @@ t5 drops the region. The arbiter's 22 registers and its clock gates, with the fo
 placed in three rows of the middle channel at x = 115 to 129 um, next to the partition above, and
 held (FIRM) through global placement, which gathers their logic around them; they are free again
 from the spare stage on. Its worst path is a report beat register of the merge at +55.5 ps, the
-arbiter's worst register input at +107.4 ps, and it has 1,237 fewer delay cells than release 2.0.
+arbiter's worst register input at +107.4 ps, and its hold repair left 2,432 delay cells and 31 buffers, against 3,626 and 43 in release 2.0.
 
 The clock gates on the routed wires, as the flow judges them (``eco_hold_clock.txt``)::
 

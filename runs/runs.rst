@@ -418,3 +418,43 @@ overflow until global routing gives the routing figure.
      - 0
      - 6,279.6 / 4,192.5 (cell area)
      - ``make_signoff_6.rst``
+   * - sink_pipe release 2.1, layout 1 (p1 to p3)
+     - sink_pipe
+     - routed, with spare islands; p1 with power recovery in the clock tree stage, dropped
+     - +21.7 / +61.3 / +50.4 (flow)
+     - 0
+     - +8.4 (fast, p3, flow)
+     - not read
+     - 0
+     - 6,379.5 (cell area, p3, sign-off)
+     - ``sink_pipe_r21_layout_1.rst``
+   * - int_sink release 2.1, layout 1 (t1 to t5)
+     - int_sink
+     - routed on release 2.1's partition, with spare islands; t2 stopped at global routing (overflow)
+     - -22.6 / - / +38.4 / -64.9 / +55.5 (flow)
+     - 0 (t5)
+     - +3.7 (fast, t5, flow)
+     - t2 overflowed
+     - 0
+     - 4,165.8 (cell area, t5, sign-off)
+     - ``int_sink_r21_layout_1.rst``
+   * - Spare cells of release 2.1
+     - both
+     - spare-cell check on the routed layouts of p3 and t5, and its bad inputs
+     -
+     -
+     -
+     -
+     -
+     - 83.5 / 64.9 (spares)
+     - ``spares_r21.rst``
+   * - ECO 1 on the spare cells of release 2.1
+     - int_sink
+     - mapping of ECO 1's 40 added cells onto t5's spares
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco1_spare_mapping.rst``
