@@ -110,4 +110,41 @@ The clock gates on the routed wires, as the flow judges them (``eco_hold_clock.t
     launching gates: slow -16.3 to 20.7 ps, fast -16.8 to 12.9 ps, least margin to the bound 7.3 ps
     report gates: slow -20.2 to 19.5 ps, fast -2.8 to 21.4 ps, least margin to the bound 6.6 ps
 
+How close the flow now comes to the check
+------------------------------------------
+
+The clock-offset check on t5's routed top (``make check-skew-r21``, on sign-off's exports of both
+levels) against the flow's last judgement of the gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pairs
+     - Flow, slow
+     - Check, slow
+     - Flow, fast
+     - Check, fast
+   * - Launching gates (check: header pairs)
+     - -16.3 to +20.7
+     - -12.9 to +21.7
+     - -16.8 to +12.9
+     - -20.5 to +11.3
+   * - Report gates (check: report pairs)
+     - -20.2 to +19.5
+     - -17.9 to +15.6
+     - -2.8 to +21.4
+     - +2.7 to +24.3
+
+At the slow corner the flow's windows now lie within 1.0 ps of the check's at their ends that bind
+(release 2.0: about 4.6 ps), and every pair is 6.3 ps inside the bound. At the fast corner the check
+still finds the partitions' registers about 3 ps earlier than the flow does (3.7 ps at the header
+pairs' low end, 2.9 ps at the report pairs' high end), and the report pairs of ``u_pipe3`` reach
++24.3 ps, 3.7 ps inside the bound where 5 ps is asked. The flow counts an arrival at the fast corner
+as its early figure less the 5% derate, with both corners loaded, and the check as the midpoint of
+the early and the late arrival at that corner alone. The two readings differ on every clock path
+(by 3.1 ps at a partition's clock pin at the fast corner on release 2.0's layout), and the
+differences of the top's longer tree and of the partitions' pins need not cancel. The flow cannot read one corner's late
+arrival while both are loaded, so this part is not taken into the centring. The target stays
+listed as missed (``signoff/pending``).
+
 t5 is release 2.1's top; its sign-off and the own checks are in *make signoff 7*.
