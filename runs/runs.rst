@@ -458,3 +458,13 @@ overflow until global routing gives the routing figure.
      -
      -
      - ``eco1_spare_mapping.rst``
+   * - make signoff 7, release 2.1
+     - all
+     - clean checkout of 6dfaa78 (1ec7eb2 from the top's layout on) to GDS, whole sign-off of ``sink_pipe_r21`` and ``int_sink_r21``, own checks on both levels, ``--release`` on ``int_sink_r21``: SIGNOFF PASS at both, every own check passing but the clock-offset target at the fast corner
+     - +55.7 / +57.8 (sign-off)
+     - 0
+     - +9.1 / +4.2 (fast, sign-off)
+     - not read
+     - 0
+     - 6,379.5 / 4,165.8 (cell area)
+     - ``make_signoff_7.rst``
