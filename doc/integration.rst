@@ -8,9 +8,9 @@ These notes describe release 2.0, a new layout of the top with release 1.2's fun
 Hand-off files
 --------------
 
-``make THREADS=2 handoff`` builds release 1.2's hand-off in ``build/handoff`` from a clean checkout, running the flows of both levels and ECO 1 as far as they are needed. The top's files come from ECO 1's database (``build/int_sink_eco1``) and the partition's are release 1.1's. Release 1.1's hand-off is built by ``make handoff`` at commit db6c5d2. The partition's abstract, timing views, mean insertion delays (overall and by pin), parasitics and view constraints are symbolic links into ``build/sink_pipe/views``, which is the folder that the top's flow and the top's views read, so the top was built and characterized on exactly these files. All other files are copies or are written in ``build/handoff``. Copy the folder with ``cp -rL`` to resolve the links. ``SHA256SUMS`` lists the content hash of every hand-off file, and the logs and constraint copies of the view sessions beside them are not part of the hand-off.
+``make handoff`` builds release 2.1's hand-off in ``build/handoff`` from a clean checkout, running the flows of both levels as far as they are needed. The top's files come from release 2.1's top (``build/int_sink_r21``) and the partition's from release 2.1's partition (``build/sink_pipe_r21``). The hand-offs of earlier releases are built by ``make handoff`` at the commits that name them in the README (release 2.0 at 4c56825, release 1.2 at 1c65643, release 1.1 at db6c5d2). The partition's abstract, timing views, mean insertion delays (overall, by pin and by clock transition), parasitics and view constraints are symbolic links into ``build/sink_pipe_r21/views``, which is the folder that the top's flow and the top's views read, so the top was built and characterized on exactly these files. All other files are copies or are written in ``build/handoff``. Copy the folder with ``cp -rL`` to resolve the links. ``SHA256SUMS`` lists the content hash of every hand-off file, and the logs and constraint copies of the view sessions beside them are not part of the hand-off.
 
-Before it writes the hashes, the rule checks that the levels belong together: the partition's GDS and views come from one routed database, release 1.1's top was laid out on the partition views that are handed off, ECO 1 was made from that top's current database and netlist and routed from its own patch, the top's views come from the ECO's current database, and the top's GDS is newer than the partition's GDS that it contains. A partition rebuilt on its own, or a make run with ``-o``, stops the hand-off there.
+Before it writes the hashes, the rule checks that the levels belong together: the partition's GDS and views come from one routed database, the top was laid out on the partition views that are handed off and its clock tree built on their insertion delays and clock tables, the top's views come from the top's current database, and the top's GDS is newer than the partition's GDS that it contains. A partition rebuilt on its own, or a make run with ``-o``, stops the hand-off there.
 
 .. list-table::
    :header-rows: 1
@@ -40,6 +40,10 @@ Before it writes the hashes, the rule checks that the levels belong together: th
      - for each pin, the mean insertion delay from ``clk`` to the registers that an input reaches or that drive an output, and their count; the top's flow centres its launching clock gates on these
      - partition views, one session a corner
      - SS, TT, FF
+   * - ``sink_pipe/sink_pipe_slow.slew``, ``_typical.slew``, ``_fast.slew`` (links)
+     - the mean clock arrival at the partition's registers, overall and for each pin, with a clock transition of 0, 10, 20, 30, 40 and 60 ps at ``clk``; the top's flow reads them at the transition that each partition pin sees
+     - partition views, one session a corner
+     - SS, TT, FF
    * - ``sink_pipe/sink_pipe_slow.spef``, ``_typical.spef``, ``_fast.spef`` (links)
      - parasitics of the partition's nets
      - partition views, one extraction a session
@@ -56,9 +60,9 @@ Before it writes the hashes, the rule checks that the levels belong together: th
      - constraints by mode: ``sink_pipe.sdc`` (``func``), ``sink_pipe_shift.sdc`` (``shift``) and the input driver that both include
      - flow files, copied
      - all
-   * - ``sink_pipe/pins.cfg``, ``sink_pipe/scan_chains.txt``
-     - pin order, and the order of both chains
-     - the flow's pin file, copied, and the placement step, which stitches the chains
+   * - ``sink_pipe/pins.cfg``, ``sink_pipe/scan_chains.txt``, ``sink_pipe/scan_excluded.txt``
+     - pin order, the order of both chains, and the flops kept off them with the reason (the 72 spare flops)
+     - the flow's pin file, copied, the placement step, which stitches the chains, and the partition's netlist
      - all
    * - ``int_sink/int_sink.gds``
      - top layout with the four partition instances merged in from ``sink_pipe.gds``
@@ -105,8 +109,8 @@ Before it writes the hashes, the rule checks that the levels belong together: th
      - flow files, copied
      - all
    * - ``int_sink/scan_chains.txt``, ``int_sink/scan_excluded.txt``
-     - order of every chain, and the flops kept off the chains (every flop with a plain master, 46 in release 1.2)
-     - the placement step of release 1.1, which stitches the chains, and ECO 1's netlist
+     - order of every chain, and the flops kept off the chains with the reason (every flop with a plain master, 46 synchronizer flops, and the 56 spare flops)
+     - the top's placement step, which stitches the chains, and the top's netlist
      - all
 
 The timing views, the mean insertion delays and the view constraints are written without the input driver (``set_driving_cell``), since the views would otherwise count it into every arc and the chip would count it again. The partition's constraints leave it out when ``::partition_view`` is set. The top's common constraints set it in every mode, so the top's view sessions read copies of the constraints with that one line removed. The mode files in ``sdc/`` are the flow's own, driver included, as sign-off reads them. They source the sign-off command's helper for the mean clock arrival from where that command is installed (``/opt/signoff/sdc.tcl``), and the ``*_view.sdc`` files are the self-contained alternative.
