@@ -98,5 +98,5 @@ in. Release 2.0 was not signed off again in this run (``make signoff-release-2.0
 working build at 17267a8, ``make route-int_sink_r2`` rebuilt release 2.0's top from main's changed
 clock procedures with the same ``6_final.def`` and ``6_final.v`` as *make signoff 6*, byte for byte.
 
-A CI trial of 6dfaa78 (``.ci/run`` on a fresh clone, with an empty home and the environment
-cleared) passed in 15 min 51 s.
+CI trials (``.ci/run`` on a fresh clone, with an empty home and the environment cleared) passed on
+6dfaa78 in 15 min 51 s and on 3d7f769 in 13 min 55 s.
