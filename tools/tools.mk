@@ -125,7 +125,8 @@ endef
 TOP_THREADS := 4
 TOP_CPUS ?= 0-3
 LAYPNR_TOP := laypnr -threads $(TOP_THREADS) -no_splash -exit
-build/int_sink/1_synth.v build/int_sink_eco1/1_synth.v build/int_sink_r2/1_synth.v build/int_sink_r21/1_synth.v: \
+build/int_sink/1_synth.v build/int_sink_eco1/1_synth.v build/int_sink_r2/1_synth.v build/int_sink_r21/1_synth.v \
+    build/int_sink_eco2/1_synth.v: \
     GATESYN := taskset -c $(TOP_CPUS) gatesyn
 
 # $(call top_layout_step,SCRIPT,NAME[,ENVIRONMENT])
