@@ -141,7 +141,9 @@ The lookup reads all four ways of the set. A way hits when its hop count is not 
 A report is made when either reason holds:
 
 - latency over threshold: the port's latency enable is set and the 35-bit sum is greater than the zero-extended 16-bit threshold, on a hit or a miss;
-- path change: the port's path enable is set, the lookup hits, and the signature or the hop count differs from the stored one.
+- path change: the port's path enable is set, and either the lookup hits and the signature or the hop count differs from the stored one, or the lookup misses (release 2.2 on).
+
+A miss on a port with path enable therefore reports the path of a new flow, or of a flow that returns after it was evicted, with the path-change bit set and the old signature and old baseline zero, as on every miss. The miss installs the flow and chooses its way exactly as any miss does, and the latency rule is unchanged, so a miss that is also over the threshold makes one report with both bits set. A later header of the same flow sees the installed entry and hits, however close it follows (see below), so it reports a path change only when its path differs. The flow reports as new again only after it is evicted. A header uses the path enable of the pipe's copy of its port's entry: a header whose start beat is 24 cycles or more after a configuration packet that writes the enable uses the new value, and an earlier one may use either (see Thresholds). After a core reset or a pipe power-up each pipe's table is empty, so the first header of every flow on a port with path enable then reports. Release 2.1 and earlier report a miss only when it is over the threshold, and leave bits 255 to 248 of every report zero (see Reports).
 
 Two headers of one flow are looked up in the order of their start beats, and the second sees the entry as the first left it, however close they follow each other. Two flows of one set are handled the same way. Flow-state accesses of one pipe are at least two cycles apart.
 
@@ -238,9 +240,13 @@ The report fields, from bit 0 up:
    * - 247 to 232
      - Malformed count: malformed headers of this pipe since its previous report, saturating.
    * - 255 to 248
-     - Zero.
+     - Report format revision: 1 from release 2.2 on, whose path-change reports include misses on ports with path enable. Releases 2.1 and earlier have 0 here. From revision 1 a path-change report with a zero old signature and a zero old baseline is a new flow, but for a stored path whose signature and baseline were both zero, which a collector can tell from its own record of the flow.
 
 Reports of one pipe leave in the order of their headers. A pipe queues four reports. A report that finds its pipe's queue full is lost and counted, and the overrun and malformed counts then stay with the pipe for its next report. The merge takes at most one report a cycle into the 128-entry FIFO, round robin over the pipes whose reports are complete in that cycle, starting after the pipe taken last. A report that finds the FIFO full, or the FIFO held empty by a reset, is lost and counted. A report that the FIFO has taken is emptied with it by either reset and is not counted, with the overrun and malformed counts that it carried; this includes reports written at the first three core edges of a reset, before the write side empties (see Clocks and resets). The read side's reset clears the read pointer at its first management edge, so in those three edges the write side may see that pointer jump to zero and take the FIFO for full. A report written then may be refused and counted instead, never both and never neither. Every lost report is counted exactly once, in the drop count of a later report of its pipe that reaches the FIFO: a report lost in the pipe's queue is counted in the next report that the pipe queues, and a report lost at the merge in the next report of that pipe that the merge writes. The overrun and malformed counts that a report lost at the merge carried are added to that next report too. The pipe's own counts restart at zero when it is reset. The merge's drop count of a pipe is kept through a power cycle of the pipes and cleared only by a core reset.
+
+A pipe passes at most one report every seven cycles of ``core_clk`` to the merge (152 million a second, 607 million for the four pipes), since it holds one credit and the credit's round trip through the merge takes seven cycles. This is below the egress's rate of one report a cycle of ``mgmt_clk``, so with ``rpt_tready`` always high the FIFO does not fill. Every report above that rate waits in its pipe's queue of four, and is lost there and counted when the queue is full. The FIFO fills and the merge drops reports only while ``rpt_tready`` is low long enough. The merge's round robin serves complete slots, so under such an overload the pipes need not get equal shares of the FIFO.
+
+From release 2.2 every header of a new flow on a port with path enable reports. In the worst case every header that a pipe digests is of a new flow, for example after a core reset or a pipe power-up, which empty the tables, or while more flows are active in a set than it has ways, so that they evict each other. A pipe then makes up to one report every two cycles (see Rates) and passes one in seven: about 71% of its reports are lost, each counted exactly once in the drop count of a later report of its pipe that reaches the FIFO. The headers are digested and their flows installed as usual. A collector therefore learns of every new flow only while each pipe's reports of every kind average no more than one in seven cycles, in bursts of at most four. Otherwise the drop counts say how many reports were lost, not which flows they named.
 
 Power control
 -------------
@@ -333,7 +339,7 @@ Partition ports
    * - ``rpt_valid``, ``rpt_data``
      - out
      - 1, 128
-     - Report beats: bits 127 to 0 of the report, then bits 255 to 128 in the next cycle. The timestamp is zero. A report is sent only while the pipe holds a credit. It holds one after reset.
+     - Report beats: bits 127 to 0 of the report, then bits 255 to 128 in the next cycle. The timestamp and bits 255 to 248 are zero; the top fills them. A report is sent only while the pipe holds a credit. It holds one after reset.
    * - ``ready``
      - out
      - 1
