@@ -128,6 +128,8 @@ ci-flow: place-sink_pipe check-floorplan check-floorplan-bad equiv-sink_pipe ear
 -include flow/int_sink_r2/r2.mk
 -include flow/sink_pipe_r21/r21.mk
 -include flow/int_sink_r21/r21.mk
+-include flow/sink_pipe_eco2/eco2.mk
+-include flow/int_sink_eco2/eco2.mk
 -include checks/checks.mk
 -include checks/timing.mk
 -include flow/handoff.mk

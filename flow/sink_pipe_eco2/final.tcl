@@ -1,0 +1,40 @@
+set eco_dir [file dirname [info script]]
+set flow_dir [file join $eco_dir .. sink_pipe]
+set build_dir $::env(BUILD_DIR)
+source $flow_dir/settings.tcl
+set timing_corners $repair_corners
+source $flow_dir/platform.tcl
+source $flow_dir/../common/final.tcl
+source $eco_dir/../common/eco_spares.tcl
+
+# Release 2.1's routed database with the map applied again and the changed nets' wiring from the
+# router's scratch session. Everything else is the release's database as it was written.
+read_db $::env(RELEASE_DIR)/6_final.odb
+set changed [apply_spare_map [read_spare_map $eco_dir/spare_map.txt]]
+puts "eco: [import_def_wires $build_dir/5_eco_scratch.def $changed] nets take their new wiring"
+set_routing_layers -signal $routing_layer_bottom-$routing_layer_top -clock $clock_layer_bottom-$routing_layer_top
+
+write_final_layout $build_dir
+set antenna_violations [check_final_layout $build_dir]
+report_final_timing $build_dir $flow_dir/sink_pipe.sdc $timing_corners
+
+# paths through the used spares
+foreach corner $timing_corners {
+    report_checks -corner $corner -path_delay max -through [get_pins spare_*/Y] -group_path_count 4 \
+        -digits 1 > $build_dir/eco_spare_paths_$corner.txt
+    report_checks -corner $corner -path_delay min -through [get_pins spare_*/Y] -group_path_count 4 \
+        -digits 1 > $build_dir/eco_spare_hold_$corner.txt
+}
+
+# utilization as sign-off counts it: cells, taps and banks over the core, fill and decaps aside
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+set counts [final_cell_counts]
+
+write_final_summary $build_dir $timing_corners [list \
+    utilization_pct [format %.1f [expr {100.0 * [dict get $counts used] / $core_area}]] \
+    cells [dict get $counts cells] \
+    slvt_pct [format %.1f [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]] \
+    antenna_violations $antenna_violations]
