@@ -23,7 +23,9 @@ TOP_CHECKS := $(CHECKS)
     own-checks-eco1 check-scan-top-eco1 check-xprop-eco1 check-clamps-eco1 \
     own-checks-r2 check-scan-top-r2 check-xprop-r2 check-clamps-r2 check-delay-cells-r2 check-delay-cells-bad \
     own-checks-r21 check-scan-pipe-r21 check-scan-top-r21 check-xprop-r21 check-clamps-r21 check-delay-cells-r21 \
-    check-spares-pipe-r21 check-spares-top-r21 check-spares-bad
+    check-spares-pipe-r21 check-spares-top-r21 check-spares-bad \
+    own-checks-r22 check-scan-pipe-r22 check-scan-top-r22 check-xprop-r22 check-clamps-r22 check-delay-cells-r22 \
+    check-spares-pipe-r22 check-spares-top-r22
 
 own-checks: check-scan check-xprop check-clamps
 own-checks-bad: check-scan-bad check-xprop-bad check-clamps-bad check-delay-cells-bad
@@ -77,6 +79,27 @@ check-xprop-r21: override XPROP_PIPE_RTL := $(ECO1_TOP)/source/rtl/pipe/%
 check-clamps-r21: override CLAMP_DEF := $(R21_TOP)/6_final.def
 check-clamps-r21: override CLAMP_PIPE_LEF := $(R21_PIPE)/views/sink_pipe.lef
 
+# Release 2.2 is ECO 2 on release 2.1's levels in metal alone: scan, clamps and delay cells read
+# the ECO's layouts and release 2.1's chains, which the ECO keeps, the four-state check reads ECO
+# 2's patched RTL, and the spare check holds each level to its table of used spares.
+R22_TOP := build/int_sink_eco2
+R22_PIPE := build/sink_pipe_eco2
+
+own-checks-r22: check-scan-pipe-r22 check-scan-top-r22 check-xprop-r22 check-clamps-r22 check-delay-cells-r22 \
+    check-spares-pipe-r22 check-spares-top-r22
+
+check-scan-pipe-r22 check-scan-top-r22 check-xprop-r22 check-clamps-r22 check-delay-cells-r22: \
+    override TOP_CHECKS := $(CHECKS)/int_sink_r22
+check-scan-pipe-r22 check-scan-top-r22: override SCAN_PIPE_NETLIST := $(R22_PIPE)/6_final.v
+check-scan-pipe-r22 check-scan-top-r22: override SCAN_PIPE_CHAINS := $(R21_PIPE)/scan_chains.txt
+check-scan-top-r22: override SCAN_TOP_NETLIST := $(R22_TOP)/6_final.v
+check-scan-top-r22: override SCAN_TOP_CHAINS := $(R21_TOP)/scan_chains.txt
+check-xprop-r22: override XPROP_DESIGN := designs/int_sink_eco2.json
+check-xprop-r22: override XPROP_RTL := $(call design_rtl,designs/int_sink_eco2.json)
+check-xprop-r22: override XPROP_PIPE_RTL := build/eco2/source/rtl/pipe/%
+check-clamps-r22: override CLAMP_DEF := $(R22_TOP)/6_final.def
+check-clamps-r22: override CLAMP_PIPE_LEF := $(R22_PIPE)/views/sink_pipe.lef
+
 # $(call require,FILES)
 define require
 	@for file in $(1); do test -s $$file || { echo "missing input: $$file"; exit 1; }; done
@@ -106,13 +129,13 @@ endef
 
 check-scan: check-scan-pipe check-scan-top
 
-check-scan-pipe check-scan-pipe-r21: $(CELL_MODELS)
+check-scan-pipe check-scan-pipe-r21 check-scan-pipe-r22: $(CELL_MODELS)
 	$(call require,$(SCAN_PIPE_NETLIST) $(SCAN_PIPE_CHAINS))
 	@echo "scan shift of $(SCAN_PIPE_NETLIST) alone"
 	$(call scan_bench,$(TOP_CHECKS)/scan/pipe,sink_pipe_scan_tb,$(SCAN_PIPE_NETLIST),--pipe $(SCAN_PIPE_CHAINS))
 	$(call scan_shift,$(TOP_CHECKS)/scan/pipe,sink_pipe_scan_tb)
 
-check-scan-top check-scan-top-eco1 check-scan-top-r2 check-scan-top-r21: $(CELL_MODELS)
+check-scan-top check-scan-top-eco1 check-scan-top-r2 check-scan-top-r21 check-scan-top-r22: $(CELL_MODELS)
 	$(call require,$(SCAN_PIPE_NETLIST) $(SCAN_PIPE_CHAINS) $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS))
 	@echo "scan shift of $(SCAN_TOP_NETLIST) with $(SCAN_PIPE_NETLIST) in its partitions"
 	$(call scan_bench,$(TOP_CHECKS)/scan/top,int_sink_scan_tb,$(SCAN_PIPE_NETLIST) $(SCAN_TOP_NETLIST),\
@@ -148,7 +171,7 @@ define xprop_lists
 	    $(XPROP_STUB) $(XPROP_BENCH) > $(1)/clamped.f
 endef
 
-check-xprop check-xprop-eco1 check-xprop-r2 check-xprop-r21: $(CELL_MODELS)
+check-xprop check-xprop-eco1 check-xprop-r2 check-xprop-r21 check-xprop-r22: $(CELL_MODELS)
 	$(call xprop_lists,$(TOP_CHECKS)/xprop/design,)
 	$(call simulate_rtl,$(TOP_CHECKS)/xprop/design/reset.f,int_sink_xprop_tb,$(TOP_CHECKS)/xprop/design/reset.log) \
 	    || { tail -20 $(TOP_CHECKS)/xprop/design/reset.log; exit 1; }
@@ -193,7 +216,7 @@ define clamp_coverage
 	$(call openroad_script,checks/clamp_coverage.py $(1) $(CLAMP_PIPE_LEF),$(2))
 endef
 
-check-clamps check-clamps-eco1 check-clamps-r2 check-clamps-r21:
+check-clamps check-clamps-eco1 check-clamps-r2 check-clamps-r21 check-clamps-r22:
 	$(call require,$(CLAMP_DEF) $(CLAMP_PIPE_LEF))
 	@echo "clamp coverage of $(CLAMP_DEF)"
 	@mkdir -p $(TOP_CHECKS)/clamps
@@ -226,9 +249,9 @@ check-clamps-bad:
 # The hold repair of release 2.0 must leave at most this many delay cells in the top.
 R2_DELAY_CELLS := 3700
 
-DELAY_TOP = $(if $(filter check-delay-cells-r21,$@),$(R21_TOP),$(R2_TOP))
+DELAY_TOP = $(if $(filter check-delay-cells-r22,$@),$(R22_TOP),$(if $(filter check-delay-cells-r21,$@),$(R21_TOP),$(R2_TOP)))
 
-check-delay-cells-r2 check-delay-cells-r21:
+check-delay-cells-r2 check-delay-cells-r21 check-delay-cells-r22:
 	$(call require,$(DELAY_TOP)/6_final.v $(DELAY_TOP)/6_final.def)
 	@mkdir -p $(TOP_CHECKS)
 	@python3 checks/delay_cells.py $(DELAY_TOP)/6_final.v --module int_sink --max $(R2_DELAY_CELLS) \
@@ -298,7 +321,7 @@ $(SPARE_BAD_TARGETS): check-%:
 	$(call require,$(SPARE_PIPE_DEF) $(SPARE_PIPE_CHAINS) tests/cases/$*.txt)
 	@rm -rf $(CHECKS)/spares/$*
 	@mkdir -p $(CHECKS)/spares/$*
-	python3 checks/spare_mutate.py $(SPARE_PIPE_DEF) tests/cases/$*.txt $(CHECKS)/spares/$*/layout.def --lef $(SPARE_PIPE_LEFS)
+	python3 checks/spare_mutate.py $(SPARE_PIPE_DEF) $(CHECKS)/spares/$*/layout.def --case tests/cases/$*.txt --lef $(SPARE_PIPE_LEFS)
 	@$(call spare_check,$(SPARE_PIPE_DEF),flow/sink_pipe_r21/spares.cfg,$(SPARE_PIPE_CHAINS),$(SPARE_PIPE_LEFS),\
 	    $(CHECKS)/spares/$*/real.txt); \
 	if [ $$? = 2 ]; then tail -1 $(CHECKS)/spares/$*/real.txt; exit 1; fi
@@ -312,3 +335,254 @@ $(SPARE_BAD_TARGETS): check-%:
 	grep '^spares: FAIL' $(CHECKS)/spares/$*/bad.txt | grep -vxF -f <(grep '^spares: FAIL' $(CHECKS)/spares/$*/real.txt) \
 	    | grep -qF "$$expected" || { echo "the spare check did not report: $$expected"; exit 1; }
 	@echo "the spare check rejects tests/cases/$*.txt, as it must"
+
+# spare cells used by ECO 2
+
+# With --used the spare check holds a layout to an ECO's table of used spares and rewired cells,
+# and measures the distance over the spares left free. Until release 2.2's layouts are routed,
+# release 2.1's layouts rewired as the tables say stand in for them, at both levels.
+SPARE_USED := $(CHECKS)/spares_used
+SPARE_USED_PIPE_TABLE := flow/sink_pipe_eco2/spare_map.txt
+SPARE_USED_TOP_TABLE := flow/int_sink_eco2/spare_map.txt
+
+# $(call spare_check_pipe,DEF,REPORT,TABLE), $(call spare_check_top,DEF,REPORT,TABLE)
+spare_check_pipe = $(call spare_check,$(1),flow/sink_pipe_r21/spares.cfg,$(SPARE_PIPE_CHAINS),$(SPARE_PIPE_LEFS),$(2),\
+    --used $(3))
+spare_check_top = $(call spare_check,$(1),flow/int_sink_r21/spares.cfg,$(SPARE_TOP_CHAINS),$(SPARE_TOP_LEFS),$(2),\
+    --supply VDD --used $(3))
+
+# release 2.2's layouts, each held to its table
+check-spares-pipe-r22:
+	$(call require,$(R22_PIPE)/6_final.def $(SPARE_PIPE_CHAINS))
+	@mkdir -p $(CHECKS)/spares
+	@$(call spare_check_pipe,$(R22_PIPE)/6_final.def,$(CHECKS)/spares/sink_pipe_r22.txt,$(SPARE_USED_PIPE_TABLE)); \
+	status=$$?; cat $(CHECKS)/spares/sink_pipe_r22.txt; exit $$status
+
+check-spares-top-r22: override SPARE_TOP_PIPE_LEF := $(R22_PIPE)/views/sink_pipe.lef
+check-spares-top-r22:
+	$(call require,$(R22_TOP)/6_final.def $(SPARE_TOP_CHAINS) $(SPARE_TOP_PIPE_LEF))
+	@mkdir -p $(CHECKS)/spares
+	@$(call spare_check_top,$(R22_TOP)/6_final.def,$(CHECKS)/spares/int_sink_r22.txt,$(SPARE_USED_TOP_TABLE)); \
+	status=$$?; cat $(CHECKS)/spares/int_sink_r22.txt; exit $$status
+
+.PHONY: check-spares-used-r21 check-spares-used-pipe-r21 check-spares-used-top-r21
+
+check-spares-used-r21: check-spares-used-pipe-r21 check-spares-used-top-r21
+
+$(SPARE_USED)/sink_pipe_r21.def: $(SPARE_PIPE_DEF) $(SPARE_USED_PIPE_TABLE) checks/spare_mutate.py checks/spare_cells.py
+	@mkdir -p $(@D)
+	python3 checks/spare_mutate.py $(SPARE_PIPE_DEF) $@ --used $(SPARE_USED_PIPE_TABLE) --lef $(SPARE_PIPE_LEFS) \
+	    > $(@D)/sink_pipe_r21_rewired.txt || { cat $(@D)/sink_pipe_r21_rewired.txt; exit 1; }
+
+$(SPARE_USED)/int_sink_r21.def: $(SPARE_TOP_DEF) $(SPARE_USED_TOP_TABLE) checks/spare_mutate.py checks/spare_cells.py
+	$(call require,$(SPARE_TOP_PIPE_LEF))
+	@mkdir -p $(@D)
+	python3 checks/spare_mutate.py $(SPARE_TOP_DEF) $@ --used $(SPARE_USED_TOP_TABLE) --lef $(SPARE_TOP_LEFS) \
+	    > $(@D)/int_sink_r21_rewired.txt || { cat $(@D)/int_sink_r21_rewired.txt; exit 1; }
+
+$(SPARE_USED)/sink_pipe_r21.txt: $(SPARE_USED)/sink_pipe_r21.def FORCE
+	$(call require,$(SPARE_PIPE_CHAINS))
+	@$(call spare_check_pipe,$<,$@,$(SPARE_USED_PIPE_TABLE)); echo $$? > $@.status
+
+$(SPARE_USED)/int_sink_r21.txt: $(SPARE_USED)/int_sink_r21.def FORCE
+	$(call require,$(SPARE_TOP_CHAINS))
+	@$(call spare_check_top,$<,$@,$(SPARE_USED_TOP_TABLE)); echo $$? > $@.status
+
+check-spares-used-pipe-r21: $(SPARE_USED)/sink_pipe_r21.txt
+check-spares-used-top-r21: $(SPARE_USED)/int_sink_r21.txt
+check-spares-used-pipe-r21 check-spares-used-top-r21:
+	@cat $<; exit $$(cat $<.status)
+
+# Each bad input is a level's table, changed by SPARE_USED_BAD_CHANGE, against a layout: release
+# 2.1's routed layout, where every spare is still tied, or the one rewired as the whole table
+# says. The check must end with SPARE_USED_BAD_STATUS (1 for a finding, 2 for an input that it
+# cannot read) and report SPARE_USED_BAD_EXPECTED, which the rewired layout with the whole
+# table must not give.
+SPARE_USED_BAD := $(SPARE_USED)/bad
+SPARE_USED_BAD_CASES := left_tied_pipe left_tied_top unlisted unlisted_inverter unlisted_rewire distance unparsed
+SPARE_USED_BAD_TARGETS := $(addprefix check-spares-used-bad-,$(SPARE_USED_BAD_CASES))
+
+.PHONY: check-spares-used-bad $(SPARE_USED_BAD_TARGETS)
+
+check-spares-used-bad: $(SPARE_USED_BAD_TARGETS)
+
+$(SPARE_USED_BAD_TARGETS): SPARE_USED_BAD_LEVEL = pipe
+$(SPARE_USED_BAD_TARGETS): SPARE_USED_BAD_TABLE = $(SPARE_USED_PIPE_TABLE)
+$(SPARE_USED_BAD_TARGETS): SPARE_USED_BAD_LAYOUT = $(SPARE_USED)/sink_pipe_r21.def
+$(SPARE_USED_BAD_TARGETS): SPARE_USED_BAD_REAL = $(SPARE_USED)/sink_pipe_r21.txt
+$(SPARE_USED_BAD_TARGETS): SPARE_USED_BAD_CHANGE = true
+$(SPARE_USED_BAD_TARGETS): SPARE_USED_BAD_STATUS := 1
+
+check-spares-used-bad-left_tied_pipe: $(SPARE_USED)/sink_pipe_r21.txt
+check-spares-used-bad-left_tied_pipe: SPARE_USED_BAD_LAYOUT = $(SPARE_PIPE_DEF)
+check-spares-used-bad-left_tied_pipe: SPARE_USED_BAD_EXPECTED := spares: FAIL used: spare_flow_2_andor1: A1 is on \
+    spare_flow_2_tielo_net, the table has u_flow_state._1180_
+
+check-spares-used-bad-left_tied_top: $(SPARE_USED)/int_sink_r21.txt
+check-spares-used-bad-left_tied_top: SPARE_USED_BAD_LEVEL = top
+check-spares-used-bad-left_tied_top: SPARE_USED_BAD_TABLE = $(SPARE_USED_TOP_TABLE)
+check-spares-used-bad-left_tied_top: SPARE_USED_BAD_LAYOUT = $(SPARE_TOP_DEF)
+check-spares-used-bad-left_tied_top: SPARE_USED_BAD_REAL = $(SPARE_USED)/int_sink_r21.txt
+check-spares-used-bad-left_tied_top: SPARE_USED_BAD_EXPECTED := spares: FAIL used: spare_fifo_0_inv0: Y is on no net, \
+    the table has eco2_format_revision
+
+# the rewired NAND gate's row is dropped from the table
+check-spares-used-bad-unlisted: $(SPARE_USED)/sink_pipe_r21.txt
+check-spares-used-bad-unlisted: SPARE_USED_BAD_CHANGE = sed -i '/^spare  *spare_flow_2_nand0 /d' $(SPARE_USED_BAD)/$*/table.txt
+check-spares-used-bad-unlisted: SPARE_USED_BAD_EXPECTED := spares: FAIL input: spare_flow_2_nand0/B is on a functional net \
+    u_flow_state._1157_, driven by u_flow_state._2269_/Y, and the table of used spares does not list it
+
+# the inverter that gives andor3 its 1s loses its row
+check-spares-used-bad-unlisted_inverter: $(SPARE_USED)/sink_pipe_r21.txt
+check-spares-used-bad-unlisted_inverter: SPARE_USED_BAD_CHANGE = sed -i '/^spare  *spare_flow_2_inv0 /d' $(SPARE_USED_BAD)/$*/table.txt
+check-spares-used-bad-unlisted_inverter: SPARE_USED_BAD_EXPECTED := spares: FAIL output: spare_flow_2_inv0/Y drives net \
+    eco2_flow_2_one with 2 other pins (spare_flow_2_andor3/B2), and the table of used spares does not list it
+
+# the path-change gate's new input is no longer in the table
+check-spares-used-bad-unlisted_rewire: $(SPARE_USED)/sink_pipe_r21.txt
+check-spares-used-bad-unlisted_rewire: SPARE_USED_BAD_CHANGE = sed -i '/^rewire  *u_flow_state\._2763_ /d' $(SPARE_USED_BAD)/$*/table.txt
+check-spares-used-bad-unlisted_rewire: SPARE_USED_BAD_EXPECTED := spares: FAIL used: net eco2_miss_or_way1_change of \
+    spare_flow_2_andor3/Y also reaches u_flow_state._2763_/B3, which the table does not give
+
+check-spares-used-bad-distance: $(SPARE_USED)/sink_pipe_r21.txt
+check-spares-used-bad-distance: SPARE_USED_BAD_CHANGE = sed -i 's/^\(spare  *spare_flow_2_mux0  *flow_2  *\)23\.2 /\115.0 /' \
+    $(SPARE_USED_BAD)/$*/table.txt
+check-spares-used-bad-distance: SPARE_USED_BAD_EXPECTED := spares: FAIL used: spare_flow_2_mux0 is 23.2 um from \
+    u_flow_state._2294_, the table has 15 um
+
+check-spares-used-bad-unparsed: $(SPARE_USED)/sink_pipe_r21.txt
+check-spares-used-bad-unparsed: SPARE_USED_BAD_CHANGE = echo 'spare spare_flow_2_nor0 flow_2 3.0 A=@low B=@low Y=eco2_spare' \
+    >> $(SPARE_USED_BAD)/$*/table.txt
+check-spares-used-bad-unparsed: SPARE_USED_BAD_STATUS := 2
+check-spares-used-bad-unparsed: SPARE_USED_BAD_EXPECTED = spares: cannot check: $(SPARE_USED_BAD)/$*/table.txt:$(SPARE_USED_BAD_LINE): \
+    unparsed line: spare spare_flow_2_nor0 flow_2 3.0 A=@low B=@low Y=eco2_spare
+check-spares-used-bad-unparsed: SPARE_USED_BAD_LINE = $(shell awk 'END { print NR + 1 }' $(SPARE_USED_PIPE_TABLE))
+
+$(SPARE_USED_BAD_TARGETS): check-spares-used-bad-%:
+	$(call require,$(SPARE_USED_BAD_LAYOUT) $(SPARE_USED_BAD_REAL))
+	@test "$$(cat $(SPARE_USED_BAD_REAL).status)" != 2 || { tail -1 $(SPARE_USED_BAD_REAL); exit 1; }
+	@rm -rf $(SPARE_USED_BAD)/$*
+	@mkdir -p $(SPARE_USED_BAD)/$*
+	@cp $(SPARE_USED_BAD_TABLE) $(SPARE_USED_BAD)/$*/table.txt
+	@$(SPARE_USED_BAD_CHANGE)
+	@$(if $(filter-out true,$(SPARE_USED_BAD_CHANGE)),! cmp -s $(SPARE_USED_BAD_TABLE) $(SPARE_USED_BAD)/$*/table.txt \
+	    || { echo "case $* changed nothing"; exit 1; })
+	@$(call spare_check_$(SPARE_USED_BAD_LEVEL),$(SPARE_USED_BAD_LAYOUT),$(SPARE_USED_BAD)/$*.txt,\
+	    $(SPARE_USED_BAD)/$*/table.txt); status=$$?; \
+	grep -E '^spares: (FAIL|cannot check)' $(SPARE_USED_BAD)/$*.txt; \
+	if [ $$status = 0 ]; then echo "the spare check passed the bad input $*"; exit 1; fi; \
+	if [ $$status != $(SPARE_USED_BAD_STATUS) ]; then echo "the spare check ended with $$status on $*, not $(SPARE_USED_BAD_STATUS)"; exit 1; fi
+	@grep -qxF "$(SPARE_USED_BAD_EXPECTED)" $(SPARE_USED_BAD)/$*.txt || { echo "the spare check did not report: $(SPARE_USED_BAD_EXPECTED)"; exit 1; }
+	@! grep -qxF "$(SPARE_USED_BAD_EXPECTED)" $(SPARE_USED_BAD_REAL) || { echo "the whole table gives it too: $(SPARE_USED_BAD_EXPECTED)"; exit 1; }
+	@echo "the spare check rejects the bad input $*, as it must"
+
+# pins of the hand-off views
+
+# Each level's netlist, abstract, timing view of every corner and pin order must list the same
+# ports with the same directions and widths. The variables point at the hand-off that make handoff
+# builds unless they are set, and a % in the timing view's name stands for the corner.
+VIEWS_CHECKS := build/checks_views
+VIEWS_REPORTS := $(VIEWS_CHECKS)
+VIEWS_CORNERS := slow typical fast
+VIEWS_PIPE_DIR ?= build/handoff/sink_pipe
+VIEWS_PIPE_NETLIST ?= $(VIEWS_PIPE_DIR)/sink_pipe.v
+VIEWS_PIPE_LEF ?= $(VIEWS_PIPE_DIR)/sink_pipe.lef
+VIEWS_PIPE_LIBERTY ?= $(VIEWS_PIPE_DIR)/sink_pipe_%.lib
+VIEWS_PIPE_PINS ?= $(VIEWS_PIPE_DIR)/pins.cfg
+VIEWS_TOP_DIR ?= build/handoff/int_sink
+VIEWS_TOP_NETLIST ?= $(VIEWS_TOP_DIR)/int_sink.v
+VIEWS_TOP_PG_NETLIST ?= $(VIEWS_TOP_DIR)/int_sink_pg.v
+VIEWS_TOP_LEF ?= $(VIEWS_TOP_DIR)/int_sink.lef
+VIEWS_TOP_LIBERTY ?= $(VIEWS_TOP_DIR)/int_sink_%.lib
+VIEWS_TOP_PINS ?= $(VIEWS_TOP_DIR)/pins.cfg
+
+# $(call view_pins_options,CELL,NETLIST,LEF,LIBERTY,PIN_ORDER)
+view_pins_options = --cell $(strip $(1)) --netlist $(strip $(2)) --lef $(strip $(3)) \
+    $(foreach corner,$(VIEWS_CORNERS),--liberty $(corner)=$(subst %,$(corner),$(strip $(4)))) --pin-order $(strip $(5))
+
+# $(call view_pins,OPTIONS,REPORT)
+define view_pins
+	@mkdir -p $(dir $(2))
+	@python3 checks/view_pins.py $(1) > $(2); status=$$?; cat $(2); exit $$status
+endef
+
+.PHONY: check-views check-views-pipe check-views-top
+
+check-views: check-views-pipe check-views-top
+
+check-views-pipe:
+	$(call view_pins,$(call view_pins_options,sink_pipe,$(VIEWS_PIPE_NETLIST),$(VIEWS_PIPE_LEF),$(VIEWS_PIPE_LIBERTY),\
+	    $(VIEWS_PIPE_PINS)),$(VIEWS_REPORTS)/sink_pipe.txt)
+
+check-views-top:
+	$(call view_pins,$(call view_pins_options,int_sink,$(VIEWS_TOP_NETLIST),$(VIEWS_TOP_LEF),$(VIEWS_TOP_LIBERTY),\
+	    $(VIEWS_TOP_PINS)) --pg-netlist $(VIEWS_TOP_PG_NETLIST),$(VIEWS_REPORTS)/int_sink.txt)
+
+# Each bad input is a copy of the partition's abstract, timing views and pin order with one
+# change, made by VIEWS_BAD_CHANGE below. The check must end with VIEWS_BAD_STATUS (1 for a
+# difference, 2 for an input it cannot read) and report the line VIEWS_BAD_EXPECTED, which the
+# real views must not give.
+VIEWS_BAD := $(VIEWS_CHECKS)/bad
+VIEWS_BAD_CASES := direction lef_bit liberty_bit pin_dropped unparsed truncated corner_missing
+VIEWS_BAD_TARGETS := $(addprefix check-views-bad-,$(VIEWS_BAD_CASES))
+VIEWS_BAD_OPTIONS = $(call view_pins_options,sink_pipe,$(VIEWS_PIPE_NETLIST),$(VIEWS_BAD)/$*/sink_pipe.lef,\
+    $(VIEWS_BAD)/$*/sink_pipe_%.lib,$(VIEWS_BAD)/$*/pins.cfg)
+
+.PHONY: check-views-bad $(VIEWS_BAD_TARGETS)
+
+check-views-bad: $(VIEWS_BAD_TARGETS)
+
+$(VIEWS_BAD)/real.txt: FORCE
+	@mkdir -p $(@D)
+	@python3 checks/view_pins.py $(call view_pins_options,sink_pipe,$(VIEWS_PIPE_NETLIST),$(VIEWS_PIPE_LEF),\
+	    $(VIEWS_PIPE_LIBERTY),$(VIEWS_PIPE_PINS)) > $@; status=$$?; \
+	if [ $$status = 2 ]; then tail -2 $@; exit 1; fi
+
+check-views-bad-direction: VIEWS_BAD_CHANGE = sed -i '/^  PIN strip_valid$$/,/^  END strip_valid$$/s/DIRECTION OUTPUT ;/DIRECTION INPUT ;/' \
+    $(VIEWS_BAD)/$*/sink_pipe.lef
+check-views-bad-direction: VIEWS_BAD_STATUS := 1
+check-views-bad-direction: VIEWS_BAD_EXPECTED := view pins: FAIL lef: strip_valid: direction input, the netlist output
+
+check-views-bad-lef_bit: VIEWS_BAD_CHANGE = sed -i '/^  PIN hdr_empty\[5\]$$/,/^  END hdr_empty\[5\]$$/d' $(VIEWS_BAD)/$*/sink_pipe.lef
+check-views-bad-lef_bit: VIEWS_BAD_STATUS := 1
+check-views-bad-lef_bit: VIEWS_BAD_EXPECTED := view pins: FAIL lef: hdr_empty: 5 bits of [4:0], the netlist 6 bits [5:0], lacks bits 5
+
+# strip_len[9] leaves the fast view, and its bus type is narrowed to match
+check-views-bad-liberty_bit: VIEWS_BAD_CHANGE = sed -i -e '/^  type ("strip_len") {$$/,/^  }$$/{s/bit_width : 10;/bit_width : 9;/;s/bit_from : 9;/bit_from : 8;/}' \
+    -e '/^    pin("strip_len\[9\]") {$$/,/^    }$$/d' $(VIEWS_BAD)/$*/sink_pipe_fast.lib
+check-views-bad-liberty_bit: VIEWS_BAD_STATUS := 1
+check-views-bad-liberty_bit: VIEWS_BAD_EXPECTED := view pins: FAIL liberty fast: strip_len: 9 bits [8:0], the netlist 10 bits [9:0], lacks bits 9
+
+check-views-bad-pin_dropped: VIEWS_BAD_CHANGE = sed -i 's/ pipe_id / /' $(VIEWS_BAD)/$*/pins.cfg
+check-views-bad-pin_dropped: VIEWS_BAD_STATUS := 1
+check-views-bad-pin_dropped: VIEWS_BAD_EXPECTED := view pins: FAIL pin order: pipe_id: missing, the netlist has input 2 bits [1:0]
+
+check-views-bad-unparsed: VIEWS_BAD_CHANGE = sed -i '/^  PIN clk$$/a\    DIRECTON INPUT ;' $(VIEWS_BAD)/$*/sink_pipe.lef
+check-views-bad-unparsed: VIEWS_BAD_STATUS := 2
+check-views-bad-unparsed: VIEWS_BAD_EXPECTED = view pins: $(VIEWS_BAD)/$*/sink_pipe.lef:$(VIEWS_BAD_LINE): unparsed statement DIRECTON in PIN
+check-views-bad-unparsed: VIEWS_BAD_LINE = $(shell grep -n '^  PIN clk$$' $(VIEWS_PIPE_LEF) | awk -F: '{print $$1 + 1}')
+
+check-views-bad-truncated: VIEWS_BAD_CHANGE = sed -i '$$d' $(VIEWS_BAD)/$*/sink_pipe_typical.lib
+check-views-bad-truncated: VIEWS_BAD_STATUS := 2
+check-views-bad-truncated: VIEWS_BAD_EXPECTED = view pins: $(VIEWS_BAD)/$*/sink_pipe_typical.lib:2: group library is not closed
+
+check-views-bad-corner_missing: VIEWS_BAD_CHANGE = rm $(VIEWS_BAD)/$*/sink_pipe_fast.lib
+check-views-bad-corner_missing: VIEWS_BAD_STATUS := 2
+check-views-bad-corner_missing: VIEWS_BAD_EXPECTED = view pins: $(VIEWS_BAD)/$*/sink_pipe_fast.lib can't be read (No such file or directory)
+
+$(VIEWS_BAD_TARGETS): check-views-bad-%: $(VIEWS_BAD)/real.txt
+	@rm -rf $(VIEWS_BAD)/$*
+	@mkdir -p $(VIEWS_BAD)/$*
+	@cp -L $(VIEWS_PIPE_LEF) $(VIEWS_BAD)/$*/sink_pipe.lef
+	@cp -L $(VIEWS_PIPE_PINS) $(VIEWS_BAD)/$*/pins.cfg
+	@for corner in $(VIEWS_CORNERS); do cp -L $(subst %,$$corner,$(VIEWS_PIPE_LIBERTY)) $(VIEWS_BAD)/$*/sink_pipe_$$corner.lib; done
+	@before=$$(cat $(VIEWS_BAD)/$*/* | sha256sum); \
+	$(VIEWS_BAD_CHANGE); \
+	test "$$(cat $(VIEWS_BAD)/$*/* | sha256sum)" != "$$before" || { echo "case $* changed nothing"; exit 1; }
+	@python3 checks/view_pins.py $(VIEWS_BAD_OPTIONS) > $(VIEWS_BAD)/$*.txt; status=$$?; \
+	grep '^view pins: ' $(VIEWS_BAD)/$*.txt; \
+	if [ $$status = 0 ]; then echo "the view pin check passed the bad input $*"; exit 1; fi; \
+	if [ $$status != $(VIEWS_BAD_STATUS) ]; then echo "the view pin check ended with $$status on $*, not $(VIEWS_BAD_STATUS)"; exit 1; fi
+	@grep -qxF "$(VIEWS_BAD_EXPECTED)" $(VIEWS_BAD)/$*.txt || { echo "the view pin check did not report: $(VIEWS_BAD_EXPECTED)"; exit 1; }
+	@! grep -qxF "$(VIEWS_BAD_EXPECTED)" $(VIEWS_BAD)/real.txt || { echo "the real views give it too: $(VIEWS_BAD_EXPECTED)"; exit 1; }
+	@echo "the view pin check rejects the bad input $*, as it must"

@@ -99,6 +99,41 @@ def read_chains(path):
     return elements
 
 
+def read_used(path):
+    """Rows of an ECO's table of used spares and rewired cells, by instance."""
+    rows = {}
+    for number, fields in data_lines(path):
+        line = " ".join(fields)
+        if "--" not in fields:
+            raise InputError(f"{path}:{number}: unparsed line: {line}")
+        split = fields.index("--")
+        head = fields[:split]
+        if len(head) < 5 or head[0] not in ("spare", "rewire") or split == len(fields) - 1:
+            raise InputError(f"{path}:{number}: unparsed line: {line}")
+        kind, name, island, distance = head[:4]
+        pins = {}
+        for item in head[4:]:
+            pin, equals, net = item.partition("=")
+            if not equals or not pin or not net or "=" in net or pin in pins:
+                raise InputError(f"{path}:{number}: unparsed pin {item}")
+            pins[pin] = None if net == "-" else net
+        if kind == "spare":
+            try:
+                distance = float(distance)
+            except ValueError:
+                raise InputError(f"{path}:{number}: bad distance {distance}")
+            if island == "-":
+                raise InputError(f"{path}:{number}: a spare row names no island")
+        elif island != "-" or distance != "-" or {"@low", "@high"} & set(pins.values()):
+            raise InputError(f"{path}:{number}: a rewire row takes no island, distance or tie net")
+        if name in rows:
+            raise InputError(f"{path}:{number}: {name} has a second row")
+        rows[name] = {"kind": kind, "island": island, "distance": distance, "pins": pins, "line": number}
+    if not rows:
+        raise InputError(f"{path} has no row")
+    return rows
+
+
 # LEF
 
 def read_lef(paths):
@@ -445,60 +480,70 @@ def signal_pins(macro, directions):
             if pin["direction"] in directions and pin["use"] in ("SIGNAL", "CLOCK")]
 
 
-def check_connections(layout, macros, spares, expected):
+def net_of_pins(layout):
     pin_net = {}
     for net, entry in layout["nets"].items():
         for inst, pin in entry["pins"]:
             pin_net[(inst, pin)] = net
+    return pin_net
+
+
+def check_connections(layout, macros, spares, expected, used, table):
+    pin_net = net_of_pins(layout)
+    unlisted = ", and the table of used spares does not list it" if table else ""
     tied = open_outputs = 0
     touched = set()
-    for name in sorted(spares):
+    for name in sorted(spares - used):
         master = macros[layout["components"][name]["master"]]
         island = expected[name][0] if name in expected else None
-        is_tie = TIE.match(layout["components"][name]["master"]) is not None
+        tie = TIE.match(layout["components"][name]["master"])
         for pin in signal_pins(master, ("INPUT", "INOUT")):
             net = pin_net.get((name, pin))
             if net is None:
-                fail(f"input: {name}/{pin} is floating")
+                fail(f"input: {name}/{pin} is floating{unlisted}")
                 continue
             touched.add(net)
             sources = drivers(layout, macros, net)
             if not sources:
-                fail(f"input: {name}/{pin} is on net {net}, which has no driver")
+                fail(f"input: {name}/{pin} is on net {net}, which has no driver{unlisted}")
                 continue
             functional = [source for source in sources if source[0] == "PIN" or not
                           TIE.match(layout["components"][source[0]]["master"])]
             if functional:
                 inst, source_pin = functional[0]
-                fail(f"input: {name}/{pin} is on a functional net {net}, driven by {inst}/{source_pin}")
+                fail(f"input: {name}/{pin} is on a functional net {net}, driven by {inst}/{source_pin}{unlisted}")
                 continue
             if len(sources) > 1:
-                fail(f"input: {name}/{pin} is on net {net} with {len(sources)} drivers")
-            elif island and sources[0][0] not in (f"{island}_tielo", f"{island}_tiehi"):
-                fail(f"input: {name}/{pin} is tied by {sources[0][0]}, not by its own island's tie cell")
+                fail(f"input: {name}/{pin} is on net {net} with {len(sources)} drivers{unlisted}")
+            elif island and sources[0][0] != f"{island}_tielo":
+                fail(f"input: {name}/{pin} is tied by {sources[0][0]}, not by its own island's tie-low cell{unlisted}")
             tied += 1
         for pin in signal_pins(master, ("OUTPUT",)):
             net = pin_net.get((name, pin))
             if net is None:
-                open_outputs += not is_tie
+                open_outputs += not tie
                 continue
             touched.add(net)
             others = [entry for entry in layout["nets"][net]["pins"] if entry != (name, pin)]
-            if is_tie:
+            if tie and tie.group(1) == "HI" and others:
+                inst, load = others[0]
+                fail(f"tie: {name} drives net {net} with {len(others)} other pins ({inst}/{load}), "
+                     f"but a free tie-high cell stays open{unlisted}")
+            elif tie:
                 for inst, load in others:
                     spare_input = (inst != "PIN" and inst in spares and inst in expected
                                    and not TIE.match(layout["components"][inst]["master"])
                                    and pin_owner(layout, macros, inst, load)["direction"] == "INPUT")
                     if not spare_input:
-                        fail(f"tie: {name} drives {inst}/{load}, which is not a spare input")
+                        fail(f"tie: {name} drives {inst}/{load}, which is not a spare input{unlisted}")
                     elif island and expected[inst][0] != island:
                         fail(f"tie: {name} drives {inst}/{load} of another island")
             elif others:
                 inst, load = others[0]
-                fail(f"output: {name}/{pin} drives net {net} with {len(others)} other pins ({inst}/{load})")
+                fail(f"output: {name}/{pin} drives net {net} with {len(others)} other pins ({inst}/{load}){unlisted}")
             else:
                 open_outputs += 1
-    print(f"spares: {tied} spare inputs tied, {open_outputs} spare outputs open")
+    print(f"spares: {tied} free spare inputs tied, {open_outputs} free spare outputs open")
 
     widest = max(((box_span(layout, macros, names), island) for island, names in by_island(spares, expected).items()),
                   default=(0.0, None))
@@ -506,6 +551,138 @@ def check_connections(layout, macros, spares, expected):
     print(f"spares: the widest island spans {widest[0]:.1f} um ({widest[1]}), "
           f"the largest spare net has {largest[0]} pins ({largest[1]})")
     return touched
+
+
+def resolve(layout, macros, pin_net, island, net):
+    """The net that a table entry names, with @low and @high read from the island's tie cells."""
+    if net not in ("@low", "@high"):
+        return net, None
+    tie = f"spare_{island}_{'tielo' if net == '@low' else 'tiehi'}"
+    if tie not in layout["components"]:
+        return None, f"{net} of island {island}: there is no {tie}"
+    outputs = signal_pins(macros[layout["components"][tie]["master"]], ("OUTPUT",))
+    found = [pin_net[(tie, pin)] for pin in outputs if (tie, pin) in pin_net]
+    if not found:
+        return None, f"{net} of island {island}: {tie} is open"
+    return found[0], None
+
+
+def lower_left(layout, name):
+    x, y, _ = layout["components"][name]["place"]
+    return x / layout["units"], y / layout["units"]
+
+
+def check_used(layout, macros, spares, expected, table, limit):
+    """Every row of the table against the layout, and the distance of each used spare."""
+    pin_net = net_of_pins(layout)
+    listed = set()
+    driven = {}
+    wanted = {}
+    for name, row in sorted(table.items(), key=lambda item: item[1]["line"]):
+        where = f"used: {name}"
+        if name not in layout["components"]:
+            fail(f"{where}: no such cell in the layout")
+            continue
+        master = macros[layout["components"][name]["master"]]
+        pins = signal_pins(master, ("INPUT", "INOUT", "OUTPUT"))
+        if row["kind"] == "spare":
+            if name not in expected:
+                fail(f"{where}: not a spare of the plan")
+                continue
+            if expected[name][0] != f"spare_{row['island']}":
+                fail(f"{where}: is in {expected[name][0]}, the table has island {row['island']}")
+                continue
+            for pin in sorted(set(pins) - set(row["pins"])):
+                fail(f"{where}: the table gives no net for {pin}")
+        elif name in expected or name.startswith(SPARE):
+            fail(f"{where}: a rewire row names a spare")
+            continue
+        for pin, value in row["pins"].items():
+            if pin not in pins:
+                fail(f"{where}: {layout['components'][name]['master']} has no signal pin {pin}")
+                continue
+            net, problem = resolve(layout, macros, pin_net, row["island"], value) if value else (None, None)
+            if problem:
+                fail(f"{where}: {pin}={value} names no net, since {problem}")
+                continue
+            listed.add((name, pin))
+            wanted[(name, pin)] = net
+            have = pin_net.get((name, pin))
+            if have != net:
+                if value is None:
+                    shown = "leaves it open"
+                elif value.startswith("@"):
+                    shown = f"has {value} ({net})"
+                else:
+                    shown = f"has {value}"
+                fail(f"{where}: {pin} is on {have or 'no net'}, the table {shown}")
+                continue
+            if net is None or row["kind"] != "spare":
+                continue
+            sources = drivers(layout, macros, net)
+            if len(sources) != 1:
+                fail(f"{where}: {pin} is on net {net} with {len(sources)} drivers")
+            if master["pins"][pin]["direction"] == "OUTPUT":
+                driven[net] = (name, pin)
+
+    # every pin on a net that a used spare drives must be in the table
+    for net, (name, pin) in sorted(driven.items()):
+        for inst, load in layout["nets"][net]["pins"]:
+            if (inst, load) not in listed or wanted[(inst, load)] != net:
+                fail(f"used: net {net} of {name}/{pin} also reaches {inst}/{load}, which the table does not give")
+
+    # An input reaches the driver of its net and an output its loads. Tie cells are not counted,
+    # since they stand beside the spare.
+    for name, row in sorted(table.items()):
+        if row["kind"] != "spare" or name not in layout["components"] or name not in expected:
+            continue
+        if layout["components"][name]["place"] is None:
+            fail(f"used: {name} is not placed")
+            continue
+        origin = lower_left(layout, name)
+        farthest = (0.0, None)
+        master = macros[layout["components"][name]["master"]]
+        for pin in signal_pins(master, ("INPUT", "INOUT", "OUTPUT")):
+            net = pin_net.get((name, pin))
+            if net is None:
+                continue
+            reached = set()
+            if master["pins"][pin]["direction"] != "OUTPUT":
+                reached.update(inst for inst, _ in drivers(layout, macros, net))
+            if master["pins"][pin]["direction"] != "INPUT":
+                reached.update(inst for inst, load in layout["nets"][net]["pins"]
+                               if inst != "PIN" and pin_owner(layout, macros, inst, load)["direction"] != "OUTPUT")
+            for inst in reached:
+                if inst in ("PIN", name):
+                    continue
+                if TIE.match(layout["components"][inst]["master"]) or layout["components"][inst]["place"] is None:
+                    continue
+                farthest = max(farthest, (manhattan(origin, lower_left(layout, inst)), inst))
+        reach, cell = farthest
+        print(f"spares: used {name}: {reach:.1f} um to its farthest driver or load ({cell or 'none'}), "
+              f"table {row['distance']:g} um")
+        if abs(reach - row["distance"]) > 0.5:
+            reached = f"is {reach:.1f} um from {cell}" if cell else "connects no cell"
+            fail(f"used: {name} {reached}, the table has {row['distance']:g} um")
+        if reach > limit:
+            fail(f"used: {name} is {reach:.1f} um from {cell}, beyond the distance of {limit:g} um")
+    return {name for name, row in table.items() if row["kind"] == "spare"}
+
+
+def report_use(spares, expected, used, table, kinds):
+    order = [kind for kind, _, _ in kinds] + ["tielo", "tiehi"]
+    per_island = defaultdict(Counter)
+    for name in used & spares:
+        if name in expected:
+            per_island[expected[name][0]][expected[name][1]] += 1
+    for island, counts in sorted(per_island.items()):
+        print(f"spares: used in {island}: " + ", ".join(f"{kind} {counts[kind]}" for kind in order if counts[kind]))
+    rewired = sum(1 for row in table.values() if row["kind"] == "rewire")
+    count = len(used & spares)
+    print(f"spares: {count} spare{'s' * (count != 1)} used in {len(per_island)} island{'s' * (len(per_island) != 1)}, "
+          f"{rewired} other cell{'s' * (rewired != 1)} rewired")
+    free = Counter(expected[name][1] for name in spares - used if name in expected)
+    print("spares: free by kind: " + ", ".join(f"{kind} {free[kind]}" for kind in order))
 
 
 def by_island(spares, expected):
@@ -620,7 +797,7 @@ def check_supply(layout, macros, spares, supply):
     print(f"spares: {connected} spare power pins on {supply} in the special nets, {on_rail} pin shapes on its rails")
 
 
-def check_distance(layout, macros, spares, expected, kinds, units, distance):
+def check_distance(layout, macros, spares, expected, kinds, units, distance, used):
     registers = [name for name, component in layout["components"].items()
                  if REGISTER.match(component["master"]) and not name.startswith(SPARE)]
     if not registers:
@@ -629,8 +806,9 @@ def check_distance(layout, macros, spares, expected, kinds, units, distance):
     if unplaced:
         raise InputError(f"{len(unplaced)} registers or spares are not placed ({unplaced[0]})")
     places = {name: centre(layout, macros, name) for name in registers}
+    excluded = ", used spares excluded" if used else ""
     for kind, _, _ in kinds:
-        targets = [centre(layout, macros, name) for name in spares
+        targets = [centre(layout, macros, name) for name in spares - used
                    if name in expected and expected[name][1] == kind]
         if not targets:
             fail(f"distance {kind}: no spare of this kind")
@@ -646,7 +824,7 @@ def check_distance(layout, macros, spares, expected, kinds, units, distance):
                 unit = next((unit for unit in units if name.startswith(unit[1])), None)
                 beyond[unit].append((nearest, name))
         print(f"spares: distance {kind}: the farthest register is {worst[0]:.1f} um from one ({worst[1]}), "
-              f"plan {distance:g} um")
+              f"plan {distance:g} um{excluded}")
         for unit, far in sorted(beyond.items(), key=lambda item: item[0] or ("",)):
             farthest, register = max(far)
             label = f"of unit {unit[0]} ({unit[1]})" if unit else "of no unit"
@@ -663,12 +841,14 @@ def main():
     parser.add_argument("--chains", required=True, help="the level's scan chain file")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF of the cells, memories and partitions")
     parser.add_argument("--supply", help="supply net that every spare must be on")
+    parser.add_argument("--used", help="an ECO's table of the spares that it uses and the cells that it rewires")
     arguments = parser.parse_args()
 
     try:
         kinds, ties = read_kinds(arguments.kinds)
         units, gap, distance = read_config(arguments.config)
         chain_elements = read_chains(arguments.chains)
+        table = read_used(arguments.used) if arguments.used else {}
         macros = read_lef(arguments.lef)
         layout = read_def(arguments.layout)
         unknown = sorted({component["master"] for component in layout["components"].values()} - set(macros))
@@ -683,12 +863,16 @@ def main():
         print(f"spares: {arguments.layout}, plan of {len(islands)} islands of {len(expected) // len(islands)} cells, "
               f"distance {distance:g} um")
         spares = check_counts(layout, islands, expected, kinds)
-        touched = check_connections(layout, macros, spares, expected)
-        check_scan(spares, chain_elements, arguments.chains)
+        used = set()
+        if table:
+            used = check_used(layout, macros, spares, expected, table, distance)
+            report_use(spares, expected, used, table, kinds)
+        touched = check_connections(layout, macros, spares, expected, used, table)
+        check_scan(spares - used, chain_elements, arguments.chains)
         check_clock(layout, macros, spares, touched)
         if arguments.supply:
             check_supply(layout, macros, spares, arguments.supply)
-        check_distance(layout, macros, spares, expected, kinds, units, distance)
+        check_distance(layout, macros, spares, expected, kinds, units, distance, used)
     except InputError as error:
         print(f"spares: cannot check: {error}")
         return 2

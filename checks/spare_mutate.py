@@ -8,6 +8,7 @@ import spare_cells
 #   float INST PIN        the pin leaves its tie net and is left on no net
 #   functional INST PIN   the pin leaves its tie net for the net that the nearest register drives
 #   remove UNIT           every island of the unit goes, with its tie nets
+# or, with --used, rewired as an ECO's table of used spares says.
 # Routing is left as it was, since the spare check reads only the connections.
 
 
@@ -56,13 +57,19 @@ def statement_name(lines, span):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("layout")
-    parser.add_argument("case")
     parser.add_argument("output")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--case")
+    source.add_argument("--used")
     parser.add_argument("--lef", nargs="+", required=True)
     arguments = parser.parse_args()
 
     try:
-        changes = read_case(arguments.case)
+        if arguments.used:
+            table = spare_cells.read_used(arguments.used)
+            changes = [["use", name, row] for name, row in sorted(table.items(), key=lambda item: item[1]["line"])]
+        else:
+            changes = read_case(arguments.case)
         macros = spare_cells.read_lef(arguments.lef)
         layout = spare_cells.read_def(arguments.layout)
     except (OSError, spare_cells.InputError) as error:
@@ -74,6 +81,17 @@ def main():
     net_span = {statement_name(lines, span): span for span in net_spans}
     pin_net = {pin: net for net, entry in layout["nets"].items() for pin in entry["pins"]}
     dropped = set()
+    added = {}
+
+    def put_on(inst, pin, net):
+        if net not in net_span:
+            added.setdefault(net, []).append((inst, pin))
+            return
+        start, _ = net_span[net]
+        head = lines[start].split(" ( ", 1)
+        if len(head) != 2:
+            raise spare_cells.InputError(f"net {net} has no connection on its first line")
+        lines[start] = f"{head[0]} ( {escaped(inst)} {escaped(pin)} ) ( {head[1]}"
 
     def take_off(inst, pin):
         net = pin_net.get((inst, pin))
@@ -89,7 +107,30 @@ def main():
 
     try:
         for change in changes:
-            if change[0] == "float":
+            if change[0] == "use":
+                name, row = change[1:]
+                if name not in layout["components"]:
+                    raise spare_cells.InputError(f"no component {name}")
+                for pin, value in row["pins"].items():
+                    if value == "@high":
+                        # the tie-high cell is open until its own row is applied, so its net comes from the table
+                        tie = table.get(f"spare_{row['island']}_tiehi", {"pins": {}})
+                        outputs = [net for net in tie["pins"].values() if net]
+                        target = outputs[0] if outputs else None
+                        problem = None if outputs else "the table gives no net for the tie-high cell"
+                    else:
+                        target, problem = spare_cells.resolve(layout, macros, pin_net, row["island"], value)
+                    if problem:
+                        raise spare_cells.InputError(f"{name}/{pin}: {value} names no net, since {problem}")
+                    current = pin_net.get((name, pin))
+                    if current == target:
+                        continue
+                    if current is not None:
+                        take_off(name, pin)
+                    if target is not None:
+                        put_on(name, pin, target)
+                    print(f"spare_mutate: {name}/{pin} moved from {current or 'no net'} to {target or 'no net'}")
+            elif change[0] == "float":
                 inst, pin = change[1:]
                 net = take_off(inst, pin)
                 print(f"spare_mutate: {inst}/{pin} taken off {net}, now on no net")
@@ -145,6 +186,16 @@ def main():
     except spare_cells.InputError as error:
         print(f"spare_mutate: {error}")
         return 1
+
+    if added:
+        net_header, _ = spans(lines, "NETS")
+        end = next(index for index in range(net_header, len(lines)) if lines[index].split()[:2] == ["END", "NETS"])
+        written = ""
+        for net, pins in sorted(added.items()):
+            connections = " ".join(f"( {escaped(inst)} {escaped(pin)} )" for inst, pin in pins)
+            written += f"    - {escaped(net)} {connections} + USE SIGNAL ;\n"
+        lines[end] = written + lines[end]
+        lines[net_header] = f"NETS {len(layout['nets']) + len(added)} ;\n"
 
     with open(arguments.output, "w") as handle:
         handle.writelines(line for index, line in enumerate(lines) if index not in dropped)
