@@ -152,16 +152,35 @@ function-checks-eco1: source-eco1
 early-int_sink-synth: build/int_sink/1_synth.v
 	$(SIGNOFF) run signoff/int_sink.toml --early $< -D pipe_views=build/no_views --out build/int_sink/signoff_early_synth
 
-# Release 2.1: both levels from a clean checkout to GDS, each with its spare islands, the sign-off
-# command on each, then the own checks on both. The partition's sign-off runs beside the top's
-# layout, which reads only the partition's views (the command itself, so that no second make
-# touches the partition's stamps meanwhile); the top's sign-off reads the partition's report, so it
-# comes last. Every step runs even when an earlier one fails.
+# Release 2.2: release 2.1's levels from a clean checkout to GDS, ECO 2 on each in metal alone,
+# the sign-off command on both ECO levels, the hand-off with its check of the views against one
+# another, then the own checks on release 2.2. The top's sign-off reads the partition's report, so
+# it comes last of the two. Every step runs even when an earlier one fails.
+R22_CHECK_INPUTS := CLAMP_DEF=build/int_sink_eco2/6_final.def CLAMP_PIPE_LEF=build/sink_pipe_eco2/views/sink_pipe.lef \
+    SCAN_PIPE_NETLIST=build/sink_pipe_eco2/6_final.v SCAN_PIPE_CHAINS=build/sink_pipe_r21/scan_chains.txt
+
+.PHONY: signoff signoff-release-2.1 signoff-release-2.0 signoff-release-1.2
+signoff:
+	@status=0; \
+	$(MAKE) gds-sink_pipe_eco2 views-sink_pipe_eco2 || status=1; \
+	$(SIGNOFF) run -j $(THREADS) signoff/sink_pipe_eco2.toml --out build/signoff_pipe_eco2_full \
+	    > build/signoff_pipe_eco2.log 2>&1 & pipe=$$!; \
+	$(MAKE) gds-int_sink_eco2 || status=1; \
+	wait $$pipe || status=1; cat build/signoff_pipe_eco2.log; \
+	$(MAKE) signoff-int_sink_eco2 || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) -k own-checks-r22 own-checks-bad check-spares-bad check-spares-used-bad check-views check-views-bad \
+	    checks-timing-r22 checks-timing-bad $(R22_CHECK_INPUTS) || status=1; \
+	exit $$status
+
+# Release 2.1, as make signoff built it before release 2.2: both levels from a clean checkout to
+# GDS, each with its spare islands, the sign-off command on each, then the own checks on both. The
+# partition's sign-off runs beside the top's layout, which reads only the partition's views (the
+# command itself, so that no second make touches the partition's stamps meanwhile).
 R21_CHECK_INPUTS := CLAMP_DEF=build/int_sink_r21/6_final.def CLAMP_PIPE_LEF=build/sink_pipe_r21/views/sink_pipe.lef \
     SCAN_PIPE_NETLIST=build/sink_pipe_r21/6_final.v SCAN_PIPE_CHAINS=build/sink_pipe_r21/scan_chains.txt
 
-.PHONY: signoff signoff-release-2.0 signoff-release-1.2
-signoff:
+signoff-release-2.1:
 	@status=0; \
 	$(MAKE) gds-sink_pipe_r21 views-sink_pipe_r21 || status=1; \
 	$(SIGNOFF) run -j $(THREADS) signoff/sink_pipe_r21.toml --out build/signoff_pipe_r21_full \

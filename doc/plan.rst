@@ -571,7 +571,7 @@ ECO 2
 
 Release 2.2 changes the report rule of *Interface of the INT sink digest engine* (sections "Flow state" and "Reports") in metal alone, on release 2.1's routed layouts at both levels. Every cell of release 2.1 keeps its master, place and orientation, fill included: the change rewires spare cells of release 2.1's islands and their tie cells, and the router lays only the changed nets, with every other wire held. The partition stays one layout, placed four times. The RTL change is a patch in ``eco/``, applied with ECO 1's to a copy of the frozen RTL, and the same holds for the reference model and the testbench.
 
-In the flow-state unit the path-change term of the compare cycle becomes ``path_enable and (a hitting way changed, or no way hits)``. Release 2.1's netlist computes it as ``OA33(path_enable; x, y, z)``, where ``x``, ``y`` and ``z`` are the changed-hit terms of the four ways, and the gate's output feeds both the registered path-change bit and the report-valid register. The change adds the miss to the ``z`` input, so both registers follow without a cut at their pins:
+In the flow-state unit the path-change term of the compare cycle becomes ``path_enable and (a hitting way changed, or no way hits)``. Release 2.1's netlist computes it as ``OA33(path_enable; x, y, z)``, where ``x``, ``y`` and ``z`` are the changed-hit terms of the four ways, and the gate's output feeds both the registered path-change bit and the report-valid register. The change adds the miss to the ``z`` input, so both registers follow without a cut at their pins. Five spares of island ``flow_2`` take it:
 
 .. list-table::
    :header-rows: 1
@@ -588,24 +588,26 @@ In the flow-state unit the path-change term of the compare cycle becomes ``path_
      - way 3 misses
      - ``andor1``, way 3's fourth term (way 3 not empty)
      - 7.6
-   * - ``andor2`` (``AO33x2``)
+   * - ``mux0`` (``AO22x1``)
      - ways 2 and 3 miss
-     - way 2's inverted hit, ``nand0``, the tie-high cell
-     - 21.3
+     - way 2's inverted hit and ``nand0``, the ``B`` inputs on the tie-low net
+     - 23.2
    * - ``andor3`` (``AO33x2``)
      - every way misses, or the old ``z`` term
-     - ways 0 and 1's inverted hits and ``andor2``; ``z`` with two inputs on the tie-high cell
+     - ways 0 and 1's inverted hits and ``mux0``; ``z`` and two 1s from ``inv0``
      - 24.6
-   * - ``tiehi`` (``TIEHIx1``)
-     - the constant 1 of ``andor2`` and ``andor3``
-     - none
-     - 1.3
+   * - ``inv0`` (``INVx1``)
+     - the constant 1 of ``andor3``
+     - the tie-low net
+     - 1.2
 
-The net ``z`` (``u_flow_state._1649_``) is cut from the path-change gate's input ``B3`` and joined to ``andor3``'s input ``B1``, and ``andor3``'s output takes its place at ``B3``. The inverted hits of ways 0 to 2 exist in release 2.1's netlist (``net1393``, ``u_flow_state._1095_``, ``u_flow_state._1182_``), each an inverter with three loads on the lower metals. Way 3's hit exists only as two large nets (ten and thirty loads, up to M6), so the spares build its complement from the four terms of its AND gate, three of one load and one of three, and the large nets keep their wires. The distance is from the spare to the farthest cell that it connects (the drivers of its inputs and the loads of its output, lower-left corners), and every one is within the partition's 25 um. The table that the ECO stage reads is ``flow/sink_pipe_eco2/spare_map.txt``, and the nets were found by simulating release 2.1's netlist with the tags of the four ways made to match the flow's in a third of the patterns, since random register values almost never hit.
+The net ``z`` (``u_flow_state._1649_``) is cut from the path-change gate's input ``B3`` and joined to ``andor3``'s input ``B1``, and ``andor3``'s output takes its place at ``B3``. The inverted hits of ways 0 to 2 exist in release 2.1's netlist (``net1393``, ``u_flow_state._1095_``, ``u_flow_state._1182_``), each an inverter with three loads on the lower metals. Way 3's hit exists only as two large nets (ten and thirty loads, up to M6), so the spares build its complement from the four terms of its AND gate, three of one load and one of three, and the large nets keep their wires. The distance is from the spare to the farthest cell that it connects (the drivers of its inputs and the loads of its output, tie cells aside, lower-left corners), and every one is within the partition's 25 um. The table that the ECO stage reads is ``flow/sink_pipe_eco2/spare_map.txt``, and the nets were found by simulating release 2.1's netlist with the tags of the four ways made to match the flow's in a third of the patterns, since random register values almost never hit.
 
-At the top, bits 255 to 248 of every report are written into the FIFO's memories from eight registers of the write side whose data pins release 2.1 ties low. Bit 248's data pin is cut from its own tie-low cell and joined to the tie-high cell of island ``fifo_0``, 1.1 um away, and the freed tie-low cell is left open like a spare's tie-high. No other spare changes at the top.
+At the top, bits 255 to 248 of every report are written into the FIFO's memories from eight registers of the write side whose data pins release 2.1 ties low. Bit 248's data pin is cut from its own tie-low cell and joined to the output of inverter ``inv0`` of island ``fifo_0``, 0.9 um away, whose input stays on the island's tie-low net. The freed tie-low cell keeps its net, which has no other pin and loses its wire. No other spare changes at the top.
 
-The changed logic is timed in the ECO's own runs (*ECO 2 of release 2.2*). The new path from way 3's tag compare passes four spares instead of way 3's AND gate, its buffer and one and-or gate of the old ``x`` term, and reaches the path-change gate with the slack that the run reports. The top's change is a constant.
+Both levels take their constant 1 from an inverter on the island's tie-low net rather than from its open tie-high cell. In a trial, sign-off's frozen check counted the partition's tie-high cell as an added cell once its output was connected, and the top's freed tie-low cell as a removed one once its output was left open, although neither moved. Spares that release 2.1 already connects, and a tie cell that keeps its net, are counted as neither.
+
+The changed logic is timed in the ECO's own runs (*ECO 2 of release 2.2*). The new path from way 3's tag compare passes the four logic spares in place of way 3's AND gate, its buffer and one and-or gate of the old ``x`` term. The longest path through a spare runs from way 1's stored signature through ``z`` and ``andor3`` to the report-valid register, with 67.9 ps of slack at the slow corner in the flow's own timing (99.5 ps in release 2.1). The top's change is a constant.
 
 Power sequence
 --------------

@@ -1,17 +1,19 @@
-# Release 2.1: both levels laid out anew with their spare islands, the partition in
-# build/sink_pipe_r21 and the top in build/int_sink_r21. The top's views, abstract, netlists, GDS,
-# scan chains and list of flops off the chains come from the top's database. Release 2.0's and
-# release 1.2's hand-offs are this target at the commits that name those releases in the README.
+# Release 2.2: ECO 2 in metal alone on release 2.1's routed levels, the partition in
+# build/sink_pipe_eco2 and the top in build/int_sink_eco2. The top's views, abstract, netlists, GDS,
+# scan chains and list of flops off the chains come from the top's database. Earlier releases'
+# hand-offs are this target at the commits that name those releases in the README.
 
 # The partition's abstract, timing views, parasitics, view constraints and clock tables stand in
-# build/handoff as links to build/sink_pipe_r21/views, the files that the top's flow and views read,
+# build/handoff as links to build/sink_pipe_eco2/views, the files that the top's ECO and views read,
 # so that both levels hand off the same files. Everything else is copied or written there.
 
-HO_PIPE := $(PIPE21)
-HO_TOP := $(R21)
-HO_PIPE_ABSTRACT := $(PIPE21_ABSTRACT)
-HO_PIPE_VIEWS := $(PIPE21_VIEWS)
-HO_PIPE_INSERTION := $(PIPE21_INSERTION)
+HO_PIPE := $(PE2)
+HO_TOP := $(TE2)
+HO_PIPE_ABSTRACT := $(PE2_ABSTRACT)
+HO_PIPE_VIEWS := $(PE2_VIEWS)
+HO_PIPE_INSERTION := $(PE2_INSERTION)
+HO_STEP_ENV := $(TE2_STEP_ENV)
+HO_COMMON := $(TE2_COMMON)
 
 HANDOFF := build/handoff
 HANDOFF_PIPE := $(HANDOFF)/sink_pipe
@@ -44,25 +46,26 @@ TOP_VIEW_CLOCKS := $(TOP_VIEW_LIBS:.lib=_clocks.txt)
 TOP_VIEW_SLOW := $(HANDOFF_TOP)/int_sink.lef $(HANDOFF_TOP)/int_sink_pg.v $(HANDOFF_TOP)/int_sink_view.sdc
 
 $(HANDOFF_TOP)/views.stamp: $(HO_TOP)/6_final.def $(HO_TOP)/6_final.odb $(HO_PIPE_ABSTRACT) $(HO_PIPE_VIEWS) FORCE
-	$(call content_stamp,$< $(HO_TOP)/6_final.odb $(HO_PIPE_ABSTRACT) $(HO_PIPE_VIEWS) $(R21_COMMON) $(TOP_FLOW)/views.tcl)
+	$(call content_stamp,$< $(HO_TOP)/6_final.odb $(HO_PIPE_ABSTRACT) $(HO_PIPE_VIEWS) $(HO_COMMON) $(TOP_FLOW)/views.tcl)
 
 $(TOP_VIEW_LIBS): $(HANDOFF_TOP)/int_sink_%.lib: $(HANDOFF_TOP)/views.stamp
 	$(call layout_step,$(HANDOFF_TOP:build/%=%),$(TOP_FLOW)/views.tcl,views_$*,VIEW_CORNER=$* LAYOUT_DIR=$(HO_TOP) \
-	    $(R21_STEP_ENV))
+	    $(HO_STEP_ENV))
 
 $(TOP_VIEW_SPEFS): $(HANDOFF_TOP)/int_sink_%.spef: $(HANDOFF_TOP)/int_sink_%.lib ;
 $(TOP_VIEW_CLOCKS): $(HANDOFF_TOP)/int_sink_%_clocks.txt: $(HANDOFF_TOP)/int_sink_%.lib ;
 $(TOP_VIEW_SLOW): $(HANDOFF_TOP)/int_sink_slow.lib ;
 
-# partition views, linked
+# Partition views, linked. The links are made again on every run: make compares the dates of
+# the files that a link points to, so a link to an older release's view can look up to date.
 PIPE_VIEW_LINKS := $(patsubst $(HO_PIPE)/views/%,$(HANDOFF_PIPE)/%,$(HO_PIPE_ABSTRACT) $(HO_PIPE_VIEWS) $(PIPE_VIEW_SPEFS) \
     $(PIPE_VIEW_INSERTIONS))
 
-$(PIPE_VIEW_LINKS): $(HANDOFF_PIPE)/%: $(HO_PIPE)/views/%
+$(PIPE_VIEW_LINKS): $(HANDOFF_PIPE)/%: $(HO_PIPE)/views/% FORCE
 	@mkdir -p $(@D)
 	ln -sfr $< $@
 
-$(HANDOFF_PIPE)/sink_pipe_view.sdc: $(HO_PIPE)/views/sink_pipe.sdc
+$(HANDOFF_PIPE)/sink_pipe_view.sdc: $(HO_PIPE)/views/sink_pipe.sdc FORCE
 	@mkdir -p $(@D)
 	ln -sfr $< $@
 
@@ -125,20 +128,22 @@ HANDOFF_FILES := $(PIPE_VIEW_LINKS) $(HANDOFF_PIPE)/sink_pipe_view.sdc \
     $(addprefix $(HANDOFF_TOP)/,int_sink.gds int_sink.v int_sink.upf pins.cfg bumps.csv scan_chains.txt \
         scan_excluded.txt) $(TOP_MODE_SDC)
 
-# The levels must match: the partition's GDS and views from one routed database, the top laid out
-# on those views, and the top's views and GDS from the top's database and the partition's GDS. A
-# partition or a top rebuilt on its own, or a make run with -o, can leave them apart, and the
-# hand-off then stops before its hashes are written.
+# The levels must match: the partition's GDS and views from one routed database, the top's ECO
+# timed on those views, its clock tree built on release 2.1's partition clock tables, which must
+# equal release 2.2's, and the top's views and GDS from the top's database and the partition's GDS.
+# A level rebuilt on its own, or a make run with -o, can leave them apart, and the hand-off then
+# stops before its hashes are written.
 PIPE_VIEW_HASHES := $(words $(HO_PIPE_ABSTRACT) $(HO_PIPE_VIEWS))
 
 define check_levels
 	@grep -h ' $(HO_PIPE)/6_final.def$$' $(HO_PIPE)/views.stamp $(HO_PIPE)/gds.stamp | sha256sum --check --status \
 	    || { echo "hand-off: the partition's views or GDS come from another $(HO_PIPE)/6_final.def"; exit 1; }
-	@test $$(grep -c ' $(HO_PIPE)/views/' $(HO_TOP)/floorplan.stamp) -eq $(PIPE_VIEW_HASHES) \
-	    && grep ' $(HO_PIPE)/views/' $(HO_TOP)/floorplan.stamp | sha256sum --check --status \
-	    || { echo "hand-off: the top was laid out on other partition views than those in $(HO_PIPE)/views"; exit 1; }
-	@test $$(grep -cE ' $(HO_PIPE)/views/.*[.](insertion|pins|slew)$$' $(HO_TOP)/cts.stamp) -eq $(words $(HO_PIPE_INSERTION)) \
-	    && grep -E ' $(HO_PIPE)/views/.*[.](insertion|pins|slew)$$' $(HO_TOP)/cts.stamp | sha256sum --check --status \
+	@test $$(grep -c ' $(HO_PIPE)/views/' $(HO_TOP)/final.stamp) -eq $(PIPE_VIEW_HASHES) \
+	    && grep ' $(HO_PIPE)/views/' $(HO_TOP)/final.stamp | sha256sum --check --status \
+	    || { echo "hand-off: the top's ECO was timed on other partition views than those in $(HO_PIPE)/views"; exit 1; }
+	@test $$(grep -cE ' $(PIPE21)/views/.*[.]insertion$$' $(R21)/cts.stamp) -eq $(words $(filter %.insertion,$(HO_PIPE_INSERTION))) \
+	    && grep -E ' $(PIPE21)/views/.*[.]insertion$$' $(R21)/cts.stamp | sed 's| $(PIPE21)/| $(HO_PIPE)/|' \
+	        | sha256sum --check --status \
 	    || { echo "hand-off: the top's clock tree was built on other partition insertion delays than those in $(HO_PIPE)/views"; exit 1; }
 	@test $$(grep -cE ' $(HO_TOP)/6_final[.](def|odb)$$' $(HANDOFF_TOP)/views.stamp) -eq 2 \
 	    && grep -E ' $(HO_TOP)/6_final[.](def|odb)$$' $(HANDOFF_TOP)/views.stamp | sha256sum --check --status \

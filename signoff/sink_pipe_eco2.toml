@@ -93,3 +93,13 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# ECO 2's flow-state change undone in the patched copy: the bench must fail
+[[fault]]
+patch = "tests/cases/eco2_new_flow_undone.patch"
+fails = "bench"
+
+# the report format revision left at zero in the patched copy: the bench must fail
+[[fault]]
+patch = "tests/cases/eco2_revision_undone.patch"
+fails = "bench"

@@ -127,7 +127,7 @@ proc apply_spare_map {rows} {
     }
 
     # Measured distance of each spare to the farthest cell that it connects: the driver of each
-    # input, the loads of its output.
+    # input, the loads of its output, tie cells aside.
     foreach {instance distance} $touched_insts {
         set inst [eco_find_inst $instance]
         lassign [eco_origin $inst] x y
@@ -140,7 +140,8 @@ proc apply_spare_map {rows} {
             set output [$iterm isOutputSignal]
             foreach other [$net getITerms] {
                 set cell [$other getInst]
-                if {$cell eq $inst || [$other isOutputSignal] == $output} {
+                if {$cell eq $inst || [$other isOutputSignal] == $output
+                    || [string match TIE* [[$cell getMaster] getName]]} {
                     continue
                 }
                 lassign [eco_origin $cell] cx cy
@@ -266,15 +267,20 @@ proc import_def_wires {def_path names} {
         set end [string first ";" $nets $from]
         set entry [string range $nets $from $end]
         set routed [string first "+ ROUTED" $entry]
-        if {$routed < 0} {
-            error "eco: net $name has no wiring in $def_path"
-        }
         set net [$block findNet $name]
         if {$net eq "NULL"} {
             error "eco: no net $name"
         }
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
+        }
+        # a net left with its driver alone needs no wire
+        if {$routed < 0} {
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                error "eco: net $name has no wiring in $def_path"
+            }
+            puts "eco: net $name keeps one pin and no wire"
+            continue
         }
         set encoder [odb::dbWireEncoder]
         $encoder begin [odb::dbWire_create $net]

@@ -7,7 +7,7 @@ import klayout.lay as lay
 SWAPPED = {"E", "W", "FE", "FW"}
 SPARE = re.compile(r"(spare_\w+_\d+)_[a-z]+\d*")
 
-DIE, CELL, BLOCK, BLOCK_NAME, ISLAND, ISLAND_NAME = range(6)
+DIE, CELL, BLOCK, BLOCK_NAME, ISLAND, ISLAND_NAME, USED, USED_NAME = range(8)
 STYLE = {
     DIE: ("#000000", None, 2),
     CELL: ("#c8c8d4", "#e4e4ec", 0),
@@ -15,6 +15,8 @@ STYLE = {
     BLOCK_NAME: ("#1f4e9c", "#1f4e9c", 0),
     ISLAND: ("#8a1000", "#ff3010", 1),
     ISLAND_NAME: ("#8a1000", "#8a1000", 0),
+    USED: ("#0a5a14", "#20c040", 2),
+    USED_NAME: ("#0a5a14", "#0a5a14", 0),
 }
 
 
@@ -62,9 +64,28 @@ def label(cell, layer, text, centre, size, vertical=False):
     cell.shapes(layer).insert(name)
 
 
+def read_used(name):
+    """Spares that an ECO's table puts into use, by island."""
+    used = {}
+    for line in open(name):
+        words = line.split()
+        if words and words[0] == "spare":
+            island = "spare_" + words[2]
+            used[island] = used.get(island, 0) + 1
+    if not used:
+        sys.exit(f"spare_picture: {name} uses no spare")
+    return used
+
+
 def main():
-    def_file, picture, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
-    macros = read_lef(sys.argv[4:])
+    arguments = sys.argv[1:]
+    used = {}
+    if "--used" in arguments:
+        index = arguments.index("--used")
+        used = read_used(arguments[index + 1])
+        del arguments[index:index + 2]
+    def_file, picture, width = arguments[0], arguments[1], int(arguments[2])
+    macros = read_lef(arguments[3:])
     outline, components = read_def(def_file)
 
     layout = db.Layout()
@@ -113,17 +134,25 @@ def main():
     print(f"spare_picture: {len(components)} components, {len(islands)} spare islands in {def_file}")
     if not islands:
         sys.exit(f"spare_picture: no spare islands in {def_file}")
+    missing = set(used) - set(islands)
+    if missing:
+        sys.exit(f"spare_picture: islands of the table not in {def_file}: {' '.join(sorted(missing))}")
 
     # One marker per island, and its name beside it where it overlaps the fewest other names and
     # markers.
     size = 10 * pixel
-    taken = [db.DBox(cells.center(), cells.center()).enlarged(marker / 2, marker / 2)
-             for cells in islands.values()]
-    for shape in taken:
-        top.shapes(layers[ISLAND]).insert(shape)
+    taken = []
+    for island, cells in islands.items():
+        shape = db.DBox(cells.center(), cells.center()).enlarged(marker / 2, marker / 2)
+        if island in used:
+            shape = shape.enlarged(marker / 4, marker / 4)
+        top.shapes(layers[USED if island in used else ISLAND]).insert(shape)
+        taken.append(shape)
     taken += names
     for island, cells in sorted(islands.items()):
         name = island.removeprefix("spare_")
+        if island in used:
+            name += f" ({used[island]} used)"
         half = db.DVector(0.45 * size * len(name) + 3 * pixel, 0.5 * size + pixel)
         places = []
         for x, y in ((0, -1), (0, 1), (1, 0), (-1, 0), (1, -1), (1, 1), (-1, -1), (-1, 1)):
@@ -133,7 +162,7 @@ def main():
                 places.append((sum(space.overlaps(other) for other in taken), space))
         space = min(places, key=lambda place: place[0])[1]
         taken.append(space)
-        label(top, layers[ISLAND_NAME], name, space.center(), size)
+        label(top, layers[USED_NAME if island in used else ISLAND_NAME], name, space.center(), size)
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")

@@ -56,3 +56,12 @@ timing-int_sink_eco2: $(TE2)/6_final.def
 
 signoff-int_sink_eco2: $(TE2)/6_final.gds $(PE2)/6_final.gds $(PE2_VIEWS)
 	$(SIGNOFF) run signoff/int_sink_eco2.toml -j $(TOP_THREADS) --out build/signoff_eco2_full
+
+# the top's islands on its routed layout, those that ECO 2 uses marked
+.PHONY: picture-spares-int_sink_eco2
+picture-spares-int_sink_eco2: doc/int_sink_eco2_spares.png
+
+doc/int_sink_eco2_spares.png: $(TE2)/6_final.def $(TE2_FLOW)/spare_map.txt flow/common/spare_picture.py $(PE2_ABSTRACT)
+	$(KLAYOUT_PYTHON) flow/common/spare_picture.py $< $@ 1600 $(SPARE_PICTURE_LEF) \
+	    $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PE2_ABSTRACT) \
+	    --used $(TE2_FLOW)/spare_map.txt > $(TE2)/spare_picture.log 2>&1 || { tail -20 $(TE2)/spare_picture.log; exit 1; }

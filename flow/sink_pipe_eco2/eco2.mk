@@ -99,3 +99,11 @@ timing-sink_pipe_eco2: $(PE2)/6_final.def
 
 signoff-sink_pipe_eco2: $(PE2)/6_final.gds $(PE2_VIEWS)
 	$(SIGNOFF) run -j $(THREADS) signoff/sink_pipe_eco2.toml --out build/signoff_pipe_eco2_full
+
+# the islands on the routed partition, those that ECO 2 uses marked
+.PHONY: picture-spares-sink_pipe_eco2
+picture-spares-sink_pipe_eco2: doc/sink_pipe_eco2_spares.png
+
+doc/sink_pipe_eco2_spares.png: $(PE2)/6_final.def $(PE2_FLOW)/spare_map.txt flow/common/spare_picture.py
+	$(KLAYOUT_PYTHON) flow/common/spare_picture.py $< $@ 1000 $(SPARE_PICTURE_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	    --used $(PE2_FLOW)/spare_map.txt > $(PE2)/spare_picture.log 2>&1 || { tail -20 $(PE2)/spare_picture.log; exit 1; }
