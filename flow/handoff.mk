@@ -14,6 +14,9 @@ HO_PIPE_VIEWS := $(PE2_VIEWS)
 HO_PIPE_INSERTION := $(PE2_INSERTION)
 HO_STEP_ENV := $(TE2_STEP_ENV)
 HO_COMMON := $(TE2_COMMON)
+# the ECO keeps release 2.1's scan chains at both levels
+HO_PIPE_CHAINS := $(PIPE21)/scan_chains.txt
+HO_TOP_CHAINS := $(R21)/scan_chains.txt
 
 HANDOFF := build/handoff
 HANDOFF_PIPE := $(HANDOFF)/sink_pipe
@@ -32,11 +35,11 @@ $(filter-out $(HO_PIPE_INSERTION),$(filter %.slew,$(PIPE_VIEW_INSERTIONS))): $(H
     $(HO_PIPE)/views/sink_pipe_%.lib ;
 $(HO_PIPE)/views/sink_pipe.sdc: $(HO_PIPE)/views/sink_pipe_slow.lib ;
 $(HO_PIPE)/6_final.v: $(HO_PIPE)/6_final.def ;
-$(HO_PIPE)/scan_chains.txt: $(HO_PIPE)/3_place.odb ;
+$(HO_PIPE_CHAINS): $(PIPE21)/3_place.odb ;
 $(TOP)/6_final.v: $(TOP)/6_final.def ;
 $(TOP)/scan_chains.txt: $(TOP)/3_place.odb ;
 $(HO_TOP)/6_final.v $(HO_TOP)/6_final.odb: $(HO_TOP)/6_final.def ;
-$(HO_TOP)/scan_chains.txt: $(HO_TOP)/3_place.odb ;
+$(HO_TOP_CHAINS): $(R21)/3_place.odb ;
 
 # views of the top, one session for each corner with only that corner loaded, each reading
 # the partition's view of its corner
@@ -81,7 +84,7 @@ $(HANDOFF_PIPE)/sink_pipe.v: $(HO_PIPE)/6_final.v
 	$(handoff_copy)
 $(HANDOFF_PIPE)/pins.cfg: $(PIPE_FLOW)/pins.cfg
 	$(handoff_copy)
-$(HANDOFF_PIPE)/scan_chains.txt: $(HO_PIPE)/scan_chains.txt
+$(HANDOFF_PIPE)/scan_chains.txt: $(HO_PIPE_CHAINS)
 	$(handoff_copy)
 
 $(HANDOFF_TOP)/int_sink.gds: $(HO_TOP)/6_final.gds
@@ -94,7 +97,7 @@ $(HANDOFF_TOP)/pins.cfg: $(TOP_FLOW)/pins.cfg
 	$(handoff_copy)
 $(HANDOFF_TOP)/bumps.csv: $(TOP_FLOW)/bumps.csv
 	$(handoff_copy)
-$(HANDOFF_TOP)/scan_chains.txt: $(HO_TOP)/scan_chains.txt
+$(HANDOFF_TOP)/scan_chains.txt: $(HO_TOP_CHAINS)
 	$(handoff_copy)
 
 # The flops off the chains are read from each level's netlist: those with a plain master, since the
