@@ -85,6 +85,22 @@ sink_pipe,setup_slack_ns,0.073755
 sink_pipe,synth_cells,28580
 sink_pipe,timed_endpoints,53451
 sink_pipe,wire_length_um,243020
+sink_pipe_eco2,bench_cycles,3733
+sink_pipe_eco2,bench_mpps_per_pipe,524.2
+sink_pipe_eco2,bench_workload_end_ns,3149.1
+sink_pipe_eco2,bench_workload_start_ns,327.9
+sink_pipe_eco2,cell_area_um2,6379.49
+sink_pipe_eco2,core_area_um2,18025.1
+sink_pipe_eco2,die_area_um2,18641.9
+sink_pipe_eco2,excepted_endpoints,0
+sink_pipe_eco2,exceptions,1
+sink_pipe_eco2,hold_slack_ns,0.0091
+sink_pipe_eco2,period_ns,0.941
+sink_pipe_eco2,power_mw,32.7029
+sink_pipe_eco2,setup_slack_ns,0.055723
+sink_pipe_eco2,synth_cells,28637
+sink_pipe_eco2,timed_endpoints,53451
+sink_pipe_eco2,wire_length_um,243833
 sink_pipe_r21,bench_cycles,3733
 sink_pipe_r21,bench_mpps_per_pipe,524.2
 sink_pipe_r21,bench_workload_end_ns,3149.1
