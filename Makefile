@@ -135,18 +135,22 @@ ci-flow: place-sink_pipe check-floorplan check-floorplan-bad equiv-sink_pipe ear
 -include flow/handoff.mk
 
 # checks on every landing: the function group with coverage and mutants, the same checks but
-# coverage and mutants of ECO 1 on its patched copy, the partition's flow through placement with
-# its equivalence, floorplan and early checks, and the top's early check on its synthesized netlist
+# coverage and mutants of ECO 1 and of ECO 2 on their patched copies, the partition's flow through
+# placement with its equivalence, floorplan and early checks, and the top's early check on its
+# synthesized netlist
 
-.PHONY: test function-checks function-checks-eco1 early-int_sink-synth
+.PHONY: test function-checks function-checks-eco1 function-checks-eco2 early-int_sink-synth
 
-test: function-checks function-checks-eco1 ci-flow early-int_sink-synth
+test: function-checks function-checks-eco1 function-checks-eco2 ci-flow early-int_sink-synth
 
 function-checks:
 	$(SIGNOFF) run signoff/int_sink.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 function-checks-eco1: source-eco1
 	$(SIGNOFF) run signoff/int_sink_eco1.toml --only lock,design,bench --out build/signoff_function_eco1
+
+function-checks-eco2: source-eco2
+	$(SIGNOFF) run signoff/int_sink_eco2.toml --only lock,design,bench --out build/signoff_function_eco2
 
 # CI builds no partition views, so the top is judged with the partition as its RTL ports.
 early-int_sink-synth: build/int_sink/1_synth.v
