@@ -533,3 +533,78 @@ Release 2.1 adds spare cells at both levels (*Plan of the INT sink digest engine
      - The plan's text disagreed with the island counts, and later legalization moved 71 spares by up to 1.1 um.
      - The text follows the configuration files, and the spares are held in place (FIRM) once legalized.
      - The plan; ``make check-spares-pipe-r21``
+
+Review of ECO 2
+---------------
+
+ECO 2 (release 2.2) makes a miss on a port with path enable report, and puts the report format revision into bits 255 to 248 (*Plan of the INT sink digest engine*, section ECO 2). The changed specification, the two RTL patches and the netlist change at both levels (the plan's section and the tables of used spares, applied to release 2.1's routed netlists) were read against the requirements by a reader with no part in them, before the change was routed for the release. The reader proved the partition's mapped cones equal to the patched RTL with a SAT check (controls: release 2.1 against the unpatched RTL equal, each crossed pair not), ran the patched flow-state unit in a directed simulation of the rule's limits, and traced the top's bit from the tie cell to ``rpt_tdata[248]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - medium
+     - The worst-case rate paragraph had a pipe offering a report every two cycles and the losses at the merge. A pipe holds one credit, whose round trip takes seven cycles, so it passes at most one report in seven (152 M/s, 607 M/s for four), the FIFO does not fill while ``rpt_tready`` is high, and all losses are in the pipes' queues (about 71% of the reports in a flood of new flows).
+     - The section "Reports" of the interface now gives the limit, the place of loss with the receiver ready and stalled, and the count of each lost report.
+     - ``report_flood`` in ECO 2's testbench (*ECO 2 bench*); the reader's model of the report path (delivered plus counted equals made, at drains of 100%, 50% and 20%)
+   * - C2
+     - medium
+     - The advice to enable path reports after the tables fill defeats the aim, and the worst case also holds in steady state when more flows share a set than it has ways.
+     - Rewritten: a collector learns of every new flow only while each pipe's reports average one in seven cycles, in bursts of at most four; thrashing sets are named as a worst case.
+     - The interface; the full-set cases of ``new_flow_reports`` (an evicted flow returning reports anew)
+   * - C3
+     - low
+     - "Reports once" left out eviction and lost reports.
+     - The text says that a flow reports as new again only after it is evicted; lost reports are counted as every lost report is.
+     - ``new_flow_reports`` (evicted flow returning, flow evicted by a returning flow)
+   * - C4
+     - low
+     - A zero old signature does not mark a new flow alone, since a path's CRC-32 can be zero.
+     - The revision row states that a zero old signature with a zero old baseline is a new flow unless the stored path had both zero, which the collector can tell from its own record. A separate bit would change the partition's ports.
+     - The interface; no bench case with a zero CRC, listed in *ECO 2 bench*
+   * - C5
+     - low
+     - The partition's report port did not say that bits 255 to 248 are zero there, and "at the lookup" was a cycle off for the threshold copy.
+     - Both corrected; the 24-cycle rule, which verification uses, is unchanged.
+     - The interface
+   * - C6
+     - low
+     - The partition's table gave its tie-high cell a distance of 0.0 um.
+     - The final tables use no tie-high cell (C12), and every distance is measured by the ECO stage and by the spare-cell check against the table, which fails beyond 0.5 um.
+     - ``make check-spares-pipe-r22``, ``check-spares-top-r22``
+   * - C7
+     - low
+     - The RTL patches' comments pointed the reader to the specification and carried the ECO's name.
+     - Plain labels.
+     - The patches
+   * - C8
+     - medium
+     - The reference model and the testbench were not yet patched.
+     - Both are patched in ``eco/`` over ECO 1's bench patch, and the new tests are in the bench's list.
+     - *ECO 2 bench*
+   * - C9
+     - low
+     - The layout scripts, the routed layouts, the run record and the integration notes did not exist at the review, and were not reviewed.
+     - Written and run; not read by the reviewer. The mapping changed after the review (C12), and its equivalence with the patched RTL rests on sign-off's ``equiv`` and ``rtl`` checks of the routed partition.
+     - Sign-off ``equiv``, ``rtl`` and ``frozen`` of both levels
+   * - C10
+     - low
+     - The new paths' timing was an ideal-clock estimate.
+     - Timed on the routed partition: the worst path through a spare keeps 67.9 ps at the slow corner in the flow's timing (*ECO 2 of release 2.2*).
+     - Sign-off ``slack`` of ``sink_pipe_eco2``
+   * - C11
+     - low
+     - Under overload the merge may share the FIFO unevenly between pipes.
+     - Meets the interface, which promises a round robin over complete slots; the interface now says so.
+     - ``report_flood`` assumes no equal shares
+   * - C12
+     - low
+     - Found after the review, in a trial sign-off run: with the open tie-high cell connected, the frozen check counted it as an added cell, and the top's freed tie-low cell as a removed one once left open, although neither moved.
+     - The 1s come from spare inverters on the tie-low nets, way 2 and 3's AND from an ``AO22x1`` with its other inputs tied low, and the freed tie-low cell keeps its net.
+     - Sign-off ``frozen`` and ``goals`` (``cells_added`` to ``cells_moved`` 0)
