@@ -166,10 +166,10 @@ R22_CHECK_INPUTS := CLAMP_DEF=build/int_sink_eco2/6_final.def CLAMP_PIPE_LEF=bui
 .PHONY: signoff signoff-release-2.1 signoff-release-2.0 signoff-release-1.2
 signoff:
 	@status=0; \
-	$(MAKE) gds-sink_pipe_eco2 views-sink_pipe_eco2 || status=1; \
+	$(MAKE) gds-sink_pipe_eco2 views-sink_pipe_eco2 synth-sink_pipe_eco2 || status=1; \
 	$(SIGNOFF) run -j $(THREADS) signoff/sink_pipe_eco2.toml --out build/signoff_pipe_eco2_full \
 	    > build/signoff_pipe_eco2.log 2>&1 & pipe=$$!; \
-	$(MAKE) gds-int_sink_eco2 || status=1; \
+	$(MAKE) gds-int_sink_eco2 synth-int_sink_eco2 || status=1; \
 	wait $$pipe || status=1; cat build/signoff_pipe_eco2.log; \
 	$(MAKE) signoff-int_sink_eco2 || status=1; \
 	$(MAKE) handoff || status=1; \

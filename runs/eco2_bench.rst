@@ -270,7 +270,13 @@ use its entry ("an earlier one may use either"). The bench takes 64 cycles. In t
 that started one cycle before the packet already used the new value, and every header from 32 to 2
 cycles before it used the old.
 
-The top's fault check fails on the ECO 1 faults, as above, until they name ``build/eco2/source``.
+The top's fault check failed on the ECO 1 faults, as above. The configuration now names copies of
+them aimed at ``build/eco2/source`` (``tests/cases/eco2_eco1_*.patch``), which sign-off's fault
+check of the whole run judges (*make signoff 8*).
+
+No run has a path whose CRC-32 is zero, so a path change away from such a stored path, which the
+revision's rule reads as a new flow only with a zero old baseline (design review, C4), is not
+tested.
 
 Not run here: coverage, gate-level simulation and the whole sign-off, other seeds of
 ``+test=random`` and the design's random start states.

@@ -54,7 +54,7 @@ timing-int_sink_eco2: $(TE2)/6_final.def
 	$(SIGNOFF) run signoff/int_sink_eco2.toml -j $(TOP_THREADS) --only slack,electrical,clocks \
 	    --out build/signoff_eco2_timing
 
-signoff-int_sink_eco2: $(TE2)/6_final.gds $(PE2)/6_final.gds $(PE2_VIEWS)
+signoff-int_sink_eco2: $(TE2)/6_final.gds $(PE2)/6_final.gds $(PE2_VIEWS) $(TE2)/1_synth.v
 	$(SIGNOFF) run signoff/int_sink_eco2.toml -j $(TOP_THREADS) --out build/signoff_eco2_full
 
 # the top's islands on its routed layout, those that ECO 2 uses marked

@@ -97,7 +97,7 @@ views-sink_pipe_eco2: $(PE2_VIEWS)
 timing-sink_pipe_eco2: $(PE2)/6_final.def
 	$(SIGNOFF) run -j $(THREADS) signoff/sink_pipe_eco2.toml --only slack,electrical,clocks --out build/signoff_pipe_eco2_timing
 
-signoff-sink_pipe_eco2: $(PE2)/6_final.gds $(PE2_VIEWS)
+signoff-sink_pipe_eco2: $(PE2)/6_final.gds $(PE2_VIEWS) $(PE2)/1_synth.v
 	$(SIGNOFF) run -j $(THREADS) signoff/sink_pipe_eco2.toml --out build/signoff_pipe_eco2_full
 
 # the islands on the routed partition, those that ECO 2 uses marked
