@@ -468,3 +468,23 @@ overflow until global routing gives the routing figure.
      - 0
      - 6,379.5 / 4,165.8 (cell area)
      - ``make_signoff_7.rst``
+   * - ECO 2 of release 2.2
+     - both
+     - ECO 2 on release 2.1's routed levels in metal alone: five spares of the partition's ``flow_2`` and one inverter of the top's ``fifo_0``, the changed nets routed with every other wire held; trials with the open tie-high cells, which sign-off's frozen check counted as added
+     - +50.4 / +55.5 (flow)
+     - 0
+     - +8.4 / +3.7 (fast, flow)
+     - 0
+     - 0
+     - 6,379.5 / 4,165.8 (cell area)
+     - ``eco2_layout_1.rst``
+   * - ECO 2 bench
+     - both
+     - ECO 2's model and testbench patches: bench, faults and mutants of both levels
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco2_bench.rst``
