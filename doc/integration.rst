@@ -3,14 +3,14 @@ Integration notes for the INT sink digest engine
 
 The INT sink digest engine (``int_sink``) is an L-shaped block of 463.968 x 232.740 um in ASAP7, less a notch of 62.208 x 110.430 um at its northeast corner that is left to the rewrite stage. It holds four placements of the hardened partition ``sink_pipe`` (189.162 x 98.550 um each) on the switchable rail VDD_SW, and the always-on top logic on VDD. The functions at the pins are specified in *Interface of the INT sink digest engine* and the design in *Plan of the INT sink digest engine*. These notes give what the chip needs beyond them.
 
-These notes describe release 2.0, a new layout of the top with release 1.2's function around release 1.1's partition (section "Release 2.0"); release 1.2 is release 1.1 with ECO 1, a functional change to the report FIFO's write-side reset made on release 1.1's routed top (section "Release 1.2"). The partition, the ports, the pins and the floorplan are release 1.1's in every release. Every figure names the run that produced it, and the run records are in ``runs/``. Unless a line says otherwise, the figures of both levels are those of the layouts of release 1.1, which ``make signoff`` built from a clean checkout of commit db6c5d2 (*make signoff 4*); the top's figures of release 2.0 are in section "Release 2.0". The partition's layout there is the same as in release 1.0 (*make signoff 3*) and in sink_pipe sign-off 6 of *sink_pipe clock tree 2*, and the top's differs from release 1.0 in its clock gates at the partition pins and in hold cells (*int_sink clock tree 4*). ECO 1 changes 77 of the top's cells and leaves these figures within 1 ps (*make signoff 5*).
+These notes describe release 2.2, ECO 2 made in metal alone on release 2.1's spare cells (sections "Release 2.2" and "Release 2.1"), and the releases before it: release 2.0 is a new layout of the top with release 1.2's function around release 1.1's partition (section "Release 2.0"); release 1.2 is release 1.1 with ECO 1, a functional change to the report FIFO's write-side reset made on release 1.1's routed top (section "Release 1.2"). The partition, the ports, the pins and the floorplan are release 1.1's in every release. Every figure names the run that produced it, and the run records are in ``runs/``. Unless a line says otherwise, the figures of both levels are those of the layouts of release 1.1, which ``make signoff`` built from a clean checkout of commit db6c5d2 (*make signoff 4*); the top's figures of release 2.0 are in section "Release 2.0". The partition's layout there is the same as in release 1.0 (*make signoff 3*) and in sink_pipe sign-off 6 of *sink_pipe clock tree 2*, and the top's differs from release 1.0 in its clock gates at the partition pins and in hold cells (*int_sink clock tree 4*). ECO 1 changes 77 of the top's cells and leaves these figures within 1 ps (*make signoff 5*).
 
 Hand-off files
 --------------
 
-``make handoff`` builds release 2.1's hand-off in ``build/handoff`` from a clean checkout, running the flows of both levels as far as they are needed. The top's files come from release 2.1's top (``build/int_sink_r21``) and the partition's from release 2.1's partition (``build/sink_pipe_r21``). The hand-offs of earlier releases are built by ``make handoff`` at the commits that name them in the README (release 2.0 at 4c56825, release 1.2 at 1c65643, release 1.1 at db6c5d2). The partition's abstract, timing views, mean insertion delays (overall, by pin and by clock transition), parasitics and view constraints are symbolic links into ``build/sink_pipe_r21/views``, which is the folder that the top's flow and the top's views read, so the top was built and characterized on exactly these files. All other files are copies or are written in ``build/handoff``. Copy the folder with ``cp -rL`` to resolve the links. ``SHA256SUMS`` lists the content hash of every hand-off file, and the logs and constraint copies of the view sessions beside them are not part of the hand-off.
+``make handoff`` builds release 2.2's hand-off in ``build/handoff`` from a clean checkout, running the flows of both levels and ECO 2 as far as they are needed. The top's files come from release 2.2's top (``build/int_sink_eco2``) and the partition's from release 2.2's partition (``build/sink_pipe_eco2``), with the scan chains of release 2.1, which the ECO keeps. The hand-offs of earlier releases are built by ``make handoff`` at the commits that name them in the README (release 2.1 at 1ec7eb2, release 2.0 at 4c56825, release 1.2 at 1c65643, release 1.1 at db6c5d2). The partition's abstract, timing views, mean insertion delays (overall, by pin and by clock transition), parasitics and view constraints are symbolic links into ``build/sink_pipe_eco2/views``, which is the folder that the top's ECO and the top's views read, so the top was timed and characterized on exactly these files. The links are made again on every run. All other files are copies or are written in ``build/handoff``. Copy the folder with ``cp -rL`` to resolve the links. ``SHA256SUMS`` lists the content hash of every hand-off file, and the logs and constraint copies of the view sessions beside them are not part of the hand-off.
 
-Before it writes the hashes, the rule checks that the levels belong together: the partition's GDS and views come from one routed database, the top was laid out on the partition views that are handed off and its clock tree built on their insertion delays and clock tables, the top's views come from the top's current database, and the top's GDS is newer than the partition's GDS that it contains. A partition rebuilt on its own, or a make run with ``-o``, stops the hand-off there.
+Before it writes the hashes, the rule checks that the levels belong together: the partition's GDS and views come from one routed database, the top's ECO was timed on the partition views that are handed off, the top's clock tree (release 2.1's) was built on mean insertion delays equal to those handed off, the top's views come from the top's current database, and the top's GDS is newer than the partition's GDS that it contains. A partition rebuilt on its own, or a make run with ``-o``, stops the hand-off there. ``make check-views`` then compares each level's netlist, abstract, timing view of every corner and pin order, which must list the same pins with the same directions and widths (``checks/view_pins.py``; ``make check-views-bad`` shows it rejecting seven bad inputs).
 
 .. list-table::
    :header-rows: 1
@@ -485,6 +485,71 @@ The design has full scan with eleven chains, numbered as in *Interface of the IN
 
 The lengths and inversions are those of ``scan_chains.txt`` in the hand-off. The scan shift simulation passed all eleven chains on the routed netlists of releases 1.0 and 1.1 (*make signoff 3* and *make signoff 4*). The synchronizer flops kept off the chains are listed in ``scan_excluded.txt``: the four reset synchronizers (8 flops), the two power handshake synchronizers (4) and the two Gray pointer synchronizers of the report FIFO (32), 44 in release 1.1, and from release 1.2 the FIFO write side's reset synchronizer (2), 46 in all.
 
+Release 2.2
+-----------
+
+Release 2.2 is ECO 2, a functional change made in metal alone on release 2.1's routed layouts at
+both levels (*Plan of the INT sink digest engine*, section "ECO 2"; *ECO 2 of release 2.2*). Two
+rules of *Interface of the INT sink digest engine* change:
+
+- Section "Flow state": a lookup that misses, on a port whose path enable is set, makes a report
+  with the path-change bit set and the old signature and old baseline zero. A collector thus learns
+  the path of a new flow, or of a flow that returns after eviction. A later header of the flow hits
+  and reports only a path change or a latency over the threshold, as before.
+- Section "Reports": bits 255 to 248 of every report carry the report format revision, 1 from
+  this release on, where earlier releases had zero.
+
+With path enable set, a flood of new flows (every flow after a core reset or a pipe power-up, or a
+set with more active flows than ways) can make a report for every header. A pipe passes at most
+one report in seven cycles, so most such reports are then lost and counted in the drop counts, as
+section "Reports" describes. Nothing else changes: the ports, pins, pin order, outlines, bumps,
+grid, UPF, clamps, constraints, port budgets and scan chains are release 2.1's, and both abstracts
+(``sink_pipe.lef`` and ``int_sink.lef``) are byte for byte release 2.1's. Every cell of release 2.1
+keeps its master, place and orientation, fill included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change from release 2.1
+   * - ``sink_pipe.gds``, ``int_sink.gds``
+     - wires and vias of the changed nets, on M1 to M4 (V1 to V3) in the partition and M1 to M3
+       (V1, V2) at the top; every layer above, the cells and the fill are unchanged
+   * - ``sink_pipe.v``, ``int_sink.v``, ``int_sink_pg.v``
+     - the connections of the spares used and of the two cell pins rewired
+   * - ``sink_pipe_*.lib``, ``sink_pipe_*.spef``
+     - the extracted changed nets; no arc moves by more than 0.08 ps
+   * - ``sink_pipe_*.insertion``; ``sink_pipe_*.pins`` and ``.slew``
+     - none; the ``pipe_id`` pins' arrivals by 0.1 ps
+   * - ``int_sink_*.lib``, ``int_sink_*.spef``, ``int_sink_*_clocks.txt``
+     - timed on the partition's new views and the top's changed net
+   * - ``sink_pipe.lef``, ``int_sink.lef``, pin orders, constraints, UPF, bumps, scan files
+     - none
+
+The spares that ECO 2 uses, by island and kind, and the spares left free by kind (from the
+spare-cell check of release 2.2, *make signoff 8*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Used
+     - Free: flop, andor, mux, orand, nand, nor, xor, inv, buf
+     - Tie cells free (low, high)
+   * - ``sink_pipe``
+     - ``flow_2``: ``andor1``, ``andor3`` (and-or), ``mux0``, ``nand0``, ``inv0``
+     - 72, 142, 71, 36, 35, 36, 36, 71, 36
+     - 36 (every island keeps its tie low), 36
+   * - ``int_sink``
+     - ``fifo_0``: ``inv0``
+     - 56, 112, 56, 28, 28, 28, 28, 55, 28
+     - 28, 28
+
+Every register is still within the plan's distance of a free spare of each kind: 22.8 um in the
+partition (the NAND spares, against 25 um) and 33.2 um at the top (against 35 um). The island
+tables below list every spare as release 2.1 placed it. The used ones and their connections are in
+the ECO's tables, ``flow/sink_pipe_eco2/spare_map.txt`` and ``flow/int_sink_eco2/spare_map.txt``.
+
 Release 2.1
 -----------
 
@@ -716,7 +781,7 @@ The minimum reset length of 16 cycles of each clock still covers the longer chai
 Open items and what is not checked
 ----------------------------------
 
-Release 2.1 is signed off at both levels (*make signoff 7*). ``signoff/pending`` lists the clock-offset target of releases 2.0 and 2.1: on release 2.1 every pair lies inside the 28 ps bound, 6.3 ps inside at the slow corner and 3.7 ps inside at the fast corner (report pairs of ``u_pipe3``), where 5 ps is asked. A changed layout must pass the clock-offset check again, and a metal fix that clocks a spare flop from a leaf net must pass it too. The spare-cell check shows every register within the plan's distance of a spare of each kind, which is single-cell coverage: a patch of ECO 1's size fits within the distance only where islands are dense, and the clamp gates and other logic without registers are not counted. No fix has been made on the spares yet; the mapping of ECO 1 is by kind and distance alone and does not time the wires it would need.
+Release 2.2 is signed off at both levels (*make signoff 8*), as release 2.1 was (*make signoff 7*). ``signoff/pending`` lists the clock-offset target of releases 2.0, 2.1 and 2.2: on releases 2.1 and 2.2 every pair lies inside the 28 ps bound, 6.3 ps inside at the slow corner and 3.7 ps inside at the fast corner (report pairs of ``u_pipe3``), where 5 ps is asked; ECO 2 moves no clock or register. A changed layout must pass the clock-offset check again, and a metal fix that clocks a spare flop from a leaf net must pass it too. The spare-cell check shows every register within the plan's distance of a free spare of each kind, which is single-cell coverage: a patch of ECO 1's size fits within the distance only where islands are dense, and the clamp gates and other logic without registers are not counted. ECO 2 used one of the partition's 36 islands (``flow_2``, five spares) and one inverter of the top's ``fifo_0``, and its farthest spare lies 24.6 um from the cell it serves, against the partition's 25 um. Sign-off's frozen check counts an open tie-high cell as added once a fix connects it, so a fix that needs a 1 takes it from a spare inverter on the island's tie-low net.
 
 Both levels are signed off by the sign-off command. In the run of release 1.1 both whole sign-off runs and both ``--release`` runs gave SIGNOFF PASS, and every project check passed (*make signoff 4*). In the run of release 1.2 the whole sign-off runs of the partition, release 1.1's top and ECO 1's top, and the ``--release`` run of ECO 1's top, gave SIGNOFF PASS, and every project check passed on both tops (*make signoff 5*). ``signoff/pending`` lists no open item.
 
@@ -726,4 +791,4 @@ Sign-off does not judge the UPF, which supply each cell is on, missing clamps, o
 
 Release 1.1 has one weakness of the RTL, found by the reset sweeps of the testbench (*Reset sweeps of the testbench*, section "Findings and what was not run"). In a management reset, a report that the merge writes into the report FIFO at the very first core edge of the FIFO's write-side reset is emptied with the FIFO and is not counted, so the count of lost reports that *Interface of the INT sink digest engine*, section "Reports", requires comes out one short. ECO 1 fixes it in release 1.2 (section "Release 1.2"), and the stricter testbench, which requires that report to be counted exactly once, passed on the ECO's RTL and netlists in *make signoff 5*. Reports written at the first three edges of a reset in release 1.2 are emptied with the FIFO and not counted, as the interface states, and a variant of the ECO that emptied the write side one edge early would look the same at the pins (*ECO 1 testbench*).
 
-The hand-off itself is not checked beyond the agreement of the levels described above. No check compares the pins of each abstract, timing view and netlist, reads the GDS against the abstracts, or times the views against the flat layout. The timing views cover the ``func`` mode only.
+The hand-off is checked for the agreement of the levels and, from release 2.2, for the pins of each level's netlist, abstract, timing views and pin order, which must agree in names, directions and widths (``make check-views``). The pin orders give names alone, so their directions and widths are not compared, and no check reads the GDS against the abstracts, compares pin shapes or timing figures between views, or times the views against the flat layout. The timing views cover the ``func`` mode only.
