@@ -488,3 +488,13 @@ overflow until global routing gives the routing figure.
      -
      -
      - ``eco2_bench.rst``
+   * - make signoff 8, release 2.2
+     - all
+     - clean checkout of ec1ee45 (25ee8fb from the partition's sign-off on) to GDS, ECO 2 at both levels, whole sign-off of ``sink_pipe_eco2`` and ``int_sink_eco2``, the hand-off, own checks, ``--release`` on ``int_sink_eco2``: SIGNOFF PASS at both, no cell added, removed, resized or moved
+     - +55.7 / +57.8 (sign-off)
+     - 0
+     - +9.1 / +4.2 (fast, sign-off)
+     - not read
+     - 0
+     - 6,379.5 / 4,165.8 (cell area)
+     - ``make_signoff_8.rst``
