@@ -527,7 +527,7 @@ keeps its master, place and orientation, fill included.
      - none
 
 The spares that ECO 2 uses, by island and kind, and the spares left free by kind (from the
-spare-cell check of release 2.2, *make signoff 8*):
+spare-cell check on release 2.2's layouts, which *make signoff 8* built):
 
 .. list-table::
    :header-rows: 1
