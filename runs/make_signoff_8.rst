@@ -2,7 +2,7 @@ make signoff 8: clean checkout, release 2.2
 ===========================================
 
 ``make signoff`` ran on a fresh clone of commit ec1ee45 beside the project, with an empty build
-folder, from 17:47 UTC; its sign-off runs ended at 20:16, and its own checks followed (the hand-off with 49 files at 20:17, then the own checks). It built release 2.1's partition and top from the
+folder, from 17:47 to 20:26 UTC (2 h 39 min of wall time, beside the release run, a CI trial and own checks of the working build). Its sign-off runs ended at 20:16, the hand-off (49 files) at 20:17, and its own checks at 20:26; make ended with exit 2, from the clock-offset check's 5 ps target alone. It built release 2.1's partition and top from the
 RTL to GDS, ECO 2 on each (the patched RTL's synthesis, the tables of used spares, the changed nets
 routed with every other wire held), ran the sign-off command on ``sink_pipe_eco2`` beside the top's
 ECO and then on ``int_sink_eco2``, built the hand-off and checked its views against one another,
@@ -106,10 +106,8 @@ used-spares check's seven, the view check's seven, and those of scan, four-state
 cells, flat timing, SLVT, clock offset and floorplan. ``make handoff`` wrote 49 files, both
 abstracts byte for byte release 2.1's, and every level check passed.
 
-The own checks above ran on the working build's layouts and sign-off exports, byte for byte the
-clean run's, from 19:36 to 20:05 (``make -k own-checks-r22`` with every bad input, and
-``checks-timing-r22`` at 18:30). The clean run's own checks were still running when this record was
-written; its scan shifts had begun.
+The same own checks on the working build's layouts, byte for byte these, gave the same results
+from 19:36 to 20:05.
 
 CI trial: ``.ci/run`` on a fresh clone of 9335bfc, with an empty home and the environment cleared,
 passed in 29 min beside this run's sign-off (the machine's load was about 9 to 12); the ECO 2 bench
