@@ -20,18 +20,18 @@ Clocks and resets
      - Core reset, asserted low. Assertion is asynchronous, release is synchronized to ``core_clk``.
    * - ``mgmt_clk``
      - in
-     - Management clock, 1.25 ns (800 MHz), asynchronous to ``core_clk``.
+     - Management clock, 1.25 ns (800 MHz), asynchronous to ``core_clk`` and at any phase against it. No other frequency is specified.
    * - ``mgmt_rst_n``
      - in
      - Management reset, asserted low, asynchronous assertion and release synchronized to ``mgmt_clk``.
 
-Both clocks must run while either reset is asserted. ``core_rst_n`` must stay low for at least 16 cycles of ``core_clk`` and 16 cycles of ``mgmt_clk``, and so must ``mgmt_rst_n``. These lengths cover the two-stage release synchronizers, the reset of the partitions (which the power sequencer holds for its own 16 cycles) and the transfer of each reset into the other clock domain of the report FIFO.
+Both clocks must run while either reset is asserted. Outside the resets either clock may stop, and what is sampled on it (``pwr_off_req`` and ``rpt_tready`` on ``mgmt_clk``) waits until it runs again. ``core_rst_n`` must stay low for at least 16 cycles of ``core_clk`` and 16 cycles of ``mgmt_clk``, and so must ``mgmt_rst_n``. These lengths cover the two-stage release synchronizers, the reset of the partitions (which the power sequencer holds for its own 16 cycles) and the transfer of each reset into the other clock domain of the report FIFO.
 
 A core reset alone clears all core logic: the fan-out closes, the pipes are reset and clamped, the threshold table is rewritten with disabled entries, the report FIFO is emptied on both sides and the timestamp restarts at zero. The power sequencer leaves reset with the pipes off and then follows the level of ``pwr_off_req`` (see Power control). A management reset alone clears the report egress, so ``rpt_tvalid`` is low during it, and empties the report FIFO on both sides. Reports that reach the FIFO while it is held empty are dropped and counted (see Reports). A management reset does not touch the power handshake synchronizers, so it never changes ``pwr_off_ack`` and never starts a power-up.
 
 Either reset reaches the FIFO's write side through a two-stage synchronizer on ``core_clk``, since the merge's counts, which a management reset does not clear, depend on whether the FIFO takes a report. Counting the ``core_clk`` edges from the first that sees the reset low as edge 1, the write side empties at edge 4 and refuses every report from edge 4 on, so such reports are dropped and counted. Reports written at edges 1 to 3 enter the FIFO and are emptied with it, like every report that it already holds, and are not counted (see Reports). Counting from the first edge that sees the reset high again as edge 1, the write side stays empty up to edge 5 and accepts reports from edge 6 on. This synchronizer has no bypass: while ``test_mode`` is high the write side still follows the reset pins three core edges late. Release 1.1 emptied the write side at edge 1 and accepted reports from edge 4 (see *Integration notes for the INT sink digest engine*, section "Release 1.2").
 
-A core reset leaves a report that the egress already holds in place, so a transfer on ``rpt_tdata`` in progress completes. No header beat is accepted while the core logic is in reset, and no report is offered while the egress is in reset.
+A core reset leaves the reports that the egress already holds in place, two at most, and the egress may read one more from the FIFO at the first ``mgmt_clk`` edge of the reset, so up to three reports from before the reset leave after it, in order, and a transfer on ``rpt_tdata`` in progress completes. No header beat is accepted while the core logic is in reset, and no report is offered while the egress is in reset.
 
 Header streams
 --------------
@@ -150,7 +150,7 @@ Two headers of one flow are looked up in the order of their start beats, and the
 Rates
 -----
 
-At ``HOPS_PER_CYCLE`` = 4 a digested header occupies the digest for max(2, ceil(hops / 4)) cycles, which is two cycles for one to eight hops, or 531 Mpps per pipe. That covers 400 Gb/s of minimum-size frames with two to eight hops. Minimum-size frames with one hop arrive at 555.6 Mpps, 4.6% above it, and then some of them are not digested. Each pipe queues four digest jobs between extraction and digest. A header that completes while the queue is full is not digested and is counted in ``overrun_count``. Strip lengths never wait for the queue.
+At ``HOPS_PER_CYCLE`` = 4 a digested header occupies the digest for max(2, ceil(hops / 4)) cycles, which is two cycles for one to eight hops, or 531 Mpps per pipe. That covers 400 Gb/s of minimum-size frames with two to eight hops. Minimum-size frames with one hop arrive at 555.6 Mpps, 4.6% above it, and then some of them are not digested. Each pipe queues four digest jobs between extraction and digest. From an idle pipe, a run of back-to-back one-beat digested headers loses its eighth header first and then every second one. A header that completes while the queue is full is not digested and is counted in ``overrun_count``. Strip lengths never wait for the queue.
 
 Thresholds
 ----------
@@ -220,7 +220,7 @@ The report fields, from bit 0 up:
    * - 32 to 26
      - Port.
    * - 36 to 33
-     - Hop count.
+     - Hop count of the header, the new one when it changed.
    * - 68 to 37
      - Old signature: the stored one on a hit, zero on a miss.
    * - 100 to 69
@@ -242,11 +242,11 @@ The report fields, from bit 0 up:
    * - 255 to 248
      - Report format revision: 1 from release 2.2 on, whose path-change reports include misses on ports with path enable. Releases 2.1 and earlier have 0 here. From revision 1 a path-change report with a zero old signature and a zero old baseline is a new flow, but for a stored path whose signature and baseline were both zero, which a collector can tell from its own record of the flow.
 
-Reports of one pipe leave in the order of their headers. A pipe queues four reports. A report that finds its pipe's queue full is lost and counted, and the overrun and malformed counts then stay with the pipe for its next report. The merge takes at most one report a cycle into the 128-entry FIFO, round robin over the pipes whose reports are complete in that cycle, starting after the pipe taken last. A report that finds the FIFO full, or the FIFO held empty by a reset, is lost and counted. A report that the FIFO has taken is emptied with it by either reset and is not counted, with the overrun and malformed counts that it carried; this includes reports written at the first three core edges of a reset, before the write side empties (see Clocks and resets). The read side's reset clears the read pointer at its first management edge, so in those three edges the write side may see that pointer jump to zero and take the FIFO for full. A report written then may be refused and counted instead, never both and never neither. Every lost report is counted exactly once, in the drop count of a later report of its pipe that reaches the FIFO: a report lost in the pipe's queue is counted in the next report that the pipe queues, and a report lost at the merge in the next report of that pipe that the merge writes. The overrun and malformed counts that a report lost at the merge carried are added to that next report too. The pipe's own counts restart at zero when it is reset. The merge's drop count of a pipe is kept through a power cycle of the pipes and cleared only by a core reset.
+Reports of one pipe leave in the order of their headers. A pipe queues four reports. A report that finds its pipe's queue full is lost and counted, and the overrun and malformed counts then stay with the pipe for its next report. The merge takes at most one report a cycle into the 128-entry FIFO, round robin over the pipes whose reports are complete in that cycle, starting after the pipe taken last. A report that finds the FIFO full, or the FIFO held empty by a reset, is lost and counted. A report that the FIFO has taken is emptied with it by either reset and is not counted, with the overrun and malformed counts that it carried; this includes reports written at the first three core edges of a reset, before the write side empties (see Clocks and resets). The read side's reset clears the read pointer at its first management edge, so in those three edges the write side may see that pointer jump to zero and take the FIFO for full. A report written then may be refused and counted instead, never both and never neither. Every lost report is counted exactly once, in the drop count of a later report of its pipe that reaches the FIFO, but for those that a power-off or a core reset clears uncounted (below): a report lost in the pipe's queue is counted in the next report that the pipe queues, and a report lost at the merge in the next report of that pipe that the merge writes. The overrun and malformed counts that a report lost at the merge carried are added to that next report too. The pipe's own counts restart at zero when it is reset, so a power-off or a core reset clears uncounted the reports that a pipe lost in its queue after the last report that it queued, and its overrun and malformed counts since its last report. The merge's drop count of a pipe is kept through a power cycle of the pipes and cleared only by a core reset.
 
 A pipe passes at most one report every seven cycles of ``core_clk`` to the merge (152 million a second, 607 million for the four pipes), since it holds one credit and the credit's round trip through the merge takes seven cycles. This is below the egress's rate of one report a cycle of ``mgmt_clk``, so with ``rpt_tready`` always high the FIFO does not fill. Every report above that rate waits in its pipe's queue of four, and is lost there and counted when the queue is full. The FIFO fills and the merge drops reports only while ``rpt_tready`` is low long enough. The merge's round robin serves complete slots, so under such an overload the pipes need not get equal shares of the FIFO.
 
-From release 2.2 every header of a new flow on a port with path enable reports. In the worst case every header that a pipe digests is of a new flow, for example after a core reset or a pipe power-up, which empty the tables, or while more flows are active in a set than it has ways, so that they evict each other. A pipe then makes up to one report every two cycles (see Rates) and passes one in seven: about 71% of its reports are lost, each counted exactly once in the drop count of a later report of its pipe that reaches the FIFO. The headers are digested and their flows installed as usual. A collector therefore learns of every new flow only while each pipe's reports of every kind average no more than one in seven cycles, in bursts of at most four. Otherwise the drop counts say how many reports were lost, not which flows they named.
+From release 2.2 every header of a new flow on a port with path enable reports. In the worst case every header that a pipe digests is of a new flow, for example after a core reset or a pipe power-up, which empty the tables, or while more flows are active in a set than it has ways, so that they evict each other. A pipe then makes up to one report every two cycles (see Rates) and passes one in seven: about 71% of its reports are lost, each counted in the drop count of a later report of its pipe that reaches the FIFO. The headers are digested and their flows installed as usual. A collector therefore learns of every new flow only while each pipe's reports of every kind average no more than one in seven cycles, in bursts of at most four. Otherwise the drop counts say how many reports were lost, not which flows they named.
 
 Power control
 -------------
@@ -262,9 +262,9 @@ Power control
      - From the power controller. High asks for the pipes' rail to go off, low says that it is on.
    * - ``pwr_off_ack``
      - 1
-     - High while the pipes are off, clamped and held in reset, so that the rail may be switched.
+     - High from the end of each power-off to the end of the next power-up, and from a core reset to the end of the power-up that follows it.
 
-Both ports are timed on ``mgmt_clk`` at the pins and synchronized inside. The handshake has four phases: the controller raises ``pwr_off_req``, waits for ``pwr_off_ack`` to rise, turns the rail off, and later turns it on, lowers ``pwr_off_req`` and waits for ``pwr_off_ack`` to fall. The sequencer finishes a transition that has begun before it follows a new level.
+Both ports are timed on ``mgmt_clk`` at the pins and synchronized inside. The handshake has four phases: the controller raises ``pwr_off_req``, waits for ``pwr_off_ack`` to rise, turns the rail off, and later turns it on, lowers ``pwr_off_req`` and waits for ``pwr_off_ack`` to fall. The rail may go off only after ``pwr_off_ack`` has risen, low to high, since ``pwr_off_req`` rose. The sequencer finishes a transition that has begun before it follows a new level.
 
 Power-off: the fan-out closes within 32 cycles of ``core_clk`` after ``pwr_off_req`` rises at the pins, at a header boundary on each stream, so every header already admitted is completed. A header that is still open (its end beat not yet seen) is ended in the pipe by the next start beat on its stream, which is not admitted, and is then counted as malformed. The sequencer waits for every pipe to be idle and for the merge to hold no report of any pipe, then closes the clamps, resets the pipes, stops their clock and raises ``pwr_off_ack``. A header left open with no later start beat holds the power-off back.
 

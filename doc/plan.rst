@@ -186,7 +186,7 @@ Longer records, VLAN tags or IPv6 only make the frames longer and the rates lowe
 
 ``HOPS_PER_CYCLE`` = 4 is the smallest value that meets the table. At 3, seven hops take three cycles (354 Mpps against 362.3), and at 2, five hops take three cycles (against 409.8).
 
-The queue of four jobs absorbs headers that arrive closer together than two cycles. A header of two or more beats holds the stream for at least two cycles, so only one-beat headers can arrive faster. A run of back-to-back one-beat headers gains one queued job every two cycles, and four jobs take a run of about eight such headers without a loss. When the mean rate stays above 531 Mpps no depth suffices, and a deeper queue would only add 545 flops a job.
+The queue of four jobs absorbs headers that arrive closer together than two cycles. A header of two or more beats holds the stream for at least two cycles, so only one-beat headers can arrive faster. A run of back-to-back one-beat headers gains one queued job every two cycles, and four jobs take a run of seven such headers without a loss. When the mean rate stays above 531 Mpps no depth suffices, and a deeper queue would only add 545 flops a job.
 
 Top level
 ---------
