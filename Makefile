@@ -130,16 +130,17 @@ ci-flow: place-sink_pipe check-floorplan check-floorplan-bad equiv-sink_pipe ear
 -include flow/int_sink_r21/r21.mk
 -include flow/sink_pipe_eco2/eco2.mk
 -include flow/int_sink_eco2/eco2.mk
+-include flow/int_sink_eco3/eco3.mk
 -include checks/checks.mk
 -include checks/timing.mk
 -include flow/handoff.mk
 
 # checks on every landing: the function group with coverage and mutants, the same checks but
-# coverage and mutants of ECO 1 and of ECO 2 on their patched copies, the partition's flow through
+# coverage and mutants of ECO 1, ECO 2 and ECO 3 on their patched copies, the partition's flow through
 # placement with its equivalence, floorplan and early checks, and the top's early check on its
 # synthesized netlist
 
-.PHONY: test function-checks function-checks-eco1 function-checks-eco2 early-int_sink-synth
+.PHONY: test function-checks function-checks-eco1 function-checks-eco2 function-checks-eco3 early-int_sink-synth
 
 test: function-checks function-checks-eco1 function-checks-eco2 ci-flow early-int_sink-synth
 
@@ -152,19 +153,43 @@ function-checks-eco1: source-eco1
 function-checks-eco2: source-eco2
 	$(SIGNOFF) run signoff/int_sink_eco2.toml --only lock,design,bench --out build/signoff_function_eco2
 
+function-checks-eco3: source-eco3
+	$(SIGNOFF) run signoff/int_sink_eco3.toml --only lock,design,bench --out build/signoff_function_eco3
+
 # CI builds no partition views, so the top is judged with the partition as its RTL ports.
 early-int_sink-synth: build/int_sink/1_synth.v
 	$(SIGNOFF) run signoff/int_sink.toml --early $< -D pipe_views=build/no_views --out build/int_sink/signoff_early_synth
 
-# Release 2.2: release 2.1's levels from a clean checkout to GDS, ECO 2 on each in metal alone,
-# the sign-off command on both ECO levels, the hand-off with its check of the views against one
-# another, then the own checks on release 2.2. The top's sign-off reads the partition's report, so
-# it comes last of the two. Every step runs even when an earlier one fails.
+# Release 2.3: release 2.1's levels from a clean checkout to GDS, ECO 2 on each and ECO 3 on the
+# top in metal alone, the sign-off command on release 2.2's partition and on ECO 3's top, the
+# hand-off with its check of the views against one another, then the own checks on release 2.3.
+# The top's sign-off reads the partition's report, so it comes last of the two. Every step runs
+# even when an earlier one fails.
+R23_CHECK_INPUTS := CLAMP_DEF=build/int_sink_eco3/6_final.def CLAMP_PIPE_LEF=build/sink_pipe_eco2/views/sink_pipe.lef \
+    SCAN_PIPE_NETLIST=build/sink_pipe_eco2/6_final.v SCAN_PIPE_CHAINS=build/sink_pipe_r21/scan_chains.txt
+
+signoff:
+	@status=0; \
+	$(MAKE) gds-sink_pipe_eco2 views-sink_pipe_eco2 synth-sink_pipe_eco2 || status=1; \
+	$(SIGNOFF) run -j $(THREADS) signoff/sink_pipe_eco2.toml --out build/signoff_pipe_eco2_full \
+	    > build/signoff_pipe_eco2.log 2>&1 & pipe=$$!; \
+	$(MAKE) gds-int_sink_eco3 synth-int_sink_eco3 reset-delay-int_sink_eco3 || status=1; \
+	wait $$pipe || status=1; cat build/signoff_pipe_eco2.log; \
+	$(MAKE) signoff-int_sink_eco3 || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) -k own-checks-r23 own-checks-bad check-spares-bad check-spares-used-bad check-views check-views-bad \
+	    checks-timing-r23 checks-timing-bad $(R23_CHECK_INPUTS) || status=1; \
+	exit $$status
+
+# Release 2.2, as make signoff built it before release 2.3, but for the hand-off and its check of
+# the views, which are release 2.3's on main: release 2.1's levels from a clean checkout to GDS,
+# ECO 2 on each in metal alone, the sign-off command on both ECO levels, then the own checks on
+# release 2.2.
 R22_CHECK_INPUTS := CLAMP_DEF=build/int_sink_eco2/6_final.def CLAMP_PIPE_LEF=build/sink_pipe_eco2/views/sink_pipe.lef \
     SCAN_PIPE_NETLIST=build/sink_pipe_eco2/6_final.v SCAN_PIPE_CHAINS=build/sink_pipe_r21/scan_chains.txt
 
-.PHONY: signoff signoff-release-2.1 signoff-release-2.0 signoff-release-1.2
-signoff:
+.PHONY: signoff signoff-release-2.2 signoff-release-2.1 signoff-release-2.0 signoff-release-1.2
+signoff-release-2.2:
 	@status=0; \
 	$(MAKE) gds-sink_pipe_eco2 views-sink_pipe_eco2 synth-sink_pipe_eco2 || status=1; \
 	$(SIGNOFF) run -j $(THREADS) signoff/sink_pipe_eco2.toml --out build/signoff_pipe_eco2_full \
@@ -172,8 +197,7 @@ signoff:
 	$(MAKE) gds-int_sink_eco2 synth-int_sink_eco2 || status=1; \
 	wait $$pipe || status=1; cat build/signoff_pipe_eco2.log; \
 	$(MAKE) signoff-int_sink_eco2 || status=1; \
-	$(MAKE) handoff || status=1; \
-	$(MAKE) -k own-checks-r22 own-checks-bad check-spares-bad check-spares-used-bad check-views check-views-bad \
+	$(MAKE) -k own-checks-r22 own-checks-bad check-spares-bad check-spares-used-bad \
 	    checks-timing-r22 checks-timing-bad $(R22_CHECK_INPUTS) || status=1; \
 	exit $$status
 

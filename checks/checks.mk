@@ -25,7 +25,9 @@ TOP_CHECKS := $(CHECKS)
     own-checks-r21 check-scan-pipe-r21 check-scan-top-r21 check-xprop-r21 check-clamps-r21 check-delay-cells-r21 \
     check-spares-pipe-r21 check-spares-top-r21 check-spares-bad \
     own-checks-r22 check-scan-pipe-r22 check-scan-top-r22 check-xprop-r22 check-clamps-r22 check-delay-cells-r22 \
-    check-spares-pipe-r22 check-spares-top-r22
+    check-spares-pipe-r22 check-spares-top-r22 \
+    own-checks-r23 check-scan-pipe-r23 check-scan-top-r23 check-xprop-r23 check-clamps-r23 check-delay-cells-r23 \
+    check-spares-pipe-r23 check-spares-top-r23
 
 own-checks: check-scan check-xprop check-clamps
 own-checks-bad: check-scan-bad check-xprop-bad check-clamps-bad check-delay-cells-bad
@@ -100,6 +102,27 @@ check-xprop-r22: override XPROP_PIPE_RTL := build/eco2/source/rtl/pipe/%
 check-clamps-r22: override CLAMP_DEF := $(R22_TOP)/6_final.def
 check-clamps-r22: override CLAMP_PIPE_LEF := $(R22_PIPE)/views/sink_pipe.lef
 
+# Release 2.3 is ECO 3 on release 2.2's top in metal alone, around release 2.2's partition: the
+# same checks as for release 2.2, the top's on ECO 3's layout and patched RTL, and the top's
+# spares held to the tables of ECO 2 and ECO 3 together.
+R23_TOP := build/int_sink_eco3
+R23_PIPE := $(R22_PIPE)
+
+own-checks-r23: check-scan-pipe-r23 check-scan-top-r23 check-xprop-r23 check-clamps-r23 check-delay-cells-r23 \
+    check-spares-pipe-r23 check-spares-top-r23
+
+check-scan-pipe-r23 check-scan-top-r23 check-xprop-r23 check-clamps-r23 check-delay-cells-r23: \
+    override TOP_CHECKS := $(CHECKS)/int_sink_r23
+check-scan-pipe-r23 check-scan-top-r23: override SCAN_PIPE_NETLIST := $(R23_PIPE)/6_final.v
+check-scan-pipe-r23 check-scan-top-r23: override SCAN_PIPE_CHAINS := $(R21_PIPE)/scan_chains.txt
+check-scan-top-r23: override SCAN_TOP_NETLIST := $(R23_TOP)/6_final.v
+check-scan-top-r23: override SCAN_TOP_CHAINS := $(R21_TOP)/scan_chains.txt
+check-xprop-r23: override XPROP_DESIGN := designs/int_sink_eco3.json
+check-xprop-r23: override XPROP_RTL := $(call design_rtl,designs/int_sink_eco3.json)
+check-xprop-r23: override XPROP_PIPE_RTL := build/eco3/source/rtl/pipe/%
+check-clamps-r23: override CLAMP_DEF := $(R23_TOP)/6_final.def
+check-clamps-r23: override CLAMP_PIPE_LEF := $(R23_PIPE)/views/sink_pipe.lef
+
 # $(call require,FILES)
 define require
 	@for file in $(1); do test -s $$file || { echo "missing input: $$file"; exit 1; }; done
@@ -129,13 +152,13 @@ endef
 
 check-scan: check-scan-pipe check-scan-top
 
-check-scan-pipe check-scan-pipe-r21 check-scan-pipe-r22: $(CELL_MODELS)
+check-scan-pipe check-scan-pipe-r21 check-scan-pipe-r22 check-scan-pipe-r23: $(CELL_MODELS)
 	$(call require,$(SCAN_PIPE_NETLIST) $(SCAN_PIPE_CHAINS))
 	@echo "scan shift of $(SCAN_PIPE_NETLIST) alone"
 	$(call scan_bench,$(TOP_CHECKS)/scan/pipe,sink_pipe_scan_tb,$(SCAN_PIPE_NETLIST),--pipe $(SCAN_PIPE_CHAINS))
 	$(call scan_shift,$(TOP_CHECKS)/scan/pipe,sink_pipe_scan_tb)
 
-check-scan-top check-scan-top-eco1 check-scan-top-r2 check-scan-top-r21 check-scan-top-r22: $(CELL_MODELS)
+check-scan-top check-scan-top-eco1 check-scan-top-r2 check-scan-top-r21 check-scan-top-r22 check-scan-top-r23: $(CELL_MODELS)
 	$(call require,$(SCAN_PIPE_NETLIST) $(SCAN_PIPE_CHAINS) $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS))
 	@echo "scan shift of $(SCAN_TOP_NETLIST) with $(SCAN_PIPE_NETLIST) in its partitions"
 	$(call scan_bench,$(TOP_CHECKS)/scan/top,int_sink_scan_tb,$(SCAN_PIPE_NETLIST) $(SCAN_TOP_NETLIST),\
@@ -171,7 +194,7 @@ define xprop_lists
 	    $(XPROP_STUB) $(XPROP_BENCH) > $(1)/clamped.f
 endef
 
-check-xprop check-xprop-eco1 check-xprop-r2 check-xprop-r21 check-xprop-r22: $(CELL_MODELS)
+check-xprop check-xprop-eco1 check-xprop-r2 check-xprop-r21 check-xprop-r22 check-xprop-r23: $(CELL_MODELS)
 	$(call xprop_lists,$(TOP_CHECKS)/xprop/design,)
 	$(call simulate_rtl,$(TOP_CHECKS)/xprop/design/reset.f,int_sink_xprop_tb,$(TOP_CHECKS)/xprop/design/reset.log) \
 	    || { tail -20 $(TOP_CHECKS)/xprop/design/reset.log; exit 1; }
@@ -216,7 +239,7 @@ define clamp_coverage
 	$(call openroad_script,checks/clamp_coverage.py $(1) $(CLAMP_PIPE_LEF),$(2))
 endef
 
-check-clamps check-clamps-eco1 check-clamps-r2 check-clamps-r21 check-clamps-r22:
+check-clamps check-clamps-eco1 check-clamps-r2 check-clamps-r21 check-clamps-r22 check-clamps-r23:
 	$(call require,$(CLAMP_DEF) $(CLAMP_PIPE_LEF))
 	@echo "clamp coverage of $(CLAMP_DEF)"
 	@mkdir -p $(TOP_CHECKS)/clamps
@@ -249,9 +272,9 @@ check-clamps-bad:
 # The hold repair of release 2.0 must leave at most this many delay cells in the top.
 R2_DELAY_CELLS := 3700
 
-DELAY_TOP = $(if $(filter check-delay-cells-r22,$@),$(R22_TOP),$(if $(filter check-delay-cells-r21,$@),$(R21_TOP),$(R2_TOP)))
+DELAY_TOP = $(if $(filter check-delay-cells-r23,$@),$(R23_TOP),$(if $(filter check-delay-cells-r22,$@),$(R22_TOP),$(if $(filter check-delay-cells-r21,$@),$(R21_TOP),$(R2_TOP))))
 
-check-delay-cells-r2 check-delay-cells-r21 check-delay-cells-r22:
+check-delay-cells-r2 check-delay-cells-r21 check-delay-cells-r22 check-delay-cells-r23:
 	$(call require,$(DELAY_TOP)/6_final.v $(DELAY_TOP)/6_final.def)
 	@mkdir -p $(TOP_CHECKS)
 	@python3 checks/delay_cells.py $(DELAY_TOP)/6_final.v --module int_sink --max $(R2_DELAY_CELLS) \
@@ -364,6 +387,27 @@ check-spares-top-r22:
 	@mkdir -p $(CHECKS)/spares
 	@$(call spare_check_top,$(R22_TOP)/6_final.def,$(CHECKS)/spares/int_sink_r22.txt,$(SPARE_USED_TOP_TABLE)); \
 	status=$$?; cat $(CHECKS)/spares/int_sink_r22.txt; exit $$status
+
+# release 2.3's layouts: the partition is release 2.2's, and the top holds the spares of ECO 2 and
+# ECO 3, whose tables are read as one
+SPARE_USED_TOP_TABLE_R23 := $(CHECKS)/spares/int_sink_r23_table.txt
+
+$(SPARE_USED_TOP_TABLE_R23): $(SPARE_USED_TOP_TABLE) flow/int_sink_eco3/spare_map.txt
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+check-spares-pipe-r23:
+	$(call require,$(R23_PIPE)/6_final.def $(SPARE_PIPE_CHAINS))
+	@mkdir -p $(CHECKS)/spares
+	@$(call spare_check_pipe,$(R23_PIPE)/6_final.def,$(CHECKS)/spares/sink_pipe_r23.txt,$(SPARE_USED_PIPE_TABLE)); \
+	status=$$?; cat $(CHECKS)/spares/sink_pipe_r23.txt; exit $$status
+
+check-spares-top-r23: override SPARE_TOP_PIPE_LEF := $(R23_PIPE)/views/sink_pipe.lef
+check-spares-top-r23: $(SPARE_USED_TOP_TABLE_R23)
+	$(call require,$(R23_TOP)/6_final.def $(SPARE_TOP_CHAINS) $(SPARE_TOP_PIPE_LEF))
+	@mkdir -p $(CHECKS)/spares
+	@$(call spare_check_top,$(R23_TOP)/6_final.def,$(CHECKS)/spares/int_sink_r23.txt,$(SPARE_USED_TOP_TABLE_R23)); \
+	status=$$?; cat $(CHECKS)/spares/int_sink_r23.txt; exit $$status
 
 .PHONY: check-spares-used-r21 check-spares-used-pipe-r21 check-spares-used-top-r21
 

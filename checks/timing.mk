@@ -62,7 +62,8 @@ MEMORIES := fakeram_256x64,fakeram7_128x64,fakeregfile_128x64
     checks-timing-eco1 check-flat-timing-eco1 check-vt-eco1 check-skew-eco1 check-layout-eco1 \
     checks-timing-r2 check-flat-timing-r2 check-vt-r2 check-skew-r2 check-layout-r2 \
     checks-timing-r21 check-flat-timing-r21 check-vt-r21 check-skew-r21 check-layout-r21 \
-    checks-timing-r22 check-flat-timing-r22 check-vt-r22 check-skew-r22 check-layout-r22
+    checks-timing-r22 check-flat-timing-r22 check-vt-r22 check-skew-r22 check-layout-r22 \
+    checks-timing-r23 check-flat-timing-r23 check-vt-r23 check-skew-r23 check-layout-r23
 
 checks-timing: check-flat-timing check-vt check-skew check-layout
 checks-timing-bad: check-flat-timing-bad check-vt-bad check-skew-bad check-layout-bad
@@ -126,8 +127,24 @@ check-vt-r22: override VT_TOP_LIMIT := 13.2
 check-skew-r22: override SKEW_MARGIN := 5
 check-skew-r22: override SKEW_SPARES := spare_*
 
+# Release 2.3: ECO 3 on release 2.2's top, around release 2.2's partition and its export.
+R23_SIGNOFF ?= build/signoff_eco3_full
+R23_TIMING_CHECKS := check-flat-timing-r23 check-vt-r23 check-skew-r23 check-layout-r23
+
+checks-timing-r23: $(R23_TIMING_CHECKS)
+
+$(R23_TIMING_CHECKS): override TOP_SIGNOFF := $(R23_SIGNOFF)
+$(R23_TIMING_CHECKS): override PIPE_SIGNOFF := $(PIPE22_SIGNOFF)
+$(R23_TIMING_CHECKS): override TOP_LAYOUT := build/int_sink_eco3/6_final.def
+$(R23_TIMING_CHECKS): override PIPE_LAYOUT := build/sink_pipe_eco2/6_final.def
+$(R23_TIMING_CHECKS): override PIPE_LEF := build/sink_pipe_eco2/views/sink_pipe.lef
+$(R23_TIMING_CHECKS): override TOP_CHECKS_TIMING := $(CHECKS_TIMING)/int_sink_r23
+check-vt-r23: override VT_TOP_LIMIT := 13.2
+check-skew-r23: override SKEW_MARGIN := 5
+check-skew-r23: override SKEW_SPARES := spare_*
+
 # With the pipes off, no path may leave a partition: every output must stop at a closed clamp.
-check-flat-timing check-flat-timing-eco1 check-flat-timing-r2 check-flat-timing-r21 check-flat-timing-r22:
+check-flat-timing check-flat-timing-eco1 check-flat-timing-r2 check-flat-timing-r21 check-flat-timing-r22 check-flat-timing-r23:
 	@$(call flat_timing,$(TOP_CHECKS_TIMING)/flat,$(FLAT_MODES),$(FLAT_CORNERS),$(FLAT_DESIGN) FLAT_CLAMPED_MODES=pipes_off)
 
 # The clamped small design must pass with both clamps closed, so that its failure with one clamp
@@ -147,7 +164,7 @@ check-flat-timing-bad:
 
 VT_TOP_LIMIT :=
 
-check-vt check-vt-eco1 check-vt-r2 check-vt-r21 check-vt-r22:
+check-vt check-vt-eco1 check-vt-r2 check-vt-r21 check-vt-r22 check-vt-r23:
 	@python3 checks/timing/vt_share.py --top $(TOP_SIGNOFF)/layout/final.v --top-module int_sink \
 	    --partition $(PIPE_SIGNOFF)/layout/final.v --partition-module sink_pipe --macros $(MEMORIES) \
 	    --top-layout $(TOP_LAYOUT) --partition-layout $(PIPE_LAYOUT) \
@@ -163,7 +180,7 @@ check-vt-bad:
 	    echo "the SLVT check passed a top above its own limit"; exit 1; fi
 	@echo "the SLVT check rejects tests/cases/vt_share_top_bad.v against the top's 13.2%, as it must"
 
-check-skew check-skew-eco1 check-skew-r2 check-skew-r21 check-skew-r22:
+check-skew check-skew-eco1 check-skew-r2 check-skew-r21 check-skew-r22 check-skew-r23:
 	@$(call clock_skew,$(TOP_CHECKS_TIMING)/skew,flow/int_sink/int_sink.sdc,$(FLAT_CORNERS),$(FLAT_DESIGN) $(SKEW_SETTINGS))
 
 check-skew-bad:
@@ -176,7 +193,7 @@ check-skew-bad:
 	    -eq $(words $(FLAT_CORNERS)) || { echo "the clock skew check failed the wider bound, but not on its margin"; exit 1; }
 	@echo "the clock skew check rejects $(SMALL_CASE)/partition_late_clock.spef held 10 ps inside a bound of 70 ps, as it must"
 
-check-layout check-layout-eco1 check-layout-r2 check-layout-r21 check-layout-r22:
+check-layout check-layout-eco1 check-layout-r2 check-layout-r21 check-layout-r22 check-layout-r23:
 	@status=0; \
 	$(call check_floorplan,--routed $(PIPE_LAYOUT),flow/sink_pipe,signoff/sink_pipe.limits.toml) \
 	    || status=1; \

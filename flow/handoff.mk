@@ -1,20 +1,21 @@
-# Release 2.2: ECO 2 in metal alone on release 2.1's routed levels, the partition in
-# build/sink_pipe_eco2 and the top in build/int_sink_eco2. The top's views, abstract, netlists, GDS,
-# scan chains and list of flops off the chains come from the top's database. Earlier releases'
-# hand-offs are this target at the commits that name those releases in the README.
+# Release 2.3: ECO 3 in metal alone on release 2.2's top, around release 2.2's partition, the
+# partition in build/sink_pipe_eco2 and the top in build/int_sink_eco3. The top's views, abstract,
+# netlists, GDS, scan chains and list of flops off the chains come from the top's database.
+# Earlier releases' hand-offs are this target at the commits that name those releases in the
+# README.
 
 # The partition's abstract, timing views, parasitics, view constraints and clock tables stand in
-# build/handoff as links to build/sink_pipe_eco2/views, the files that the top's ECO and views read,
-# so that both levels hand off the same files. Everything else is copied or written there.
+# build/handoff as links to build/sink_pipe_eco2/views, the files that the top's ECOs and views
+# read, so that both levels hand off the same files. Everything else is copied or written there.
 
 HO_PIPE := $(PE2)
-HO_TOP := $(TE2)
+HO_TOP := $(TE3)
 HO_PIPE_ABSTRACT := $(PE2_ABSTRACT)
 HO_PIPE_VIEWS := $(PE2_VIEWS)
 HO_PIPE_INSERTION := $(PE2_INSERTION)
-HO_STEP_ENV := $(TE2_STEP_ENV)
-HO_COMMON := $(TE2_COMMON)
-# the ECO keeps release 2.1's scan chains at both levels
+HO_STEP_ENV := $(TE3_STEP_ENV)
+HO_COMMON := $(TE3_COMMON)
+# the ECOs keep release 2.1's scan chains at both levels
 HO_PIPE_CHAINS := $(PIPE21)/scan_chains.txt
 HO_TOP_CHAINS := $(R21)/scan_chains.txt
 
