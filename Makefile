@@ -142,7 +142,7 @@ ci-flow: place-sink_pipe check-floorplan check-floorplan-bad equiv-sink_pipe ear
 
 .PHONY: test function-checks function-checks-eco1 function-checks-eco2 function-checks-eco3 early-int_sink-synth
 
-test: function-checks function-checks-eco1 function-checks-eco2 ci-flow early-int_sink-synth
+test: function-checks function-checks-eco1 function-checks-eco2 function-checks-eco3 ci-flow early-int_sink-synth
 
 function-checks:
 	$(SIGNOFF) run signoff/int_sink.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
@@ -177,7 +177,7 @@ signoff:
 	wait $$pipe || status=1; cat build/signoff_pipe_eco2.log; \
 	$(MAKE) signoff-int_sink_eco3 || status=1; \
 	$(MAKE) handoff || status=1; \
-	$(MAKE) -k own-checks-r23 own-checks-bad check-spares-bad check-spares-used-bad check-views check-views-bad \
+	$(MAKE) -k own-checks-r23 own-checks-bad check-spares-bad check-spares-used-bad check-views check-views-bad check-reset-delay-bad \
 	    checks-timing-r23 checks-timing-bad $(R23_CHECK_INPUTS) || status=1; \
 	exit $$status
 
