@@ -109,7 +109,7 @@ R23_TOP := build/int_sink_eco3
 R23_PIPE := $(R22_PIPE)
 
 own-checks-r23: check-scan-pipe-r23 check-scan-top-r23 check-xprop-r23 check-clamps-r23 check-delay-cells-r23 \
-    check-spares-pipe-r23 check-spares-top-r23
+    check-spares-pipe-r23 check-spares-top-r23 check-reset-delay-r23
 
 check-scan-pipe-r23 check-scan-top-r23 check-xprop-r23 check-clamps-r23 check-delay-cells-r23: \
     override TOP_CHECKS := $(CHECKS)/int_sink_r23
@@ -408,6 +408,35 @@ check-spares-top-r23: $(SPARE_USED_TOP_TABLE_R23)
 	@mkdir -p $(CHECKS)/spares
 	@$(call spare_check_top,$(R23_TOP)/6_final.def,$(CHECKS)/spares/int_sink_r23.txt,$(SPARE_USED_TOP_TABLE_R23)); \
 	status=$$?; cat $(CHECKS)/spares/int_sink_r23.txt; exit $$status
+
+# The fall of rpt_tvalid after mgmt_rst_n, at every corner's latest path, against the interface's
+# bound. The bad input is the same report held to a bound below its slow corner.
+RESET_DELAY_REPORT := build/int_sink_eco3/reset_delay.txt
+RESET_DELAY_LIMIT_PS := 610
+RESET_DELAY_BAD_LIMIT_PS := 500
+
+# $(call reset_delay_check,REPORT,LIMIT)
+define reset_delay_check
+	awk -v limit=$(2) '$$1 == "reset" && $$5 == "max" { n++; print; if ($$6 + 0 > limit) { print "reset delay: FAIL " $$4 " " $$6 " ps over " limit " ps"; bad++ } } \
+	    END { if (n != 2) { print "reset delay: cannot check: " n + 0 " corners in $(1), 2 expected"; exit 2 } \
+	    if (bad) exit 1; print "reset delay: pass, every corner within " limit " ps" }' $(1)
+endef
+
+.PHONY: check-reset-delay-r23 check-reset-delay-bad
+
+check-reset-delay-r23:
+	$(call require,$(RESET_DELAY_REPORT))
+	@$(call reset_delay_check,$(RESET_DELAY_REPORT),$(RESET_DELAY_LIMIT_PS))
+
+check-reset-delay-bad:
+	$(call require,$(RESET_DELAY_REPORT))
+	@$(call reset_delay_check,$(RESET_DELAY_REPORT),$(RESET_DELAY_BAD_LIMIT_PS)) > $(CHECKS)/reset_delay_bad.txt; status=$$?; \
+	cat $(CHECKS)/reset_delay_bad.txt; \
+	if [ $$status = 0 ]; then echo "the reset delay check passed a bound of $(RESET_DELAY_BAD_LIMIT_PS) ps"; exit 1; fi; \
+	if [ $$status != 1 ]; then echo "the reset delay check could not read $(RESET_DELAY_REPORT)"; exit 1; fi
+	@grep -q '^reset delay: FAIL slow .* ps over $(RESET_DELAY_BAD_LIMIT_PS) ps$$' $(CHECKS)/reset_delay_bad.txt \
+	    || { echo "the reset delay check did not name the slow corner"; exit 1; }
+	@echo "the reset delay check rejects a bound of $(RESET_DELAY_BAD_LIMIT_PS) ps, as it must"
 
 .PHONY: check-spares-used-r21 check-spares-used-pipe-r21 check-spares-used-top-r21
 

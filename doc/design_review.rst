@@ -608,3 +608,54 @@ ECO 2 (release 2.2) makes a miss on a port with path enable report, and puts the
      - Found after the review, in a trial sign-off run: with the open tie-high cell connected, the frozen check counted it as an added cell, and the top's freed tie-low cell as a removed one once left open, although neither moved.
      - The 1s come from spare inverters on the tie-low nets, way 2 and 3's AND from an ``AO22x1`` with its other inputs tied low, and the freed tie-low cell keeps its net.
      - Sign-off ``frozen`` and ``goals`` (``cells_added`` to ``cells_moved`` 0)
+
+Review of ECO 3
+---------------
+
+ECO 3 (release 2.3) gates ``rpt_tvalid`` with the management reset synchronizer's output, so that the pin falls at the assertion of ``mgmt_rst_n`` rather than at the first ``mgmt_clk`` edge of the reset (*Plan of the INT sink digest engine*, section ECO 3). The RTL patch, the table of used spares and the routed netlist of the top were read against the requirements by a reader with no part in them, before the release's sign-off. The reader traced every output port of the top and every partition output at the top to the register that drives it and the reset that clears it, traced the spare's inputs in the routed netlist back to the valid register and to the synchronizer with its ``test_mode`` bypass, and compared release 2.2's and release 2.3's netlists instance by instance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - remark
+     - Scope of the fault: is there another output that the interface holds low or idle in a reset of its domain, driven from a register cleared behind an asynchronously asserted reset? ``rpt_tdata`` has no rule in reset. A strip length that is already due when a core reset is asserted must still be given, so the strip registers must not be gated. ``pwr_off_ack`` is high in a core reset, and must rise only after the clamps have closed. The partition's outputs come from registers that the registered ``pipe_rst_n`` clears, and every consumer at the top is cleared at the same first core edge.
+     - None needed: ``rpt_tvalid`` is the only such output.
+     - The reader's trace of every port
+   * - D2
+     - weakness
+     - The core reset reaches the strip registers as data at an edge asynchronous to its assertion, so at the first core edge of a reset ``stripK_valid`` and ``stripK_len`` may clear at different edges, or go metastable, and for one cycle a stale length can stand beside a low valid. The same holds for every register that a reset clears synchronously.
+     - None in a metal-only change. It is listed with the open items.
+     - Not covered: the testbench runs without delays
+   * - D3
+     - weakness
+     - The interface did not say how soon ``pwr_off_ack`` rises after a core reset is asserted.
+     - The port row now gives the fourth ``mgmt_clk`` edge, which the testbench already requires.
+     - ``+test=core_reset``
+   * - D4
+     - remark
+     - "The pipes are reset and clamped" in a core reset: the pipes are clamped and their clock stopped at the first core edge, and are reset in the power-up that follows.
+     - The interface says so.
+     - The interface
+   * - D5
+     - remark
+     - The netlist change: the spare's ``A`` inputs are the valid register's true value and ``mgmt_reset_n`` (from ``u_mgmt_reset_sync``, not the FIFO's synchronizer, so that a core reset alone leaves ``rpt_tvalid`` alone), its ``B`` inputs stay tied low, and the pin is driven only through it. The egress's handshake still reads the register. In shift mode the reset is held high, so the pin follows the register as in release 2.2, and no flop or chain changes. Only the spare and the pin's first buffer differ between the two netlists.
+     - None needed.
+     - Sign-off ``rtl``, ``frozen`` and ``slack`` of ``int_sink_eco3``; the own scan check
+   * - D6
+     - weakness
+     - The pin falls 0.24 to 0.61 ns after ``mgmt_rst_n`` falls, asynchronously to ``mgmt_clk``. A management edge within that window may still see the report offered, or see the pin change. The interface gave no figure, and the ``rpt_tvalid`` row did not allow a reset to withdraw a report.
+     - The interface gives the bound and what a receiver may see, and the row allows the reset. The own check ``check-reset-delay-r23`` holds each corner's latest path to the bound.
+     - ``check-reset-delay-r23`` and ``check-reset-delay-bad``; the window itself is not simulated, since the testbench runs without delays
+   * - D7
+     - remark
+     - Comments: the patch's comment said the pin is low from the assertion, the plan's egress paragraph said both outputs come from registers, the table's citation named no document, and a short pulse on the pin is possible if the first edge falls in the window and the valid register goes metastable.
+     - The comments and the plan are corrected. The pulse is listed with the window (D6).
+     - The plan
+

@@ -485,6 +485,41 @@ The design has full scan with eleven chains, numbered as in *Interface of the IN
 
 The lengths and inversions are those of ``scan_chains.txt`` in the hand-off. The scan shift simulation passed all eleven chains on the routed netlists of releases 1.0 and 1.1 (*make signoff 3* and *make signoff 4*). The synchronizer flops kept off the chains are listed in ``scan_excluded.txt``: the four reset synchronizers (8 flops), the two power handshake synchronizers (4) and the two Gray pointer synchronizers of the report FIFO (32), 44 in release 1.1, and from release 1.2 the FIFO write side's reset synchronizer (2), 46 in all.
 
+Release 2.3
+-----------
+
+Release 2.3 is ECO 3, a fix made in metal alone on release 2.2's routed top (*Plan of the INT sink
+digest engine*, section "ECO 3"; *ECO 3 of release 2.3*). In release 2.2, ``rpt_tvalid`` stayed
+high, with the report on ``rpt_tdata``, up to and including the first rising edge of ``mgmt_clk``
+at which ``mgmt_rst_n`` was low, so a receiver that is not reset with ``mgmt_rst_n`` and had
+``rpt_tready`` high at that edge took a report that the reset empties. From release 2.3 the pin
+falls asynchronously with the assertion, at most 0.61 ns after ``mgmt_rst_n`` falls at the pins
+(*Interface of the INT sink digest engine*, section "Clocks and resets"). A receiver that is not
+reset with ``mgmt_rst_n`` must still disregard a ``mgmt_clk`` edge within that time of the fall.
+Nothing else changes: the partition and all its views are release 2.2's, and the top's ports, pins,
+pin order, outline, bumps, grid, UPF, clamps, constraints, port budgets and scan chains are release
+2.2's. Every cell of release 2.2 keeps its master, place and orientation, fill included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change from release 2.2
+   * - ``int_sink.gds``
+     - wires and vias of four nets around the egress, on M1 to M4 (V1 to V3); every layer above, the
+       cells and the fill are unchanged
+   * - ``int_sink.v``, ``int_sink_pg.v``
+     - the connections of spare ``spare_egress_0_mux1`` and of the input of ``load_slew26082``
+   * - ``int_sink_*.lib``, ``int_sink_*.spef``, ``int_sink_*_clocks.txt``
+     - timed with the new path from the management reset synchronizer to ``rpt_tvalid``
+   * - the partition's views, ``int_sink.lef``, pin orders, constraints, UPF, bumps, scan files
+     - none
+
+ECO 3 uses one more spare at the top, the ``AO22x1`` ``mux1`` of island ``egress_0``, so 55 of the
+top's 56 ``mux`` spares stay free, and the table of used spares is
+``flow/int_sink_eco3/spare_map.txt`` beside ECO 2's. Every register is still within 35 um of a
+free spare of each kind.
+
 Release 2.2
 -----------
 

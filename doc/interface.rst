@@ -27,7 +27,7 @@ Clocks and resets
 
 Both clocks must run while either reset is asserted. Outside the resets either clock may stop, and what is sampled on it (``pwr_off_req`` and ``rpt_tready`` on ``mgmt_clk``) waits until it runs again. ``core_rst_n`` must stay low for at least 16 cycles of ``core_clk`` and 16 cycles of ``mgmt_clk``, and so must ``mgmt_rst_n``. These lengths cover the two-stage release synchronizers, the reset of the partitions (which the power sequencer holds for its own 16 cycles) and the transfer of each reset into the other clock domain of the report FIFO.
 
-A core reset alone clears all core logic: the fan-out closes, the pipes are reset and clamped, the threshold table is rewritten with disabled entries, the report FIFO is emptied on both sides and the timestamp restarts at zero. The power sequencer leaves reset with the pipes off and then follows the level of ``pwr_off_req`` (see Power control). A management reset alone clears the report egress, so ``rpt_tvalid`` is low during it, and empties the report FIFO on both sides. Reports that reach the FIFO while it is held empty are dropped and counted (see Reports). A management reset does not touch the power handshake synchronizers, so it never changes ``pwr_off_ack`` and never starts a power-up.
+A core reset alone clears all core logic: the fan-out closes, the pipes are clamped and their clock stopped until the power-up that follows, which resets them, the threshold table is rewritten with disabled entries, the report FIFO is emptied on both sides and the timestamp restarts at zero. The power sequencer leaves reset with the pipes off and then follows the level of ``pwr_off_req`` (see Power control). A management reset alone clears the report egress and empties the report FIFO on both sides. It turns ``rpt_tvalid`` low asynchronously, at most 0.61 ns after ``mgmt_rst_n`` falls at the pins, and holds it low until the reset is released. At a ``mgmt_clk`` edge that comes sooner after the fall, a receiver may still see the report offered with ``rpt_tdata`` held, or see ``rpt_tvalid`` change, so a receiver that is not reset with ``mgmt_rst_n`` must disregard that edge. Reports that reach the FIFO while it is held empty are dropped and counted (see Reports). A management reset does not touch the power handshake synchronizers, so it never changes ``pwr_off_ack`` and never starts a power-up.
 
 Either reset reaches the FIFO's write side through a two-stage synchronizer on ``core_clk``, since the merge's counts, which a management reset does not clear, depend on whether the FIFO takes a report. Counting the ``core_clk`` edges from the first that sees the reset low as edge 1, the write side empties at edge 4 and refuses every report from edge 4 on, so such reports are dropped and counted. Reports written at edges 1 to 3 enter the FIFO and are emptied with it, like every report that it already holds, and are not counted (see Reports). Counting from the first edge that sees the reset high again as edge 1, the write side stays empty up to edge 5 and accepts reports from edge 6 on. This synchronizer has no bypass: while ``test_mode`` is high the write side still follows the reset pins three core edges late. Release 1.1 emptied the write side at edge 1 and accepted reports from edge 4 (see *Integration notes for the INT sink digest engine*, section "Release 1.2").
 
@@ -190,7 +190,7 @@ Reports
      - Description
    * - ``rpt_tvalid``
      - 1
-     - A report is offered, on ``mgmt_clk``. Once high it stays high, with ``rpt_tdata`` held, until ``rpt_tready`` is high at a rising edge.
+     - A report is offered, on ``mgmt_clk``. Once high it stays high, with ``rpt_tdata`` held, until ``rpt_tready`` is high at a rising edge or a management reset is asserted.
    * - ``rpt_tdata``
      - 256
      - The report.
@@ -262,7 +262,7 @@ Power control
      - From the power controller. High asks for the pipes' rail to go off, low says that it is on.
    * - ``pwr_off_ack``
      - 1
-     - High from the end of each power-off to the end of the next power-up, and from a core reset to the end of the power-up that follows it.
+     - High from the end of each power-off to the end of the next power-up, and from a core reset, by its fourth ``mgmt_clk`` edge, to the end of the power-up that follows it.
 
 Both ports are timed on ``mgmt_clk`` at the pins and synchronized inside. The handshake has four phases: the controller raises ``pwr_off_req``, waits for ``pwr_off_ack`` to rise, turns the rail off, and later turns it on, lowers ``pwr_off_req`` and waits for ``pwr_off_ack`` to fall. The rail may go off only after ``pwr_off_ack`` has risen, low to high, since ``pwr_off_req`` rose. The sequencer finishes a transition that has begun before it follows a new level.
 

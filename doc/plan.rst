@@ -221,7 +221,7 @@ Four ``fakeregfile_128x64`` macros side by side form one FIFO of 128 entries of 
 rpt_egress
 ~~~~~~~~~~
 
-The egress reads the FIFO on the management clock (read data one cycle after the read edge) into a two-entry skid buffer, which drives ``rpt_tvalid`` and ``rpt_tdata`` from registers and sustains one report a cycle while ``rpt_tready`` is high.
+The egress reads the FIFO on the management clock (read data one cycle after the read edge) into a two-entry skid buffer, which drives ``rpt_tdata`` from a register and ``rpt_tvalid`` from a register gated with the management reset (see ECO 3), and sustains one report a cycle while ``rpt_tready`` is high.
 
 pwr_seq
 ~~~~~~~
@@ -609,6 +609,15 @@ Both levels take their constant 1 from an inverter on the island's tie-low net r
 
 The changed logic is timed in the ECO's own runs (*ECO 2 of release 2.2*). The new path from way 3's tag compare passes the four logic spares in place of way 3's AND gate, its buffer and one and-or gate of the old ``x`` term. The longest path through a spare runs from way 1's stored signature through ``z`` and ``andor3`` to the report-valid register, with 67.9 ps of slack at the slow corner in the flow's own timing (99.5 ps in release 2.1). The top's change is a constant.
 
+ECO 3
+-----
+
+Release 2.3 holds ``rpt_tvalid`` low from the assertion of a management reset (*Interface of the INT sink digest engine*, section "Clocks and resets"), in metal alone on release 2.2's routed top. The partition is release 2.2's. The egress clears its valid register with a synchronous reset, which takes effect at the first ``mgmt_clk`` edge of the reset, so the pin is gated with the output of the management reset synchronizer, whose assertion is asynchronous: ``rpt_tvalid = valid and mgmt_reset_n``. The egress's own handshake (the FIFO read, the transfer and the skid register) still reads the register, which is already cleared by the time the reset is released. The RTL change is the patch ``eco/eco3_tvalid_reset.patch`` on ``int_sink``, applied with ECO 1's and ECO 2's to a copy of the frozen RTL.
+
+In release 2.2's netlist the valid register (an ``SDFHx1``, which has ``QN`` only) drives an inverter whose output ``net17258`` feeds one egress gate and the two buffers to the pin. The spare ``AO22x1`` ``mux1`` of island ``egress_0`` takes that net and ``net25228``, a buffer of the synchronizer's output that serves the egress's registers, on its ``A`` inputs, with its ``B`` inputs left on the island's tie-low net, and the first buffer to the pin takes its output. The spare lies 6.3 um from the farthest cell that it connects. The buffers, the pin and its wire keep their places. The table that the ECO stage reads is ``flow/int_sink_eco3/spare_map.txt``. The router lays the four changed nets (the two inputs, the new output and the island's tie-low net, which loses two pins), on M1 to M4, with every other wire held.
+
+The pin falls through the synchronizer's clear input and the reset buffers, 0.49 to 0.61 ns after ``mgmt_rst_n`` at the slow corner and 0.24 to 0.29 ns at the fast one (*ECO 3 of release 2.3*). The new path from the synchronizer to the pin is a management-clock path to the output, within the port's budget like the valid register's own. No other output has the fault, since the interface holds no other output low or idle from the assertion of a reset (*Design review of the INT sink digest engine*, section "Review of ECO 3", D1).
+
 Power sequence
 --------------
 
@@ -645,7 +654,7 @@ The effects of ``core_rst_n`` and ``mgmt_rst_n`` at the ports are specified in *
      - The sequencer enters its off state at its first edge in reset. It closes the clamps and the fan-out, asserts the pipes' reset, stops their clock and raises ``pwr_off_ack``. After the release it powers the pipes up again, since ``pwr_off_req`` is low, and the pipes are reset for 16 cycles then. The table init runs, the FIFO is emptied on both sides, and the merge, its counts and the timestamp restart. The egress keeps a report it already offers. A header whose start beat came less than four cycles before the reset gets no strip length, and the rewrite stage leaves it unstripped.
      - The sequencer resets to its off state, which matches the pipes, and stays there while ``pwr_off_req`` is high. Its request synchronizer is not reset, so it does not see a false low level and cannot open the clamps onto unpowered outputs. The table init runs and the FIFO is emptied.
    * - ``mgmt_rst_n`` alone
-     - The egress is cleared and the FIFO is emptied on both sides. Reports that reach the FIFO while it is held empty are dropped and counted by the merge. The pipes, the fan-out, the thresholds and the power handshake are not affected.
+     - The egress is cleared and the FIFO is emptied on both sides, and ``rpt_tvalid`` falls at the assertion. Reports that reach the FIFO while it is held empty are dropped and counted by the merge. The pipes, the fan-out, the thresholds and the power handshake are not affected.
      - The same. The acknowledge synchronizer is not reset, so ``pwr_off_ack`` stays high.
    * - Both together
      - As a core reset, and the egress is cleared as well.
@@ -688,7 +697,7 @@ The testbench drives the pins of ``int_sink`` and checks them against the refere
      - Eight core resets in mixed traffic on all four streams, each placed three cycles further along the way of a report than the one before, three of them with ``rpt_tready`` low. A digested header starts on another stream in the first core cycle after each release and must get neither a strip length nor a report. ``pwr_off_ack`` must be high from the fourth management edge of the reset and may fall only after a full power-up. A flow table filled in every set, and overrun and malformed counts left in the pipes, must read as empty after one more core reset. The reset sweeps follow (see Reset sweeps).
    * - ``mgmt_rst_n`` alone, in traffic, at its minimum length, with an access in the first cycle after it
      - ``+test=mgmt_reset``
-     - 28 management resets in mixed traffic, each one cycle further along the way of a report, every fourth with ``rpt_tready`` low. A header starts on another stream in the first core cycle after each release and must be admitted, and ``rpt_tready`` is high from the first management edge after it. ``rpt_tvalid`` must be low from the second management edge of the reset, and no report that entered the FIFO more than four core cycles before the reset may leave after it. The reset sweeps follow, with the release sweep.
+     - 28 management resets in mixed traffic, each one cycle further along the way of a report, every fourth with ``rpt_tready`` low. A header starts on another stream in the first core cycle after each release and must be admitted, and ``rpt_tready`` is high from the first management edge after it. ``rpt_tvalid`` must be low from the first management edge of the reset, in this run and every other, and no report that entered the FIFO more than four core cycles before the reset may leave after it. Ten more resets then fall while one report is offered with ``rpt_tready`` low, at ten phases spread over the ``mgmt_clk`` period, and the report must never leave and its loss must not be counted. The reset sweeps follow, with the release sweep. The simulation has no delays, so the time that the pin takes to fall after the assertion (see ECO 3) is not simulated.
    * - Both resets together, from a random start state
      - ``+test=both_resets``
      - The power-on reset from the start state, then six resets of both in traffic at random points, three of them with ``rpt_tready`` random, each with a header in the first core cycle after it. The reset sweeps follow. The start state is random only where the simulator draws it (see Random start).

@@ -19,7 +19,7 @@
    );
  
 +  // The egress clears its valid register at the first management edge of a reset; the
-+  // synchronizer's output falls at the assertion, so the pin is low from then on.
++  // synchronizer's output falls asynchronously at the assertion and takes the pin down.
 +  assign rpt_tvalid = egress_tvalid && mgmt_reset_n;
 +
    // scan outputs, the top's own chains are stitched in layout

@@ -17,6 +17,14 @@ write_final_layout $build_dir
 set antenna_violations [check_final_layout $build_dir]
 report_final_timing $build_dir $flow_dir/int_sink.sdc $timing_corners
 
+# paths through the used spare
+foreach corner $timing_corners {
+    report_checks -corner $corner -path_delay max -through [get_pins spare_egress_0_mux1/Y] -group_path_count 4 \
+        -digits 1 > $build_dir/eco_spare_paths_$corner.txt
+    report_checks -corner $corner -path_delay min -through [get_pins spare_egress_0_mux1/Y] -group_path_count 4 \
+        -digits 1 > $build_dir/eco_spare_hold_$corner.txt
+}
+
 # Utilization as sign-off counts it, cells, taps, memories and partitions over the L-shaped die,
 # whose core lacks only a row at the notch; fill and decaps aside.
 set block [ord::get_db_block]
