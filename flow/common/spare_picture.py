@@ -80,9 +80,10 @@ def read_used(name):
 def main():
     arguments = sys.argv[1:]
     used = {}
-    if "--used" in arguments:
+    while "--used" in arguments:
         index = arguments.index("--used")
-        used = read_used(arguments[index + 1])
+        for island, count in read_used(arguments[index + 1]).items():
+            used[island] = used.get(island, 0) + count
         del arguments[index:index + 2]
     def_file, picture, width = arguments[0], arguments[1], int(arguments[2])
     macros = read_lef(arguments[3:])
