@@ -93,3 +93,54 @@ port's driving cell and 4 fF of load as the constraints give them:
 The interface gives the bound as 0.61 ns, and ``check-reset-delay-r23`` holds each corner's latest
 path to it. Sign-off's ``slack``, ``electrical`` and ``clocks`` on the working build
 (``make timing-int_sink_eco3``) passed: 60 of 60 slack items and 19 of 19 electrical items.
+
+Sign-off
+--------
+
+The working build at commit 56e77f8 was signed off with the partition's whole run
+(``signoff run signoff/sink_pipe_eco2.toml -j 6``, 03:02 to 04:05 UTC) and the top's whole run
+with ``--record`` (``signoff run signoff/int_sink_eco3.toml -j 4 --record``, 04:52 to 07:47 UTC,
+beside a clean ``make signoff`` and a CI trial), which wrote the top's rows of
+``runs/signoff.csv``. A first top run without ``--record`` was stopped after its frozen and
+equivalence checks had passed. Verdicts::
+
+    SIGNOFF PASS sink_pipe_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS int_sink_eco3: 31 passed; not applicable: antenna, rebuilt, record
+    PASS  frozen       19 of 19 items passed
+    PASS  faults       5 of 5 items passed
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.3
+     - Release 2.2 (*make signoff 8*)
+   * - Cells added, removed, resized, moved at the top
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - Top cell area (um2), power at the workload (mW)
+     - 4,165.8; 165.92
+     - 4,165.8; 165.92
+   * - Top setup, SS / hold, FF (ps)
+     - +57.8 / +4.2
+     - +57.8 / +4.2
+   * - Top IR drop, VDD / VDD_SW / VSS
+     - 1.42% / 1.15% / 1.61%
+     - 1.42% / 1.15% / 1.61%
+   * - Throughput per pipe (Mpps)
+     - 524.2
+     - 524.2
+
+The own checks on the working build (``make own-checks-r23 checks-timing-r23
+check-reset-delay-bad``, ``make handoff check-views``): scan shift 11 of 11 chains through the top
+and 2 of 2 in the partition alone, four-state pass (0 unknown from reset and with the pipes
+unknown and clamped), clamps 576 of 576, delay cells 2,463, spares pass at both levels with the
+tables of ECO 2 and ECO 3, flat timing pass (+25.8 ps setup, SS; +0.6 ps hold, FF), SLVT 4.0% top
+and 4.4% partition, floorplan pass, reset delay pass (608.3 ps, against 610), the hand-off's 49
+files and the view check pass at both levels. The clock-offset check failed its 5 ps target at the
+fast corner with the pairs of release 2.2 (worst +24.3 ps, 8 pairs within 5 ps of the 28 ps bound),
+as listed in ``signoff/pending``. The top's abstract ``int_sink.lef`` is byte for byte release
+2.2's; its view constraints take their management-clock budgets from ``skid_data[95]`` of the egress
+in place of ``skid_data[197]``, the register nearest the mean clock arrival, whose choice moved with
+the changed wires.

@@ -498,3 +498,33 @@ overflow until global routing gives the routing figure.
      - 0
      - 6,379.5 / 4,165.8 (cell area)
      - ``make_signoff_8.rst``
+   * - ECO 3 of release 2.3
+     - int_sink
+     - ECO 3 on release 2.2's routed top in metal alone: spare ``AO22x1`` ``mux1`` of ``egress_0`` gates ``rpt_tvalid`` with the management reset, four nets routed with every other wire held; whole sign-off of both levels on the working build
+     - +55.5 (flow) / +57.8 (sign-off)
+     - 0
+     - +3.7 (fast, flow) / +4.2 (fast, sign-off)
+     - 0
+     - 0
+     - 4,165.8 (cell area)
+     - ``eco3_layout_1.rst``
+   * - ECO 3 bench
+     - int_sink
+     - ECO 3's testbench patch: ``rpt_tvalid`` judged from the first management edge of every reset, ten resets with a report offered; bench, faults and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco3_bench.rst``
+   * - make signoff 9, release 2.3
+     - all
+     - clean checkout of 27bcb72 to GDS, ECO 2 at both levels and ECO 3 at the top, byte for byte the working build's; SIGNOFF PASS for ``sink_pipe_eco2``; the top's sign-off not ended when recorded
+     - +55.7 (sign-off, partition)
+     - 0
+     - +9.1 (fast, sign-off, partition)
+     - not read
+     - 0
+     - 6,379.5 (cell area, partition)
+     - ``make_signoff_9.rst``

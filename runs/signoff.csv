@@ -52,6 +52,23 @@ int_sink_eco2,setup_slack_ns,0.057777
 int_sink_eco2,synth_cells,12131
 int_sink_eco2,timed_endpoints,38904
 int_sink_eco2,wire_length_um,451083
+int_sink_eco3,bench_cycles,3733
+int_sink_eco3,bench_mpps_per_pipe,524.2
+int_sink_eco3,bench_workload_end_ns,3149.1
+int_sink_eco3,bench_workload_start_ns,327.9
+int_sink_eco3,cell_area_um2,4165.8
+int_sink_eco3,core_area_um2,107984
+int_sink_eco3,die_area_um2,107984
+int_sink_eco3,excepted_endpoints,140
+int_sink_eco3,exceptions,16
+int_sink_eco3,hold_slack_ns,0.004184
+int_sink_eco3,max_delays_ns,0.941
+int_sink_eco3,period_ns,0.941
+int_sink_eco3,power_mw,165.916
+int_sink_eco3,setup_slack_ns,0.057777
+int_sink_eco3,synth_cells,12123
+int_sink_eco3,timed_endpoints,38904
+int_sink_eco3,wire_length_um,451096
 int_sink_r2,bench_cycles,3733
 int_sink_r2,bench_mpps_per_pipe,524.2
 int_sink_r2,bench_workload_end_ns,3149.1
