@@ -816,7 +816,7 @@ The minimum reset length of 16 cycles of each clock still covers the longer chai
 Open items and what is not checked
 ----------------------------------
 
-Release 2.2 is signed off at both levels (*make signoff 8*), as release 2.1 was (*make signoff 7*). ``signoff/pending`` lists the clock-offset target of releases 2.0, 2.1 and 2.2: on releases 2.1 and 2.2 every pair lies inside the 28 ps bound, 6.3 ps inside at the slow corner and 3.7 ps inside at the fast corner (report pairs of ``u_pipe3``), where 5 ps is asked; ECO 2 moves no clock or register. A changed layout must pass the clock-offset check again, and a metal fix that clocks a spare flop from a leaf net must pass it too. The spare-cell check shows every register within the plan's distance of a free spare of each kind, which is single-cell coverage: a patch of ECO 1's size fits within the distance only where islands are dense, and the clamp gates and other logic without registers are not counted. ECO 2 used one of the partition's 36 islands (``flow_2``, five spares) and one inverter of the top's ``fifo_0``, and its farthest spare lies 24.6 um from the cell it serves, against the partition's 25 um. Sign-off's frozen check counts an open tie-high cell as added once a fix connects it, so a fix that needs a 1 takes it from a spare inverter on the island's tie-low net.
+Release 2.3 is signed off at both levels on the working build (*ECO 3 of release 2.3*, section "Sign-off"), and its clean run (*make signoff 9*) gave SIGNOFF PASS for the partition; release 2.2 is signed off at both levels (*make signoff 8*), as release 2.1 was (*make signoff 7*). ``signoff/pending`` lists the clock-offset target of releases 2.0 to 2.3: on releases 2.1, 2.2 and 2.3 every pair lies inside the 28 ps bound, 6.3 ps inside at the slow corner and 3.7 ps inside at the fast corner (report pairs of ``u_pipe3``), where 5 ps is asked; ECO 2 and ECO 3 move no clock or register. In release 2.3 ``rpt_tvalid`` falls up to 0.61 ns after ``mgmt_rst_n``, and the testbench, which has no delays, does not simulate that window. A changed layout must pass the clock-offset check again, and a metal fix that clocks a spare flop from a leaf net must pass it too. The spare-cell check shows every register within the plan's distance of a free spare of each kind, which is single-cell coverage: a patch of ECO 1's size fits within the distance only where islands are dense, and the clamp gates and other logic without registers are not counted. ECO 2 used one of the partition's 36 islands (``flow_2``, five spares) and one inverter of the top's ``fifo_0``, and its farthest spare lies 24.6 um from the cell it serves, against the partition's 25 um. Sign-off's frozen check counts an open tie-high cell as added once a fix connects it, so a fix that needs a 1 takes it from a spare inverter on the island's tie-low net.
 
 Both levels are signed off by the sign-off command. In the run of release 1.1 both whole sign-off runs and both ``--release`` runs gave SIGNOFF PASS, and every project check passed (*make signoff 4*). In the run of release 1.2 the whole sign-off runs of the partition, release 1.1's top and ECO 1's top, and the ``--release`` run of ECO 1's top, gave SIGNOFF PASS, and every project check passed on both tops (*make signoff 5*). ``signoff/pending`` lists no open item.
 
