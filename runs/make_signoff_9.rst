@@ -12,7 +12,8 @@ build's, and so did the delay report. Its partition's sign-off ended at 06:29::
     SIGNOFF PASS sink_pipe_eco2: 31 passed; not applicable: antenna, rebuilt, levels
 
 The top's sign-off started at 06:30 and had passed lock, design, frozen, equivalence, rtl, power,
-parasitics, electrical, slack, corners, macros, coverage, bench, ir and routing by 07:38; it had not
-ended when this record was written, and the hand-off and own checks of the run had not run. Commits
+parasitics, electrical, slack, corners, macros, coverage, bench, ir, routing, exceptions, clocks,
+constrained, sdc and mutants by 08:20; gatesim, drc and faults had not ended at 08:28, when this
+record was last written, and the hand-off and own checks of the run had not run. Commits
 after 27bcb72 change documents, the sign-off record rows, the picture and its script, and the
 pending list, which no step of the run reads but the top's record check.
