@@ -3,12 +3,12 @@ Integration notes for the INT sink digest engine
 
 The INT sink digest engine (``int_sink``) is an L-shaped block of 463.968 x 232.740 um in ASAP7, less a notch of 62.208 x 110.430 um at its northeast corner that is left to the rewrite stage. It holds four placements of the hardened partition ``sink_pipe`` (189.162 x 98.550 um each) on the switchable rail VDD_SW, and the always-on top logic on VDD. The functions at the pins are specified in *Interface of the INT sink digest engine* and the design in *Plan of the INT sink digest engine*. These notes give what the chip needs beyond them.
 
-These notes describe release 2.2, ECO 2 made in metal alone on release 2.1's spare cells (sections "Release 2.2" and "Release 2.1"), and the releases before it: release 2.0 is a new layout of the top with release 1.2's function around release 1.1's partition (section "Release 2.0"); release 1.2 is release 1.1 with ECO 1, a functional change to the report FIFO's write-side reset made on release 1.1's routed top (section "Release 1.2"). The partition, the ports, the pins and the floorplan are release 1.1's in every release. Every figure names the run that produced it, and the run records are in ``runs/``. Unless a line says otherwise, the figures of both levels are those of the layouts of release 1.1, which ``make signoff`` built from a clean checkout of commit db6c5d2 (*make signoff 4*); the top's figures of release 2.0 are in section "Release 2.0". The partition's layout there is the same as in release 1.0 (*make signoff 3*) and in sink_pipe sign-off 6 of *sink_pipe clock tree 2*, and the top's differs from release 1.0 in its clock gates at the partition pins and in hold cells (*int_sink clock tree 4*). ECO 1 changes 77 of the top's cells and leaves these figures within 1 ps (*make signoff 5*).
+These notes describe release 2.3, ECO 3 made in metal alone on release 2.2's top around release 2.2's partition (section "Release 2.3"), and the releases before it: release 2.2 is ECO 2, made in metal alone on release 2.1's spare cells (sections "Release 2.2" and "Release 2.1"); release 2.0 is a new layout of the top with release 1.2's function around release 1.1's partition (section "Release 2.0"); release 1.2 is release 1.1 with ECO 1, a functional change to the report FIFO's write-side reset made on release 1.1's routed top (section "Release 1.2"). The partition, the ports, the pins and the floorplan are release 1.1's in every release. Every figure names the run that produced it, and the run records are in ``runs/``. Unless a line says otherwise, the figures of both levels are those of the layouts of release 1.1, which ``make signoff`` built from a clean checkout of commit db6c5d2 (*make signoff 4*); the top's figures of release 2.0 are in section "Release 2.0". The partition's layout there is the same as in release 1.0 (*make signoff 3*) and in sink_pipe sign-off 6 of *sink_pipe clock tree 2*, and the top's differs from release 1.0 in its clock gates at the partition pins and in hold cells (*int_sink clock tree 4*). ECO 1 changes 77 of the top's cells and leaves these figures within 1 ps (*make signoff 5*).
 
 Hand-off files
 --------------
 
-``make handoff`` builds release 2.2's hand-off in ``build/handoff`` from a clean checkout, running the flows of both levels and ECO 2 as far as they are needed. The top's files come from release 2.2's top (``build/int_sink_eco2``) and the partition's from release 2.2's partition (``build/sink_pipe_eco2``), with the scan chains of release 2.1, which the ECO keeps. The hand-offs of earlier releases are built by ``make handoff`` at the commits that name them in the README (release 2.1 at 1ec7eb2, release 2.0 at 4c56825, release 1.2 at 1c65643, release 1.1 at db6c5d2). The partition's abstract, timing views, mean insertion delays (overall, by pin and by clock transition), parasitics and view constraints are symbolic links into ``build/sink_pipe_eco2/views``, which is the folder that the top's ECO and the top's views read, so the top was timed and characterized on exactly these files. The links are made again on every run. All other files are copies or are written in ``build/handoff``. Copy the folder with ``cp -rL`` to resolve the links. ``SHA256SUMS`` lists the content hash of every hand-off file, and the logs and constraint copies of the view sessions beside them are not part of the hand-off.
+``make handoff`` builds release 2.3's hand-off in ``build/handoff`` from a clean checkout, running the flows of both levels and ECOs 2 and 3 as far as they are needed. The top's files come from release 2.3's top (``build/int_sink_eco3``) and the partition's from release 2.2's partition (``build/sink_pipe_eco2``), with the scan chains of release 2.1, which the ECOs keep. The hand-offs of earlier releases are built by ``make handoff`` at the commits that name them in the README (release 2.2 at 25ee8fb, release 2.1 at 1ec7eb2, release 2.0 at 4c56825, release 1.2 at 1c65643, release 1.1 at db6c5d2). The partition's abstract, timing views, mean insertion delays (overall, by pin and by clock transition), parasitics and view constraints are symbolic links into ``build/sink_pipe_eco2/views``, which is the folder that the top's ECO and the top's views read, so the top was timed and characterized on exactly these files. The links are made again on every run. All other files are copies or are written in ``build/handoff``. Copy the folder with ``cp -rL`` to resolve the links. ``SHA256SUMS`` lists the content hash of every hand-off file, and the logs and constraint copies of the view sessions beside them are not part of the hand-off.
 
 Before it writes the hashes, the rule checks that the levels belong together: the partition's GDS and views come from one routed database, the top's ECO was timed on the partition views that are handed off, the top's clock tree (release 2.1's) was built on mean insertion delays equal to those handed off, the top's views come from the top's current database, and the top's GDS is newer than the partition's GDS that it contains. A partition rebuilt on its own, or a make run with ``-o``, stops the hand-off there. ``make check-views`` then compares each level's netlist, abstract, timing view of every corner and pin order, which must list the same pins with the same directions and widths (``checks/view_pins.py``; ``make check-views-bad`` shows it rejecting seven bad inputs).
 

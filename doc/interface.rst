@@ -264,7 +264,7 @@ Power control
      - 1
      - High from the end of each power-off to the end of the next power-up, and from a core reset, by its fourth ``mgmt_clk`` edge, to the end of the power-up that follows it.
 
-Both ports are timed on ``mgmt_clk`` at the pins and synchronized inside. The handshake has four phases: the controller raises ``pwr_off_req``, waits for ``pwr_off_ack`` to rise, turns the rail off, and later turns it on, lowers ``pwr_off_req`` and waits for ``pwr_off_ack`` to fall. The rail may go off only after ``pwr_off_ack`` has risen, low to high, since ``pwr_off_req`` rose. The sequencer finishes a transition that has begun before it follows a new level.
+Both ports are timed on ``mgmt_clk`` at the pins and synchronized inside. The handshake has four phases: the controller raises ``pwr_off_req``, waits for ``pwr_off_ack`` to rise, turns the rail off, and later turns it on, lowers ``pwr_off_req`` and waits for ``pwr_off_ack`` to fall. The rail may go off only after ``pwr_off_ack`` has risen, low to high, since ``pwr_off_req`` rose. ``pwr_off_req`` must not rise from the assertion of ``core_rst_n`` until ``pwr_off_ack`` falls at the end of the power-up that follows the reset. The sequencer finishes a transition that has begun before it follows a new level.
 
 Power-off: the fan-out closes within 32 cycles of ``core_clk`` after ``pwr_off_req`` rises at the pins, at a header boundary on each stream, so every header already admitted is completed. A header that is still open (its end beat not yet seen) is ended in the pipe by the next start beat on its stream, which is not admitted, and is then counted as malformed. The sequencer waits for every pipe to be idle and for the merge to hold no report of any pipe, then closes the clamps, resets the pipes, stops their clock and raises ``pwr_off_ack``. A header left open with no later start beat holds the power-off back.
 
